@@ -1,0 +1,72 @@
+// ============================================================================
+// fakeram_256x64.v : behavioural model of the 256x64 SRAM macro
+// ============================================================================
+
+module fakeram_256x64 (
+  output reg  [63:0] rd_out,
+  input  wire [7:0]  addr_in,
+  input  wire        we_in,
+  input  wire [63:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  // Fault injection for BIST runs
+  // +fakeram_fail=PATTERN makes bit 0 of every word stuck at 1 in each
+  // instance whose hierarchical name contains PATTERN.
+  reg [1023:0] fail_pattern;
+  reg          stuck;
+
+  initial begin
+    stuck = 1'b0;
+    if ($value$plusargs("fakeram_fail=%s", fail_pattern)) begin
+      stuck = name_has(fail_pattern);
+    end
+  end
+
+  function automatic name_has(input reg [1023:0] pattern);
+    reg [8*256-1:0] path;
+    integer path_length;
+    integer pattern_length;
+    integer i;
+    integer j;
+    reg     same;
+    begin
+      path = 0;
+      $sformat(path, "%m");
+      path_length = 0;
+      for (i = 0; i < 256; i = i + 1) begin
+        if (path[8*i +: 8] != 8'd0) path_length = i + 1;
+      end
+      pattern_length = 0;
+      for (i = 0; i < 128; i = i + 1) begin
+        if (pattern[8*i +: 8] != 8'd0) pattern_length = i + 1;
+      end
+      name_has = 1'b0;
+      if (pattern_length > 0) begin
+        for (i = 0; i + pattern_length <= path_length; i = i + 1) begin
+          same = 1'b1;
+          for (j = 0; j < pattern_length; j = j + 1) begin
+            if (path[8*(i + j) +: 8] != pattern[8*j +: 8]) same = 1'b0;
+          end
+          if (same) name_has = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  // Write replaces the word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= stuck ? (wd_in | 64'd1) : wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {64{1'bx}};
+    end
+  end
+
+endmodule
