@@ -14,15 +14,20 @@ module fakeram_256x64 (
   reg [63:0] mem [0:255];
 
   // Fault injection for BIST runs
-  // +fakeram_fail=PATTERN makes bit 0 of every word stuck at 1 in each
-  // instance whose hierarchical name contains PATTERN.
+  // +fakeram_fail=A and +fakeram_fail_also=B make bit 0 of every written
+  // word stuck at 1 in each instance whose hierarchical name contains A
+  // and, if given, B.
   reg [1023:0] fail_pattern;
+  reg [1023:0] also_pattern;
   reg          stuck;
 
   initial begin
     stuck = 1'b0;
     if ($value$plusargs("fakeram_fail=%s", fail_pattern)) begin
       stuck = name_has(fail_pattern);
+      if ($value$plusargs("fakeram_fail_also=%s", also_pattern)) begin
+        stuck = stuck & name_has(also_pattern);
+      end
     end
   end
 
