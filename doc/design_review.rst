@@ -1,0 +1,132 @@
+.. ============================================================================
+.. design_review.rst : review findings on the plan and their cover
+.. ============================================================================
+
+=====================
+Design review record
+=====================
+
+1. Findings
+===========
+
+The plan was read against the requirements for faults in ordinary
+operation, at limits and mode changes, and in its budgets. Each finding
+below gives the failing case, its severity, the fix taken or the reason for
+none, and the test or run that covers it. Bench runs are named by their
+``+test=`` argument.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - The platform model of ``fakeram_256x64`` ORs each write into the
+       stored word, so zeros written over ones leave ones and March C-
+       fails its first r0 on every macro.
+     - high
+     - The project's own model of the macro, written from its ports and
+       Liberty: a write replaces the word, and read data is unknown after a
+       cycle without chip enable. It is the macro's model in every
+       simulation, sign-off's included.
+     - ``bist_fail`` (zeros over ones), ``bist``
+   * - R2
+     - A load one cycle behind a store to the same word matched the store
+       queue before the store was inserted and returned the old word.
+     - high
+     - Stores combine, match and insert in cycle 4, and a load matches in
+       cycle 4 against the queue as it stands at the start of the cycle.
+     - Murphi pipeline model; ``directed`` (store then load on one word,
+       every byte mask)
+   * - R3
+     - Separate macro input registers added a stage that the latency table
+       left out, giving 8 cycles, or 9 with a repeater stage.
+     - medium
+     - The macro pins are driven from the spine-edge capture registers
+       through the macro select, with hold buffers only. The latency is 7.
+     - ``FIGURE load_latency_cycles`` in every run, goal at most 8
+   * - R4
+     - The store credit loop was 8 cycles, as long as the smallest queue,
+       so ``SQ_DEPTH`` 8 could not sustain one partial-mask store per cycle.
+     - medium
+     - An entry is freed when it moves into a drain register that loads
+       also search. The loop is derived in the bank chapter of the
+       specification and is at most 6 cycles.
+     - ``tests/run_sq8.sh`` (``SQ_DEPTH`` 8, partial-mask store stream,
+       ``unit_stride_per_kcycle`` 1000)
+   * - R5
+     - Counting a credit per lane spent 2 credits on a two-lane word and
+       returned 1, so a bank ran out of credits with an empty queue.
+       One credit bit could not return a combine and a free in one cycle.
+     - medium
+     - One credit per bank per grant, and a 2-bit credit count per cycle.
+     - Murphi message model (credit conservation); ``sq_full`` (credits
+       home after a long store run)
+   * - R6
+     - A BIST start written during core reset, or a request register at 1
+       from power-up, started BIST over the first commands after reset.
+     - medium
+     - Four-phase handshake whose ``clk`` side acts only on a new request
+       after its own reset; a core-in-reset flag in ``pclk`` drops a
+       pending request and answers ``clk`` registers with ``pslverr``.
+     - ``reset_core`` (BIST write during core reset), ``resets``
+   * - R7
+     - BIST took the macros while loads and queued stores still used them,
+       and clearing the queues instead lost their credits.
+     - medium
+     - The top closes the ports, waits for an empty pipeline, return buffer
+       and store queues with every credit home, then starts the banks.
+     - ``bist`` (start in mid-traffic with queued stores)
+   * - R8
+     - A synchronous reset cannot reach registers behind a closed clock
+       gate, so stale store-queue entries survived a core reset.
+     - high
+     - The clock gate wrapper holds its gate open while the synchronized
+       reset is asserted.
+     - ``reset_core`` (loads after a reset in mid-traffic); four-state
+       reset simulation
+   * - R9
+     - The unit estimates did not add up to the planned 20,000 and 19,000
+       cells.
+     - medium
+     - The plan lists hold, clock and scan overhead in the partition and
+       spine repeaters at the top.
+     - Cell count by unit at first synthesis (runs record)
+   * - R10
+     - The locked cell ceilings allow three times the plan.
+     - medium
+     - Not changed: the ceiling is twice each estimate because synthesis
+       settings alone move the count by half. Size is held by the count by
+       unit, by ``SQ_DEPTH`` and by the 54% utilization target.
+     - Cell count table; floorplan check
+   * - R11
+     - A BIST start that closes ``lane_ready`` together with ``cmd_ready``
+       hangs when an accepted scatter or store still needs its lane beat.
+     - high
+     - After a start, only ``cmd_ready`` closes at once. Lane beats owed to
+       accepted commands are still taken, then ``lane_ready`` closes. A
+       beat sent ahead of its command stays buffered and is not pipeline
+       content.
+     - ``bist`` (scatter and store with an owed beat at BIST start)
+   * - R12
+     - With the macro number from ``addr[7:6]``, vectors at a 256-byte
+       pitch use one macro per bank, so alternating loads and half-masked
+       stores need 1.5 accesses per cycle of a single-port macro and fall
+       to 0.67 vector per cycle.
+     - high
+     - The macro number is the sum modulo 4 of the 2-bit fields of
+       ``addr[15:6]``, so any power-of-two pitch from 256 bytes up rotates
+       over the four macros.
+     - ``sq_full`` (long runs at 256-byte and larger pitches)
+   * - R13
+     - The plan did not say whether a load with no performed lane returns
+       a beat. The load link has no tag, so a missing or extra beat shifts
+       every later load.
+     - medium
+     - Every accepted load returns exactly one beat in command order.
+       Lanes not performed read 0.
+     - ``errors`` (base 0x0002 load and mask 0 load between normal loads)
