@@ -76,6 +76,8 @@ module vlsu #(
   logic              input_store;
   logic [15:0][15:0] input_index;
   logic [575:0]      input_data;
+  logic              data_load;
+  logic              data_owed;
 
   vlsu_cmd_input u_cmd_input (
     .clk           (clk),
@@ -98,7 +100,9 @@ module vlsu #(
     .vector_mode   (input_mode),
     .vector_store  (input_store),
     .vector_index  (input_index),
-    .vector_data   (input_data)
+    .vector_data   (input_data),
+    .data_load     (data_load),
+    .data_owed     (data_owed)
   );
 
   // --------------------------------------------------------------------------
@@ -121,6 +125,7 @@ module vlsu #(
     .rst_n        (core_rst_n),
     .test_enable  (test_enable),
     .take         (vector_take),
+    .data_load    (data_load),
     .mask         (input_mask),
     .stride       (input_stride),
     .base         (input_base),
@@ -173,6 +178,7 @@ module vlsu #(
     .same_bank            (same_bank),
     .same_word            (same_word),
     .vector_store         (vector_store),
+    .data_owed            (data_owed),
     .return_available     (return_available),
     .completion_available (completion_available),
     .reserve_return       (reserve_return),

@@ -8,6 +8,7 @@ module vlsu_addr_gen (
   input  logic              test_enable,
 
   input  logic              take,
+  input  logic              data_load,
   input  logic [15:0]       mask,
   input  logic [15:0]       stride,
   input  logic [15:0]       base,
@@ -30,7 +31,7 @@ module vlsu_addr_gen (
 );
 
   localparam logic [1:0] MODE_UNIT     = 2'd0;
-  localparam logic [1:0] MODE_STRIDED  = 2'd1;
+  localparam logic [1:0] MODE_INDEXED  = 2'd2;
   localparam logic [1:0] MODE_RESERVED = 2'd3;
 
   // Lane pair (low, high), low < high, in the upper triangle
@@ -42,19 +43,34 @@ module vlsu_addr_gen (
   // Lane adders
   // --------------------------------------------------------------------------
 
+  // Unit stride is a stride of 4. The odd multiples of the stride are
+  // formed once and shifted for the even lanes.
+  logic [15:0]       step;
+  logic [15:0][15:0] multiple;
+
+  assign step = (mode == MODE_UNIT) ? 16'd4 : stride;
+
+  assign multiple[0]  = 16'd0;
+  assign multiple[1]  = step;
+  assign multiple[3]  = step + {step[14:0], 1'b0};
+  assign multiple[5]  = step + {step[13:0], 2'b0};
+  assign multiple[7]  = {step[12:0], 3'b0} - step;
+  assign multiple[9]  = step + {step[12:0], 3'b0};
+  assign multiple[11] = multiple[3] + {step[12:0], 3'b0};
+  assign multiple[13] = multiple[5] + {step[12:0], 3'b0};
+  assign multiple[15] = {step[11:0], 4'b0} - step;
+
+  for (genvar lane = 2; lane < 16; lane += 2) begin : g_even
+    assign multiple[lane] = {multiple[lane/2][14:0], 1'b0};
+  end
+
   logic [15:0][15:0] address;
   logic [15:0]       misaligned;
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     logic [15:0] offset;
-    logic [15:0] stride_multiple;
 
-    assign stride_multiple = stride * 16'(lane);
-
-    assign offset = (mode == MODE_UNIT)    ? 16'(4 * lane)
-                  : (mode == MODE_STRIDED) ? stride_multiple
-                  :                          index[lane];
-
+    assign offset           = (mode == MODE_INDEXED) ? index[lane] : multiple[lane];
     assign address[lane]    = base + offset;
     assign misaligned[lane] = |address[lane][1:0];
     assign lanes_next[lane] = mask[lane] & ~misaligned[lane] & (mode != MODE_RESERVED);
@@ -113,7 +129,7 @@ module vlsu_addr_gen (
   vlsu_clock_gate u_data_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (take & store),
+    .enable      (data_load),
     .test_enable (test_enable),
     .gated_clk   (data_clk)
   );

@@ -16,6 +16,7 @@ module vlsu_arbiter #(
   input  logic [119:0]      same_bank,
   input  logic [119:0]      same_word,
   input  logic              vector_store,
+  input  logic              data_owed,
 
   input  logic              return_available,
   input  logic              completion_available,
@@ -53,8 +54,9 @@ module vlsu_arbiter #(
   logic [15:0] pending_after;
 
   // A vector starts once its completion, and for a load its return slot,
-  // is reserved. Both flags are registers, so the start stays off the pick.
-  assign start_ready        = completion_available & (vector_store | return_available);
+  // is reserved, and a scatter once its data beat is in. These flags are
+  // registers, so the start stays off the pick.
+  assign start_ready        = completion_available & (vector_store | return_available) & ~data_owed;
   assign go                 = holding & (started | start_ready);
   assign reserve_completion = holding & ~started & start_ready;
   assign reserve_return     = reserve_completion & ~vector_store;
@@ -162,7 +164,7 @@ module vlsu_arbiter #(
 
   assign issue_load      = go & ~vector_store;
   assign issue_first     = ~started;
-  assign store_data_load = holding & ~started & vector_store;
+  assign store_data_load = holding & ~started & vector_store & ~data_owed;
   assign idle            = ~holding & &credits_home;
 
 endmodule

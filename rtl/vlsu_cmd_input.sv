@@ -26,7 +26,9 @@ module vlsu_cmd_input (
   output logic [1:0]        vector_mode,
   output logic              vector_store,
   output logic [15:0][15:0] vector_index,
-  output logic [575:0]      vector_data
+  output logic [575:0]      vector_data,
+  output logic              data_load,
+  output logic              data_owed
 );
 
   localparam logic [1:0] MODE_INDEXED  = 2'd2;
@@ -115,27 +117,28 @@ module vlsu_cmd_input (
   assign head_needs    = beats_needed(vector_mode, vector_store);
 
   // --------------------------------------------------------------------------
-  // Lane beat buffer, three entries
+  // Lane beat buffer, two entries
   // --------------------------------------------------------------------------
 
-  logic [2:0]        beat_write;
-  logic [2:0]        beat_read;
+  logic              beat_write;
+  logic              beat_read;
   logic [1:0]        beat_count;
-  logic [2:0][575:0] beat_entry;
+  logic [1:0][575:0] beat_entry;
   logic              beat_push;
   logic [1:0]        beat_pop;
-  logic [2:0]        beat_read_next;
-  logic [2:0]        data_select;
   logic [1:0]        beat_count_after_push;
+  logic              head_scatter;
+  logic              scatter_data_here;
+  logic              late_data;
 
   assign beat_push = lane_valid & lane_ready;
 
-  for (genvar entry = 0; entry < 3; entry++) begin : g_beat
+  for (genvar entry = 0; entry < 2; entry++) begin : g_beat
     logic         entry_clk;
     logic         entry_enable;
     logic [575:0] entry_value;
 
-    assign entry_enable = beat_push & beat_write[entry];
+    assign entry_enable = beat_push & (beat_write == 1'(entry));
 
     vlsu_clock_gate u_gate (
       .clk         (clk),
@@ -152,46 +155,45 @@ module vlsu_cmd_input (
     assign beat_entry[entry] = entry_value;
   end
 
-  assign beat_pop = vector_take ? head_needs : 2'd0;
-  assign beat_count_after_push = beat_count + {1'b0, beat_push};
+  // A scatter is taken on its index beat alone. Its data beat, if not yet
+  // here, is loaded into the stage register when it arrives, and the
+  // arbiter holds the scatter until then.
+  assign head_scatter      = head_needs == 2'd2;
+  assign scatter_data_here = beat_count == 2'd2;
+  assign late_data         = data_owed & (beat_count != 2'd0);
+  assign data_load         = (vector_take & vector_store & (head_needs != 2'd0) & (~head_scatter | scatter_data_here))
+                           | late_data;
 
-  assign beat_read_next = (beat_pop == 2'd1) ? {beat_read[1:0], beat_read[2]}
-                        : (beat_pop == 2'd2) ? {beat_read[0], beat_read[2:1]}
-                        :                      beat_read;
+  always_comb begin
+    if (vector_take) begin
+      beat_pop = (head_scatter & scatter_data_here) ? 2'd2 : {1'b0, head_needs != 2'd0};
+    end else begin
+      beat_pop = {1'b0, late_data};
+    end
+  end
+
+  assign beat_count_after_push = beat_count + {1'b0, beat_push};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_write <= 3'b001;
-      beat_read  <= 3'b001;
+      beat_write <= 1'b0;
+      beat_read  <= 1'b0;
       beat_count <= 2'd0;
+      data_owed  <= 1'b0;
     end else begin
-      if (beat_push) begin
-        beat_write <= {beat_write[1:0], beat_write[2]};
-      end
-      beat_read  <= beat_read_next;
+      beat_write <= beat_write ^ beat_push;
+      beat_read  <= beat_read ^ beat_pop[0];
       beat_count <= beat_count_after_push - beat_pop;
+      data_owed  <= vector_take ? (head_scatter & ~scatter_data_here) : (data_owed & ~late_data);
     end
   end
 
   // Pairing
-  assign vector_valid = command_full[command_read] & (beat_count >= head_needs);
-
-  // A scatter takes its indices from the head and its data from the next beat
-  assign data_select = (head_needs == 2'd2) ? {beat_read[1:0], beat_read[2]} : beat_read;
-
-  logic [575:0] index_beat;
-
-  always_comb begin
-    vector_data = '0;
-    index_beat  = '0;
-    for (int e = 0; e < 3; e++) begin
-      vector_data |= data_select[e] ? beat_entry[e] : '0;
-      index_beat  |= beat_read[e] ? beat_entry[e] : '0;
-    end
-  end
+  assign vector_valid = command_full[command_read] & ((beat_count != 2'd0) | (head_needs == 2'd0));
+  assign vector_data  = (head_scatter & ~late_data) ? beat_entry[~beat_read] : beat_entry[beat_read];
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_index
-    assign vector_index[lane] = index_beat[36*lane +: 16];
+    assign vector_index[lane] = beat_read ? beat_entry[1][36*lane +: 16] : beat_entry[0][36*lane +: 16];
   end
 
   // --------------------------------------------------------------------------
@@ -210,7 +212,7 @@ module vlsu_cmd_input (
   assign pushed_needs        = command_push ? beats_needed(cmd_data[55:54], cmd_data[56]) : 2'd0;
   assign beats_owed_next     = beats_owed + {2'b00, pushed_needs} - {3'b000, beat_push};
   assign beats_owed_positive = ~beats_owed_next[3] & (beats_owed_next != 4'd0);
-  assign beat_space_next     = (beat_count_after_push != 2'd3) | (beat_pop != 2'd0);
+  assign beat_space_next     = (beat_count_after_push != 2'd2) | (beat_pop != 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

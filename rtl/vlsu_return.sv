@@ -140,7 +140,6 @@ module vlsu_return (
   logic [SLOTS-1:0]             slot_tail;
   logic [2:0]                   complete_count;
   logic [SLOTS-1:0][15:0][31:0] slot_data;
-  logic [15:0][31:0]            head_data;
   logic                         bypass;
   logic                         output_free;
   logic                         output_load;
@@ -176,13 +175,6 @@ module vlsu_return (
     end
   end
 
-  always_comb begin
-    head_data = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      head_data |= slot_head[slot] ? slot_data[slot] : '0;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_head      <= SLOTS'(1);
@@ -203,9 +195,31 @@ module vlsu_return (
   // Load output register
   // --------------------------------------------------------------------------
 
+  // One AND-OR per bit over the head slot and the crossbar
   for (genvar lane = 0; lane < 16; lane++) begin : g_output
-    logic        lane_clk;
-    logic [31:0] lane_value;
+    logic             lane_clk;
+    logic                   from_crossbar;
+    logic [SLOTS-1:0]       from_slot;
+    logic [SLOTS:0][31:0]   source;
+    logic [SLOTS:0]         select;
+    logic [31:0]            lane_next;
+    logic [31:0]            lane_value;
+
+    assign from_crossbar = bypass & (arrive_first | arrive_lanes[lane]);
+    assign from_slot     = slot_head & {SLOTS{~from_crossbar}};
+    assign select        = {from_crossbar, from_slot};
+    assign source[SLOTS] = crossbar[lane];
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_source
+      assign source[slot] = slot_data[slot][lane];
+    end
+
+    always_comb begin
+      lane_next = 32'd0;
+      for (int s = 0; s <= SLOTS; s++) begin
+        lane_next |= select[s] ? source[s] : 32'd0;
+      end
+    end
 
     vlsu_clock_gate u_gate (
       .clk         (clk),
@@ -216,11 +230,7 @@ module vlsu_return (
     );
 
     always_ff @(posedge lane_clk) begin
-      if (bypass && (arrive_first || arrive_lanes[lane])) begin
-        lane_value <= crossbar[lane];
-      end else begin
-        lane_value <= head_data[lane];
-      end
+      lane_value <= lane_next;
     end
 
     assign load_data[32*lane +: 32] = lane_value;
