@@ -96,16 +96,14 @@ the store mask when no lane qualifies.
 The store is then handled by the first case that applies.
 
 1. The store mask is empty. Nothing changes and one credit is returned.
-2. A valid entry holds the word and is not the entry that moves to its
-   drain slot in this cycle. The store bytes replace the entry bytes under
-   the store mask, the masks are ORed, and one credit is returned.
+2. A valid entry holds the word. The store bytes replace the entry bytes
+   under the store mask, the masks are ORed, and one credit is returned.
+   The entry is not picked for the drain in this cycle (section 5.2).
 3. Otherwise the store is inserted into the lowest entry that was free at
    the start of the cycle.
 
-Case 3 includes a store to a word whose entry leaves the queue in the same
-cycle. The queue again holds one entry for the word at the end of the
-cycle. A free entry always exists in case 3, because the store holds a
-credit and the credits at the top, in flight and held by entries add up to
+A free entry always exists in case 3, because the store holds a credit and
+the credits at the top, in flight and held by entries add up to
 ``SQ_DEPTH``.
 
 4. Forwarding
@@ -131,8 +129,8 @@ drain slot.
 ---------------
 
 Each macro has one drain slot with a row, a byte mask, 64 data bits and the
-states below. A slot does nothing in a cycle in which the load uses its
-macro.
+states below. A slot does not access its macro in a cycle in which the
+load uses that macro.
 
 ====== ====================================== =================================
 State  Work when the macro is free            Work when the load takes the macro
@@ -154,7 +152,8 @@ once on different macros.
 
 In every cycle the queue moves at most one entry into its macro's drain
 slot. An entry is eligible when its slot is EMPTY at the start of the cycle,
-or is in MERGE or WRITE and writes in this cycle. The pick starts at the
+or is in MERGE or WRITE and writes in this cycle, and when the store of the
+cycle does not match it. The pick starts at the
 entry after the one last picked and takes the first eligible entry in index
 order, wrapping around. The entry is freed at the end of the cycle and its
 credit is returned.
@@ -206,7 +205,7 @@ their slot.
 7. BIST
 =======
 
-When ``bist_start`` rises, the bank waits until the queue, the drain slots,
+When ``bist_start`` is seen high, the bank waits until the queue, the drain slots,
 the capture registers and the return stage are empty. It then clears
 ``bist_fail`` and runs March C- with all-zero and all-one words on the four
 macros in parallel, and raises ``bist_done``. It lowers ``bist_done`` after
@@ -224,8 +223,10 @@ M5      up        r0           256
 ======= ========= ============ ============
 
 Each read is checked against the expected word in the next cycle, and a
-mismatch sets ``bist_fail[m]`` for its macro. A run takes 2,560 cycles plus
-the wait for the queue and two cycles at the end. ``bist_fail`` holds until
+mismatch sets ``bist_fail[m]`` for its macro. When the bank is already
+idle, ``bist_done`` rises 2,563 cycles after the first cycle in which
+``bist_start`` is high: one to leave IDLE, one to leave the wait, 2,560
+accesses and one check of the last read. ``bist_fail`` holds until
 the next run starts or the bank is reset. Requests must not arrive between
 ``bist_start`` rising and ``bist_done`` falling. BIST leaves the macro
 contents undefined.
@@ -240,11 +241,47 @@ stores are lost, and words with a store not yet written are undefined. The
 clock gates are held open during reset, so registers behind them take the
 reset as well. Data registers are not reset.
 
-9. Protocol models
+9. Size and timing
 ==================
 
-9.1 Models
-----------
+The word compare of cycle 4 is made one cycle early. In cycle 3 each entry
+word, as it will stand at the end of the cycle, is compared with
+``req_word`` and the result is registered, so ``req_word`` passes about
+four gate levels before a register, and the other inputs none.
+
+A quick synthesis (Yosys with ABC at 1,250 ps on the SS RVT and LVT
+libraries, macros as black boxes, no placement, scan or hold buffers) gives
+the cell counts below. They are estimates.
+
+================== ======= ======= =======
+Unit               8       16      24
+================== ======= ======= =======
+request            1,834   1,834   1,834
+store queue        3,364   6,560   9,851
+drain              2,634   2,634   2,634
+return             646     646     646
+BIST               352     352     352
+bank, flat         7,782   10,771  13,478
+================== ======= ======= =======
+
+The units are synthesized alone, so they add up to more than the flat
+bank. Static timing of the flat netlist at 1,250 ps with 40 ps uncertainty
+gives the worst setup slack below. The worst path runs in cycle 4 from a
+drain slot state through the pick to the slot data registers.
+
+============ ========== ========================================
+``SQ_DEPTH`` Slack (ps) Note
+============ ========== ========================================
+8            +393
+16           +103
+24           -30        +4 when ABC targets 1,150 ps
+============ ========== ========================================
+
+10. Protocol models
+===================
+
+10.1 Models
+-----------
 
 Two Murphi models check the bank protocol at the smallest size at which
 requests collide. ``make -C model/murphi`` builds both with rumur and runs
@@ -255,7 +292,7 @@ Model               Size                                 States    Run time
 =================== ==================================== ========= ==========
 ``bank_messages.m`` 3 words, 2 entries, 2 lanes,         23,046    11 s
                     2 drain writes in flight
-``bank_pipeline.m`` 3 words on 2 macros (2 rows on one), 745,008   170 s
+``bank_pipeline.m`` 3 words on 2 macros (2 rows on one), 502,056   121 s
                     2 entries, 2 bytes, 2 lanes
 =================== ==================================== ========= ==========
 
@@ -282,19 +319,19 @@ hold the stored data (which covers write order), one entry per word, credit
 conservation, that read data is used only in its valid cycle, and that
 every state can drain.
 
-9.2 What the models leave out
------------------------------
+10.2 What the models leave out
+------------------------------
 
 Data is reduced to one marked byte value, since the bank only moves bytes.
 Lane bytes are chosen in cycle 4, when they are combined, because nothing
 reads them earlier. The pipeline model has no BIST and no reset, and the
 arbiter in it grants with its count plus the registered credits. Pick
 fairness and the rate of section 5.3 are not model-checked. The rate was
-measured with a cycle model of the drain over 20,000 cycles at
-``SQ_DEPTH`` 8, 16 and 24.
+measured in a bank-level simulation of the RTL, with 5,000 requests of each
+stream at ``SQ_DEPTH`` 8, 16 and 24, and no store waited for a credit.
 
-9.3 Counterexamples
--------------------
+10.3 Counterexamples
+--------------------
 
 The final models find no error. The counterexamples below came from
 alternative rules that were tried while the design was settled, and each
@@ -303,8 +340,10 @@ is a testbench case.
 1. Store into a leaving entry. A store to word 0 was inserted in cycle 4,
    and a second store to word 0 one cycle later combined into that entry in
    the cycle in which the entry moved to its drain slot. The second store's
-   byte was lost and two credits came back for one entry. Fix: a store that
-   matches the entry picked in the same cycle is inserted as a new entry.
+   byte was lost and two credits came back for one entry. Fix: an entry
+   that the store of the cycle matches is not picked in that cycle.
+   Inserting the store as a new entry instead also passed the model, but
+   it put the pick in front of the combine in cycle 4 and missed timing.
 2. Drain slot not searched. A store to word 1 was inserted, moved to its
    drain slot one cycle later and freed, and a load of word 1 one cycle
    after that read the macro while the slot waited for it, returning the
@@ -333,7 +372,7 @@ also removed in one run, and no error followed, because the bank waits for
 its own queue. The wait is kept, since the arbiter needs its count back at
 ``SQ_DEPTH`` after BIST.
 
-10. Decisions
+11. Decisions
 =============
 
 The points below were settled in the bank where the interface leaves them
@@ -341,6 +380,7 @@ open.
 
 * One drain slot per macro, and an entry is freed when it moves into its
   slot, which loads also search.
+* An entry that a store combines into stays in the queue for that cycle.
 * A store never combines into a drain slot.
 * The pick is round-robin over entry indices, and a new store takes the
   lowest free entry.

@@ -303,8 +303,10 @@ begin
   endfor;
   picked := false;
   undefine pick;
+  -- An entry that the store of this cycle matches stays in the queue
   for e : entry_t do
-    eligible[e] := queue[e].valid & room[macro_of(queue[e].word)];
+    eligible[e] := queue[e].valid & room[macro_of(queue[e].word)]
+                   & !(capture.kind = STORE & queue[e].word = capture.word);
   endfor;
   for k : entry_t do
     candidate := (pointer + k) % SQ_DEPTH;
@@ -403,7 +405,7 @@ begin
     else
       matched := false;
       for e : entry_t do
-        if queue[e].valid & queue[e].word = w & !(picked & pick = e) then
+        if queue[e].valid & queue[e].word = w then
           matched := true;
           for b : byte_t do
             if store_mask[b] then
