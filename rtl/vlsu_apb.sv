@@ -58,13 +58,11 @@ module vlsu_apb (
   logic        bist_done;
   logic        bist_fail;
   logic [31:0] bist_fail_map;
-  logic        setup;
   logic [9:0]  offset;
   logic        access_error;
   logic [31:0] read_value;
   logic        start_pending;
 
-  assign setup  = apb_psel & ~apb_penable;
   assign offset = apb_paddr[11:2];
 
   always_comb begin
@@ -97,7 +95,12 @@ module vlsu_apb (
   end
 
   // Responses are registered in the setup phase and shown in the access
-  // phase, so the slave needs no wait state.
+  // phase, so the slave needs no wait state. An access phase whose setup
+  // fell in the APB reset is answered one cycle later instead.
+  logic respond;
+
+  assign respond = apb_psel & ~(apb_penable & apb_pready);
+
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       apb_pready    <= 1'b0;
@@ -105,10 +108,10 @@ module vlsu_apb (
       apb_prdata    <= 32'd0;
       start_pending <= 1'b0;
     end else begin
-      apb_pready    <= setup;
-      apb_pslverr   <= setup & access_error;
-      apb_prdata    <= (setup & ~access_error & ~apb_pwrite) ? read_value : 32'd0;
-      start_pending <= setup & ~access_error & (offset == OFFSET_BIST_CTRL) & apb_pwdata[0];
+      apb_pready    <= respond;
+      apb_pslverr   <= respond & access_error;
+      apb_prdata    <= (respond & ~access_error & ~apb_pwrite) ? read_value : 32'd0;
+      start_pending <= respond & ~access_error & (offset == OFFSET_BIST_CTRL) & apb_pwdata[0];
     end
   end
 
@@ -119,7 +122,7 @@ module vlsu_apb (
   logic start;
   logic result_ready;
 
-  assign start        = start_pending & apb_psel & apb_penable & ~bist_busy;
+  assign start        = start_pending & apb_psel & apb_penable & apb_pready & ~bist_busy;
   assign result_ready = bist_busy & bist_request & acknowledge;
 
   always_ff @(posedge pclk) begin
