@@ -117,28 +117,33 @@ module vlsu_cmd_input (
   assign head_needs    = beats_needed(vector_mode, vector_store);
 
   // --------------------------------------------------------------------------
-  // Lane beat buffer, two entries
+  // Lane beat buffer, three entries
   // --------------------------------------------------------------------------
 
-  logic              beat_write;
-  logic              beat_read;
+  // The third entry holds a beat for the command after a scatter whose two
+  // beats wait behind older commands, which two entries would stall.
+  logic [2:0]        beat_write;
+  logic [2:0]        beat_read;
+  logic [2:0]        beat_next;
   logic [1:0]        beat_count;
-  logic [1:0][575:0] beat_entry;
+  logic [2:0][575:0] beat_entry;
   logic              beat_push;
   logic [1:0]        beat_pop;
   logic [1:0]        beat_count_after_push;
   logic              head_scatter;
   logic              scatter_data_here;
   logic              late_data;
+  logic [2:0]        data_select;
 
   assign beat_push = lane_valid & lane_ready;
+  assign beat_next = {beat_read[1:0], beat_read[2]};
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_beat
+  for (genvar entry = 0; entry < 3; entry++) begin : g_beat
     logic         entry_clk;
     logic         entry_enable;
     logic [575:0] entry_value;
 
-    assign entry_enable = beat_push & (beat_write == 1'(entry));
+    assign entry_enable = beat_push & beat_write[entry];
 
     vlsu_clock_gate u_gate (
       .clk         (clk),
@@ -159,7 +164,7 @@ module vlsu_cmd_input (
   // here, is loaded into the stage register when it arrives, and the
   // arbiter holds the scatter until then.
   assign head_scatter      = head_needs == 2'd2;
-  assign scatter_data_here = beat_count == 2'd2;
+  assign scatter_data_here = beat_count >= 2'd2;
   assign late_data         = data_owed & (beat_count != 2'd0);
   assign data_load         = (vector_take & vector_store & (head_needs != 2'd0) & (~head_scatter | scatter_data_here))
                            | late_data;
@@ -176,13 +181,19 @@ module vlsu_cmd_input (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_write <= 1'b0;
-      beat_read  <= 1'b0;
+      beat_write <= 3'b001;
+      beat_read  <= 3'b001;
       beat_count <= 2'd0;
       data_owed  <= 1'b0;
     end else begin
-      beat_write <= beat_write ^ beat_push;
-      beat_read  <= beat_read ^ beat_pop[0];
+      if (beat_push) begin
+        beat_write <= {beat_write[1:0], beat_write[2]};
+      end
+      if (beat_pop == 2'd1) begin
+        beat_read <= beat_next;
+      end else if (beat_pop == 2'd2) begin
+        beat_read <= {beat_next[1:0], beat_next[2]};
+      end
       beat_count <= beat_count_after_push - beat_pop;
       data_owed  <= vector_take ? (head_scatter & ~scatter_data_here) : (data_owed & ~late_data);
     end
@@ -190,10 +201,19 @@ module vlsu_cmd_input (
 
   // Pairing
   assign vector_valid = command_full[command_read] & ((beat_count != 2'd0) | (head_needs == 2'd0));
-  assign vector_data  = (head_scatter & ~late_data) ? beat_entry[~beat_read] : beat_entry[beat_read];
+  assign data_select  = (head_scatter & ~late_data) ? beat_next : beat_read;
+
+  always_comb begin
+    vector_data = '0;
+    for (int e = 0; e < 3; e++) begin
+      vector_data |= data_select[e] ? beat_entry[e] : '0;
+    end
+  end
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_index
-    assign vector_index[lane] = beat_read ? beat_entry[1][36*lane +: 16] : beat_entry[0][36*lane +: 16];
+    assign vector_index[lane] = (beat_read[0] ? beat_entry[0][36*lane +: 16] : 16'd0)
+                              | (beat_read[1] ? beat_entry[1][36*lane +: 16] : 16'd0)
+                              | (beat_read[2] ? beat_entry[2][36*lane +: 16] : 16'd0);
   end
 
   // --------------------------------------------------------------------------
@@ -212,7 +232,7 @@ module vlsu_cmd_input (
   assign pushed_needs        = command_push ? beats_needed(cmd_data[55:54], cmd_data[56]) : 2'd0;
   assign beats_owed_next     = beats_owed + {2'b00, pushed_needs} - {3'b000, beat_push};
   assign beats_owed_positive = ~beats_owed_next[3] & (beats_owed_next != 4'd0);
-  assign beat_space_next     = (beat_count_after_push != 2'd2) | (beat_pop != 2'd0);
+  assign beat_space_next     = (beat_count_after_push != 2'd3) | (beat_pop != 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
