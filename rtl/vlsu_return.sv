@@ -108,23 +108,24 @@ module vlsu_return (
   // unperformed lanes on the first cycle of a vector.
   logic [15:0][31:0] crossbar;
   logic [15:0]       lane_write;
-  logic [15:0][31:0] rsp_half;
+  logic [15:0][31:0] rsp_halves;
 
-  assign rsp_half = rsp_data;
+  assign rsp_halves = rsp_data;
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_crossbar
     logic [15:0] source;
     logic [31:0] value;
 
-    for (genvar half = 0; half < 16; half++) begin : g_source
-      assign source[half] = arrive_lanes[lane] & rsp_valid[half / 2]
-                          & (arrive_bank[lane] == 3'(half / 2)) & (arrive_half[lane] == 1'(half % 2));
+    // Half index is bank * 2 + half
+    for (genvar index = 0; index < 16; index++) begin : g_source
+      assign source[index] = arrive_lanes[lane] & rsp_valid[index / 2]
+                           & (arrive_bank[lane] == 3'(index / 2)) & (arrive_half[lane] == 1'(index % 2));
     end
 
     always_comb begin
       value = 32'd0;
-      for (int half = 0; half < 16; half++) begin
-        value |= source[half] ? rsp_half[half] : 32'd0;
+      for (int i = 0; i < 16; i++) begin
+        value |= source[i] ? rsp_halves[i] : 32'd0;
       end
     end
 
