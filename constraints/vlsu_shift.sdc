@@ -1,0 +1,92 @@
+# ============================================================================
+# vlsu_shift.sdc : top level in scan shift mode
+# ============================================================================
+
+# Times in ps, capacitances in fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk  -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 40 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The macro has a typical view only, so it is derated by 10% at every
+# corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells -quiet */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells -quiet */fakeram_256x64]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb  [at_mean_arrival pclk]
+
+# Command and completion, north edge
+set_input_delay  {*}$core -max 625 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay  {*}$core -min 0   [get_ports {cmd_valid cmd_data[*]}]
+set_output_delay {*}$core -max 680 [get_ports {cmd_ready cpl_*}]
+set_output_delay {*}$core -min 0   [get_ports {cmd_ready cpl_*}]
+
+# Lane and load data, west edge
+set_input_delay  {*}$core -max 500 [get_ports {lane_valid lane_data[*] load_ready}]
+set_input_delay  {*}$core -min 0   [get_ports {lane_valid lane_data[*] load_ready}]
+set_output_delay {*}$core -max 560 [get_ports {lane_ready load_valid load_data[*]}]
+set_output_delay {*}$core -min 0   [get_ports {lane_ready load_valid load_data[*]}]
+
+# APB, north edge
+set_input_delay  {*}$apb -max 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay  {*}$apb -min 0    [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb -min 0    [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# Scan, south edge. Chain 47 runs on pclk, the others on clk. The budgets
+# are those of the command port, which leave ample margin at 10 ns.
+set_input_delay  {*}$core -max 625 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$core -max 680 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Clock crossing
+# ----------------------------------------------------------------------------
+
+# clk and pclk are asynchronous. Every signal between them enters a
+# two-register synchronizer or is held stable by the BIST handshake, so only
+# the delay into the far domain is bounded. The bound is that of the
+# functional mode, and hold has no meaning between the two.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Raw resets
+# ----------------------------------------------------------------------------
+
+# rst_n and presetn are asynchronous and each enters the synchronizer of its
+# own domain. Their bounds are those of the functional mode, and hold has
+# no meaning for them.
+set_max_delay 1250  -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports {rst_n presetn}]
