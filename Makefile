@@ -1,0 +1,178 @@
+# ============================================================================
+# Makefile : flow, checks and model runs of the Aldhibah VLSU
+# ============================================================================
+
+SHELL    := /bin/bash
+THREADS  ?= 8
+SQ_DEPTH ?= 24
+
+.PHONY: test synth-bank place-bank report-bank picture-bank check-bank-floorplan \
+        ci-flow early early-bank early-top synth-top signoff-quick model bench sq8
+.DELETE_ON_ERROR:
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Bank partition
+# ----------------------------------------------------------------------------
+
+include flow/vlsu_bank/rtl.mk
+
+BANK_WORK    ?= build/flow/vlsu_bank
+BANK_VARIANT  = sq$(SQ_DEPTH)
+BANK_CONFIG   = flow/vlsu_bank/config.mk
+BANK_RESULTS  = $(BANK_WORK)/results/asap7/vlsu_bank/$(BANK_VARIANT)
+BANK_REPORTS  = $(BANK_WORK)/reports/asap7/vlsu_bank/$(BANK_VARIANT)
+BANK_STAMPS   = $(BANK_WORK)/stamps/$(BANK_VARIANT)
+
+# The platform's list with DFFHQx4 added, which has no scan twin. It must be
+# given on the command line, since the platform overwrites the design's.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(abspath $(BANK_CONFIG)) WORK_HOME=$(abspath $(BANK_WORK)) \
+            FLOW_VARIANT=$(BANK_VARIANT) SQ_DEPTH=$(SQ_DEPTH) NUM_CORES=$(THREADS) \
+            DONT_USE_CELLS="$(DONT_USE)"
+
+BANK_SYNTH_INPUTS = $(BANK_RTL) $(BANK_CONFIG)@Synthesis $(BANK_CONFIG)@Corners \
+                    flow/vlsu_bank/rtl.mk constraints/vlsu_bank_func.sdc \
+                    SQ_DEPTH=$(SQ_DEPTH) "DONT_USE=$(DONT_USE)"
+BANK_FLOORPLAN_INPUTS = $(BANK_CONFIG)@Floorplan flow/lib/scan_swap.tcl flow/lib/set_rc.tcl \
+                        flow/vlsu_bank/pins.tcl flow/vlsu_bank/floorplan.tcl flow/vlsu_bank/pdn.tcl
+BANK_PLACE_INPUTS = $(BANK_CONFIG)@Placement flow/lib/set_rc.tcl
+
+$(BANK_STAMPS)/%.sha: FORCE
+	@scripts/stamp.sh $@ $(BANK_$(shell echo $* | tr a-z A-Z)_INPUTS)
+
+# Synthesis and the cell count by unit
+synth-bank: $(BANK_STAMPS)/synth.done
+
+$(BANK_STAMPS)/synth.done: $(BANK_STAMPS)/synth.sha
+	$(BANK_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	scripts/cell_count.py --stat $(BANK_REPORTS)/synth_stat.txt | tee $(BANK_REPORTS)/cell_count_synth.txt
+	touch $@
+
+# Floorplan, macros, pins, taps and power grid
+$(BANK_STAMPS)/floorplan.done: $(BANK_STAMPS)/synth.done $(BANK_STAMPS)/floorplan.sha
+	$(BANK_ORFS) do-floorplan
+	touch $@
+
+# Global and detailed placement, then reports, picture and floorplan check
+place-bank: $(BANK_STAMPS)/place.done report-bank picture-bank check-bank-floorplan
+
+$(BANK_STAMPS)/place.done: $(BANK_STAMPS)/floorplan.done $(BANK_STAMPS)/place.sha
+	$(BANK_ORFS) do-place
+	touch $@
+
+BANK_PLACE_REPORT = $(BANK_REPORTS)/place
+
+report-bank: $(BANK_PLACE_REPORT)/summary.txt
+
+$(BANK_PLACE_REPORT)/summary.txt: $(BANK_STAMPS)/place.done
+	$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/lib/report_timing.tcl) \
+	  REPORT_STAGE=3_place REPORT_DIR=$(abspath $(BANK_PLACE_REPORT))
+	openroad -python -exit scripts/cell_count.py --odb $(BANK_RESULTS)/3_place.odb \
+	  | tee $(BANK_PLACE_REPORT)/cell_count.txt
+
+picture-bank: $(BANK_PLACE_REPORT)/3_place.png
+
+$(BANK_PLACE_REPORT)/3_place.png: $(BANK_STAMPS)/place.done
+	$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/lib/congestion.tcl) \
+	  REPORT_STAGE=3_place REPORT_DIR=$(abspath $(BANK_PLACE_REPORT))
+	klayout -zz -r flow/lib/layout_picture.py \
+	  -rd def=$(BANK_PLACE_REPORT)/3_place.def \
+	  -rd congestion=$(BANK_PLACE_REPORT)/congestion.rpt \
+	  -rd png=$(BANK_PLACE_REPORT)/3_place.png
+
+check-bank-floorplan: $(BANK_STAMPS)/place.done
+	openroad -python -exit scripts/check_floorplan.py \
+	  --odb $(BANK_RESULTS)/3_place.odb --config $(BANK_CONFIG)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The bank from a clean folder through placement, then the checks that the
+# placed database must pass.
+CI_WORK = build/ci/vlsu_bank
+
+ci-flow:
+	rm -rf $(CI_WORK)
+	$(MAKE) --no-print-directory BANK_WORK=$(CI_WORK) place-bank
+	$(MAKE) --no-print-directory BANK_WORK=$(CI_WORK) ci-checks
+
+.PHONY: ci-checks
+ci-checks:
+	$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/lib/ci_checks.tcl) \
+	  CI_SDC=$(abspath constraints/vlsu_bank_func.sdc) RUN_LOG_NAME_STEM=ci_checks
+	@if grep -E "WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" \
+	    $(BANK_WORK)/logs/asap7/vlsu_bank/$(BANK_VARIANT)/ci_checks.log; then \
+	  echo "ci-checks: a constraint matches nothing"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+# Synthesis of the top with the banks as black boxes, for the early check.
+# The macro's Liberty is given in place of the bank views only so that the
+# parser knows fakeram_256x64.
+TOP_WORK    = build/flow/vlsu
+TOP_RESULTS = $(TOP_WORK)/results/asap7/vlsu/early
+TOP_STAMPS  = $(TOP_WORK)/stamps
+TOP_RTL     = $(sort $(wildcard rtl/*.sv))
+TOP_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(abspath flow/vlsu/config.mk) WORK_HOME=$(abspath $(TOP_WORK)) \
+              FLOW_VARIANT=early NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+              VERILOG_FILES="$(abspath $(TOP_RTL))" SDC_FILE=$(abspath constraints/vlsu_func.sdc) \
+              SYNTH_HDL_FRONTEND=slang SYNTH_BLACKBOXES=vlsu_bank BANK_LEF= \
+              BANK_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+synth-top: $(TOP_STAMPS)/synth.done
+
+# Yosys keeps the parameters of a black box on its instances, which the
+# timer cannot read, so they are dropped from the netlist for the checks.
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	perl -0pe 's/vlsu_bank #\((?:[^()]|\([^()]*\))*\)/vlsu_bank/g' \
+	  $(TOP_RESULTS)/1_2_yosys.v > $(TOP_RESULTS)/synth.v
+	touch $@
+
+$(TOP_STAMPS)/synth.sha: FORCE
+	@scripts/stamp.sh $@ $(TOP_RTL) flow/vlsu/config.mk constraints/vlsu_func.sdc "DONT_USE=$(DONT_USE)"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+early: early-bank early-top
+
+early-bank: $(BANK_STAMPS)/place.done
+	signoff run signoff/vlsu_bank.toml --early $(BANK_RESULTS)/3_place.odb
+
+early-top: synth-top
+	signoff run signoff/vlsu.toml --early $(TOP_RESULTS)/synth.v
+
+signoff-quick:
+	signoff run signoff/vlsu.toml --only lock,design,bench
+	signoff run signoff/vlsu_bank.toml --only lock,design
+
+# Every step runs, and any failure fails the whole.
+test:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-quick || status=1; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	$(MAKE) --no-print-directory BANK_WORK=$(CI_WORK) early || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Models and benches
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model/murphi
+
+bench:
+	tests/run_bench.sh
+
+sq8:
+	tests/run_sq8.sh
