@@ -252,12 +252,96 @@ def errors(case):
     case.drain()
 
 
+def word_address(bank, macro, row):
+    """Byte address of the word at a bank, hashed macro number and row."""
+    row_sum = sum((row >> shift) & 3 for shift in (0, 2, 4, 6))
+    low_field = (macro - row_sum) % 4
+    return (row << 8) | (low_field << 6) | (bank << 3)
+
+
+def bank_counterexamples(case):
+    # Numbered as in the bank chapter of the specification, counterexamples 1 to 6
+    bank = 3
+
+    # 1: second store to a word whose entry leaves for its drain slot
+    for spacing in range(4):
+        for repeat in range(3):
+            address = word_address(bank, repeat, 16 * spacing + repeat)
+            case.word_store(address, case.random.getrandbits(64), 0x0F)
+            case.gap(spacing)
+            case.word_store(address, case.random.getrandbits(64), 0xF1)
+            case.word_load(address)
+            case.gap(6)
+            case.word_load(address)
+    case.drain()
+
+    # 2: load of a word that waits in its drain slot
+    for spacing in range(8):
+        address = word_address(bank, spacing % 4, 100 + spacing)
+        case.word_store(address, case.random.getrandbits(64), 0x3C)
+        case.gap(spacing)
+        case.word_load(address)
+    case.drain()
+
+    # 3: partial store to a word whose full write is held back by loads
+    for between in range(4):
+        target = word_address(bank, 1, 140 + between)
+        other = word_address(bank, 1, 150 + between)
+        case.word_store(other, case.random.getrandbits(64))
+        case.drain()
+        case.word_store(target, case.random.getrandbits(64))
+        for _ in range(between):
+            case.word_load(other)
+        case.word_store(target, case.random.getrandbits(64), 0x81)
+        for _ in range(6):
+            case.word_load(other)
+        case.word_load(target)
+        case.gap(8)
+        case.word_load(target)
+    case.drain()
+
+    # 4: load of another row of the macro whose drain slot is busy
+    for spacing in range(5):
+        first_row = word_address(bank, 0, 2 * spacing)
+        second_row = word_address(bank, 0, 2 * spacing + 1)
+        case.word_store(second_row, case.random.getrandbits(64))
+        case.drain()
+        case.word_store(first_row, case.random.getrandbits(64), 0x5A)
+        case.gap(spacing)
+        case.word_load(second_row)
+        case.word_load(first_row)
+    case.drain()
+
+    # 5: stores with no byte enabled, more than any queue depth
+    for repeat in range(40):
+        address = word_address(bank, repeat % 4, 180 + repeat // 4)
+        case.word_store(address, case.random.getrandbits(64), 0x00)
+    for repeat in range(40):
+        address = word_address(bank, repeat % 4, 200 + repeat // 4)
+        case.word_store(address, case.random.getrandbits(64), 0xFF)
+        case.word_load(address)
+    case.drain()
+
+    # 6: many-lane stores to one word each, more than any queue depth
+    for repeat in range(48):
+        address = word_address(bank, repeat % 4, 220 + repeat // 4)
+        command = vm.Command(store=True, mode=vm.MODE_STRIDED, base=address,
+                             stride=0)
+        case.issue(command, [vm.make_beat(case.random_values(),
+                                          case.random_enables())])
+    for repeat in range(48):
+        address = word_address(bank, repeat % 4, 220 + repeat // 4)
+        case.word_load(address)
+    case.drain()
+
+
 CASES = [
     ("store_load_masks", store_load_masks),
     ("lane_alignment", lane_alignment),
     ("duplicate_lanes", duplicate_lanes),
     ("zeros_over_ones", zeros_over_ones),
     ("errors", errors),
+    ("bank_counterexamples", bank_counterexamples),
 ]
 
 

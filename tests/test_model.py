@@ -201,6 +201,12 @@ class Generator(unittest.TestCase):
                       if line and not line.startswith("//")]
             self.assertEqual(listed, names)
 
+    def test_word_address(self):
+        for bank, macro, row in ((3, 0, 0), (3, 1, 140), (5, 2, 255), (0, 3, 77)):
+            address = gen_cases.word_address(bank, macro, row)
+            self.assertEqual((vm.bank_of(address), vm.macro_of(address),
+                              vm.row_of(address)), (bank, macro, row))
+
     def test_beats_follow_commands(self):
         records = read_records(ROOT / "tests" / "cases" / "errors.hex")
         owed = 0
