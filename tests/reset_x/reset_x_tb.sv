@@ -34,7 +34,7 @@ module reset_x_tb #(
   localparam int TOP_SIGNALS  = 9;
   localparam int BANK_SIGNALS = 5;
   localparam int SIGNALS      = TOP_SIGNALS + 8 * BANK_SIGNALS;
-  localparam int MAX_LOADS    = 16;
+  localparam int RECORDS      = 16;
 
   localparam int PHASE_RESET   = 0;
   localparam int PHASE_SETTLE  = 1;
@@ -308,27 +308,27 @@ module reset_x_tb #(
     for (int word = 0; word < 16384; word++) memory[word] = 'x;
   end
 
-  logic [511:0] expected_load [MAX_LOADS];
-  int           expected_tag  [MAX_LOADS];
-  logic [5:0]   expected_cpl  [MAX_LOADS];
+  logic [511:0] expected_load [RECORDS];
+  int           expected_tag  [RECORDS];
+  logic [5:0]   expected_cpl  [RECORDS];
   int           loads_sent       = 0;
   int           commands_sent    = 0;
-  logic [511:0] received_load [MAX_LOADS];
-  int           received_cycle [MAX_LOADS];
-  logic [5:0]   received_tag [MAX_LOADS];
-  logic         received_error [MAX_LOADS];
+  logic [511:0] received_load [RECORDS];
+  int           received_cycle [RECORDS];
+  logic [5:0]   received_tag [RECORDS];
+  logic         received_error [RECORDS];
   int           loads_received   = 0;
   int           cpls_received    = 0;
 
   // Transfers and completions are taken at the edge, before the outputs move
   always @(posedge clk) begin
     if (phase == PHASE_TRAFFIC) begin
-      if (load_valid === 1'b1 && load_ready === 1'b1 && loads_received < MAX_LOADS) begin
+      if (load_valid === 1'b1 && load_ready === 1'b1 && loads_received < RECORDS) begin
         received_load[loads_received]  = load_data;
         received_cycle[loads_received] = cycle;
         loads_received++;
       end
-      if (cpl_valid === 1'b1 && cpls_received < MAX_LOADS) begin
+      if (cpl_valid === 1'b1 && cpls_received < RECORDS) begin
         received_tag[cpls_received]   = cpl_tag;
         received_error[cpls_received] = cpl_error;
         cpls_received++;
@@ -339,6 +339,12 @@ module reset_x_tb #(
   // Known data, distinct for every address
   function automatic logic [31:0] pattern(input logic [15:0] address);
     pattern = 32'h9E37_79B9 * ({16'd0, address} + 32'd1);
+  endfunction
+
+  function automatic logic [15:0] lanes_differ(input logic [511:0] seen, input logic [511:0] wanted);
+    for (int lane = 0; lane < 16; lane++) begin
+      lanes_differ[lane] = seen[32*lane +: 32] !== wanted[32*lane +: 32];
+    end
   endfunction
 
   // ==========================================================================
@@ -597,8 +603,8 @@ module reset_x_tb #(
     end
 
     // Completions
-    check("completion count", cpls_received == commands_sent,
-          $sformatf("%0d completions for %0d commands", cpls_received, commands_sent));
+    check("completion count", cpls_received == COMMANDS,
+          $sformatf("%0d completions for %0d commands", cpls_received, COMMANDS));
     for (int entry = 0; entry < cpls_received && entry < commands_sent; entry++) begin
       check($sformatf("completion %0d, tag %0d without error", entry, expected_cpl[entry]),
             received_tag[entry] === expected_cpl[entry] && received_error[entry] === 1'b0,
@@ -608,11 +614,5 @@ module reset_x_tb #(
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
-
-  function automatic logic [15:0] lanes_differ(input logic [511:0] seen, input logic [511:0] wanted);
-    for (int lane = 0; lane < 16; lane++) begin
-      lanes_differ[lane] = seen[32*lane +: 32] !== wanted[32*lane +: 32];
-    end
-  endfunction
 
 endmodule
