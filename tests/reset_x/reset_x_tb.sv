@@ -308,17 +308,17 @@ module reset_x_tb #(
     for (int word = 0; word < 16384; word++) memory[word] = 'x;
   end
 
-  logic [511:0] expected_load [RECORDS];
-  int           expected_tag  [RECORDS];
-  logic [5:0]   expected_cpl  [RECORDS];
-  int           loads_sent       = 0;
-  int           commands_sent    = 0;
-  logic [511:0] received_load [RECORDS];
+  logic [511:0] expected_load  [RECORDS];
+  int           expected_tag   [RECORDS];
+  logic [5:0]   expected_cpl   [RECORDS];
+  logic [511:0] received_load  [RECORDS];
   int           received_cycle [RECORDS];
-  logic [5:0]   received_tag [RECORDS];
+  logic [5:0]   received_tag   [RECORDS];
   logic         received_error [RECORDS];
-  int           loads_received   = 0;
-  int           cpls_received    = 0;
+  int           loads_sent     = 0;
+  int           commands_sent  = 0;
+  int           loads_received = 0;
+  int           cpls_received  = 0;
 
   // Transfers and completions are taken at the edge, before the outputs move
   always @(posedge clk) begin
