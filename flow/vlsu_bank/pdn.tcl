@@ -31,12 +31,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macro grid
 # ----------------------------------------------------------------------------
 
-# The macro's supply pins are M4 bars across its width. The M5 straps cross
-# them at the core grid's pitch.
+# The macro's supply pins are M4 bars across its width that stop 48 nm
+# short of its sides. Its M5 straps keep the core grid's pitch but start
+# 2 um in, so that no strap pair overhangs a side, where it would get no
+# via to the bars.
 define_pdn_grid -name macro -voltage_domains CORE -macro -cells fakeram_256x64 \
   -orient {R0 MY MX R180} -halo {1.08 1.08 1.08 1.08}
 
-add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
 
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
