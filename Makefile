@@ -153,8 +153,10 @@ early-top: synth-top
 	signoff run signoff/vlsu.toml --early $(TOP_RESULTS)/synth.v
 
 signoff-quick:
-	signoff run signoff/vlsu.toml --only lock,design,bench
-	signoff run signoff/vlsu_bank.toml --only lock,design
+	status=0; \
+	signoff run signoff/vlsu.toml --only lock,design,bench || status=1; \
+	signoff run signoff/vlsu_bank.toml --only lock,design || status=1; \
+	exit $$status
 
 # Every step runs, and any failure fails the whole.
 test:

@@ -94,5 +94,8 @@ top and ``--only lock,design`` on the bank. On the top the bench passed
 16 of 16 items (``unit_stride_per_kcycle`` 1000, ``load_latency_cycles``
 7, ``gather_excess_cycles`` 0), and the design check failed one item,
 because the top's design description does not list ``vlsu_bank`` among its
-macros, which a hardened block must be. ``make test`` therefore fails until
-that list is amended. Every other step of it passed, in 9 min 14 s.
+macros, which a hardened block must be. On the bank the design check fails
+too, because the top instantiates ``vlsu_bank`` with a parameter override
+(``rtl/vlsu.sv``, line 239), which the bench of a hardened block may not
+have. ``make test`` therefore fails until both are amended. Every other
+step of it passed, in 9 min 14 s.
