@@ -116,29 +116,32 @@ ci-checks:
 # Synthesis of the top with the banks as black boxes, for the early check.
 # The macro's Liberty is given in place of the bank views only so that the
 # parser knows fakeram_256x64.
-TOP_WORK    = build/flow/vlsu
-TOP_RESULTS = $(TOP_WORK)/results/asap7/vlsu/early
-TOP_STAMPS  = $(TOP_WORK)/stamps
-TOP_RTL     = $(sort $(wildcard rtl/*.sv))
-TOP_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-              DESIGN_CONFIG=$(abspath flow/vlsu/config.mk) WORK_HOME=$(abspath $(TOP_WORK)) \
-              FLOW_VARIANT=early NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
-              VERILOG_FILES="$(abspath $(TOP_RTL))" SDC_FILE=$(abspath constraints/vlsu_func.sdc) \
-              SYNTH_HDL_FRONTEND=slang SYNTH_BLACKBOXES=vlsu_bank BANK_LEF= \
-              BANK_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+TOP_SYNTH_WORK    = build/flow/vlsu
+TOP_SYNTH_RESULTS = $(TOP_SYNTH_WORK)/results/asap7/vlsu/early
+TOP_SYNTH_STAMPS  = $(TOP_SYNTH_WORK)/stamps
+TOP_RTL           = $(sort $(wildcard rtl/*.sv))
+TOP_SYNTH_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                    DESIGN_CONFIG=$(abspath flow/vlsu/config.mk) WORK_HOME=$(abspath $(TOP_SYNTH_WORK)) \
+                    FLOW_VARIANT=early NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+                    VERILOG_FILES="$(abspath $(TOP_RTL))" SDC_FILE=$(abspath constraints/vlsu_func.sdc) \
+                    SYNTH_HDL_FRONTEND=slang SYNTH_BLACKBOXES=vlsu_bank BANK_LEF= \
+                    BANK_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-synth-top: $(TOP_STAMPS)/synth.done
+synth-top: $(TOP_SYNTH_STAMPS)/synth.done
 
 # Yosys keeps the parameters of a black box on its instances, which the
 # timer cannot read, so they are dropped from the netlist for the checks.
-$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+$(TOP_SYNTH_STAMPS)/synth.done: $(TOP_SYNTH_STAMPS)/synth.sha
+	$(TOP_SYNTH_ORFS) do-yosys-canonicalize do-yosys
 	perl -0pe 's/vlsu_bank #\((?:[^()]|\([^()]*\))*\)/vlsu_bank/g' \
-	  $(TOP_RESULTS)/1_2_yosys.v > $(TOP_RESULTS)/synth.v
+	  $(TOP_SYNTH_RESULTS)/1_2_yosys.v > $(TOP_SYNTH_RESULTS)/synth.v
 	touch $@
 
-$(TOP_STAMPS)/synth.sha: FORCE
+$(TOP_SYNTH_STAMPS)/synth.sha: FORCE
 	@scripts/stamp.sh $@ $(TOP_RTL) flow/vlsu/config.mk constraints/vlsu_func.sdc "DONT_USE=$(DONT_USE)"
+
+# Floorplan and placement of the top
+-include flow/vlsu/top.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -150,7 +153,7 @@ early-bank: $(BANK_STAMPS)/place.done
 	signoff run signoff/vlsu_bank.toml --early $(BANK_RESULTS)/3_place.odb
 
 early-top: synth-top
-	signoff run signoff/vlsu.toml --early $(TOP_RESULTS)/synth.v
+	signoff run signoff/vlsu.toml --early $(TOP_SYNTH_RESULTS)/synth.v
 
 signoff-quick:
 	status=0; \
