@@ -1306,27 +1306,35 @@ module vlsu_tb;
 
   // Aligned loads and partial-mask stores, one per cycle
   task automatic test_workload();
-    command_t command;
-    bit       store;
+    command_t    command;
+    bit          store;
+    bit          sequential;
+    logic [15:0] base;
+    sequential      = $test$plusargs("sequential");
+    base            = 16'(8 * random_below(8192));
     measure_latency = 1'b1;
     for (int n = 0; n < command_count; n++) begin
-      store   = chance(store_percent);
-      command = new_command(store, MODE_UNIT, 16'(8 * random_below(8192)), '0, 16'hFFFF);
+      store = chance(store_percent);
+      if (!sequential) base = 16'(8 * random_below(8192));
+      command = new_command(store, MODE_UNIT, base, '0, 16'hFFFF);
       if (store) command.data_beat = make_beat(random_values(), 64'(random64()));
       command.rate = 1'b1;
       send(command);
+      base = base + 16'd64;
     end
     wait_idle("workload");
-    report_rate();
+    $display("FIGURE unit_stride_per_kcycle %0d", phase_rate());
+    if (latency_max < 0) latency_probe();
   endtask
 
-  function automatic void report_rate();
-    if (rate_count < 2 || rate_last == rate_first) begin
-      fail("unit-stride rate not measured");
-      return;
-    end
-    $display("FIGURE unit_stride_per_kcycle %0d",
-             (1000 * (rate_count - 1)) / (rate_last - rate_first));
+  // Rate of the commands counted since the last call
+  function automatic int phase_rate();
+    int rate;
+    rate = 0;
+    if (rate_count < 2 || rate_last == rate_first) fail("unit-stride rate not measured");
+    else rate = int'((1000 * (rate_count - 1)) / (rate_last - rate_first));
+    rate_count = 0;
+    return rate;
   endfunction
 
   // Strided and unaligned unit-stride traffic in a small region
@@ -1402,6 +1410,8 @@ module vlsu_tb;
     logic [15:0] base;
     logic [15:0] pitch;
     bit          consecutive;
+    int          pitch_rate;
+    int          store_rate;
 
     // Every lane in one bank
     bank = random_below(8);
@@ -1440,8 +1450,20 @@ module vlsu_tb;
       send(command);
     end
     wait_idle("256-byte pitch");
-    report_rate();
+    pitch_rate      = phase_rate();
     measure_latency = 1'b0;
+
+    // Partial-mask stores on random words, one per cycle
+    for (int n = 0; n < command_count; n++) begin
+      command = new_command(1'b1, MODE_UNIT, 16'(8 * random_below(8192)), '0, 16'hFFFF);
+      command.data_beat = make_beat(random_values(), 64'(random64()));
+      command.rate = 1'b1;
+      send(command);
+    end
+    wait_idle("store stream");
+    store_rate = phase_rate();
+    $display("BENCH unit-stride rate %0d at a 256-byte pitch, %0d for stores alone", pitch_rate, store_rate);
+    $display("FIGURE unit_stride_per_kcycle %0d", pitch_rate < store_rate ? pitch_rate : store_rate);
 
     // Long run to one bank, then SQ_DEPTH one-word stores back to back
     bank = random_below(8);
@@ -1782,6 +1804,31 @@ module vlsu_tb;
     latency_probe();
   endtask
 
+  // A BIST with a reset at a set cycle from where its ports reopened
+  task automatic bist_reset_at_end(input longint length, input int offset,
+                                   input bit apb_only);
+    logic [31:0] rdata;
+    bit          error;
+    wait_idle("sweep");
+    bist_start(1'b0);
+    while (cycle < bist_start_cycle + length + offset) @(posedge clk);
+    if (apb_only) begin
+      apb_reset_assert();
+      wait_pclk(APB_RESET_MIN);
+      apb_reset_release();
+      while (bist_phase != 0) @(posedge clk);
+    end else begin
+      core_reset(CORE_RESET_MIN);
+    end
+    wait_core_status(1'b0);
+    wait_pclk(8);
+    apb_read(REG_BIST_STATUS, rdata, error);
+    if (error || rdata[0] || rdata[2]) begin
+      fail($sformatf("BIST_STATUS %03b after a reset at BIST end offset %0d", rdata[2:0], offset));
+    end
+    check_no_bist(20);
+  endtask
+
   // Resets alone and together at their minimum, and over the BIST handshake
   task automatic test_resets();
     bit          traffic_on;
@@ -1790,11 +1837,9 @@ module vlsu_tb;
     longint      bist_length;
     int          start_points;
     int          apb_points;
-    int          done_points;
 
-    if (!$value$plusargs("start_points=%d", start_points)) start_points = 12;
+    if (!$value$plusargs("start_points=%d", start_points)) start_points = 32;
     if (!$value$plusargs("apb_points=%d", apb_points)) apb_points = 6;
-    if (!$value$plusargs("done_points=%d", done_points)) done_points = 6;
 
     profile_default();
     apb_register_checks();
@@ -1859,26 +1904,15 @@ module vlsu_tb;
       end
     end
 
-    // Core reset and APB reset over the done handshake
-    for (int offset = 0; offset < done_points; offset++) begin
-      for (int apb_only = 0; apb_only < 2; apb_only++) begin
-        wait_idle("sweep");
-        bist_start(1'b0);
-        while (cycle < bist_start_cycle + bist_length - 4 + 4 * offset) @(posedge clk);
-        if (apb_only) begin
-          apb_reset_assert();
-          wait_pclk(APB_RESET_MIN);
-          apb_reset_release();
-          while (bist_phase != 0) @(posedge clk);
-        end else begin
-          core_reset(CORE_RESET_MIN);
-        end
-        wait_core_status(1'b0);
-        wait_pclk(8);
-        apb_read(REG_BIST_STATUS, rdata, error);
-        if (error || rdata[0] || rdata[2]) fail($sformatf("BIST_STATUS %03b after a reset at BIST end", rdata[2:0]));
-        check_no_bist(20);
-      end
+    // Core reset over the done handshake, each clk cycle near the reopening
+    // of the ports and every fourth while DONE crosses into pclk
+    for (int offset = -4; offset <= 32; offset += (offset < 8 ? 1 : 4)) begin
+      bist_reset_at_end(bist_length, offset, 1'b0);
+    end
+
+    // APB reset over the done handshake, one pclk cycle apart
+    for (int offset = -8; offset <= 32; offset += 8) begin
+      bist_reset_at_end(bist_length, offset, 1'b1);
     end
 
     bist_start(1'b1);
