@@ -1,0 +1,9 @@
+# ============================================================================
+# bank_views.mk : abstract and timing views of the bank partition
+# ============================================================================
+
+BANK_HOME     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BANK_VIEWS    ?= $(BANK_HOME)/build/flow/vlsu_bank/views
+BANK_LEF      ?= $(BANK_VIEWS)/vlsu_bank.lef
+BANK_LIB      ?= $(BANK_VIEWS)/vlsu_bank_ss.lib
+BANK_LIB_FAST ?= $(BANK_VIEWS)/vlsu_bank_ff.lib

@@ -1,0 +1,48 @@
+# ============================================================================
+# top.mk : floorplan and placement targets of the vlsu top
+# ============================================================================
+
+TOP_FLOW_DIR   := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+include $(TOP_FLOW_DIR)/bank_views.mk
+
+TOP_CONFIG     ?= $(abspath $(TOP_FLOW_DIR)/config.mk)
+TOP_PLACE_WORK ?= build/flow/vlsu
+TOP_THREADS    ?= 4
+TOP_PLACED      = $(TOP_PLACE_WORK)/results/asap7/vlsu/base
+TOP_REPORT_DIR  = $(TOP_PLACE_WORK)/reports/asap7/vlsu/base/place
+TOP_FLOW_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP_PLACE_WORK)) \
+                  NUM_CORES=$(TOP_THREADS) $(if $(TOP_NETLIST),SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)))
+
+# The top is laid out from the netlist of its own synthesis run, with the
+# banks as black boxes.
+TOP_NETLIST ?= build/flow/vlsu/results/asap7/vlsu/early/1_2_yosys.v
+
+.PHONY: floorplan-top place-top report-top picture-top check-top-floorplan
+
+floorplan-top:
+	@test -f $(TOP_NETLIST) || { echo "floorplan-top: no netlist $(TOP_NETLIST)"; exit 1; }
+	$(TOP_FLOW_ORFS) floorplan
+
+place-top:
+	$(TOP_FLOW_ORFS) place
+	$(MAKE) --no-print-directory -f $(TOP_FLOW_DIR)/top.mk report-top picture-top check-top-floorplan
+
+# Timing with placement parasitics, then a global route of the placed
+# database for the congestion map
+report-top:
+	$(TOP_FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/lib/report_timing.tcl) \
+	  REPORT_STAGE=3_place REPORT_DIR=$(abspath $(TOP_REPORT_DIR))
+	$(TOP_FLOW_ORFS) run RUN_SCRIPT=$(abspath flow/lib/congestion.tcl) \
+	  REPORT_STAGE=3_place REPORT_DIR=$(abspath $(TOP_REPORT_DIR))
+
+picture-top:
+	klayout -zz -r $(TOP_FLOW_DIR)/picture.py \
+	  -rd def=$(TOP_REPORT_DIR)/3_place.def \
+	  -rd bank_lef=$(BANK_LEF) \
+	  -rd congestion=$(TOP_REPORT_DIR)/congestion.rpt \
+	  -rd png=$(TOP_REPORT_DIR)/3_place.png
+
+check-top-floorplan:
+	openroad -python -exit scripts/check_top_floorplan.py \
+	  --odb $(TOP_PLACED)/3_place.odb --config $(TOP_CONFIG)
