@@ -24,6 +24,7 @@ stage does not give.
 6   bank, ci-flow  placement 15,890     0     0     -0.1  0         --    2,585 / 9,896    bank_checks
 7   top, early     synthesis 30,980     --    --    --    --        --    4,609            bank_checks
 8   bank, ci-flow  placement 15,883     0     0     -0.1  0         --    2,585 / 9,896    bank_place_sq24
+9   bank, sq24     tree      19,652     -8.5  -9.5  0     not run   --    3,000 / 9,896    bank_cts_trial
 === ============== ========= ========== ===== ===== ===== ========= ===== ================ ====================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
