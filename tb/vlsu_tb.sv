@@ -19,8 +19,8 @@ module vlsu_tb;
   localparam int APB_RESET_MIN  = 4;
   localparam int ERROR_LIMIT    = 5;
 
-  // The spec gives no bound for closing the ports after START. Sixteen
-  // cycles covers the request synchronizer with a wide margin.
+  // The ports must be closed this many cycles after a START write. It
+  // covers the request synchronizer with a wide margin.
   localparam int BIST_CLOSE     = 16;
 
   localparam logic [11:0] REG_ID          = 12'h000;
@@ -497,6 +497,8 @@ module vlsu_tb;
     load_expect.push_back(load);
   endfunction
 
+  // A byte with undefined contents is learned from its first load, and
+  // later loads must agree until it is stored again.
   function automatic void check_load_beat(input load_expect_t load,
                                           input logic [511:0] data);
     logic [15:0] address;
