@@ -1,55 +1,96 @@
 {
   "top": "vlsu",
-  "files": ["rtl/vlsu_sync.sv",
-            "rtl/vlsu_clock_gate.sv",
-            "rtl/vlsu_sram.sv",
-            "rtl/vlsu_bank_request.sv",
-            "rtl/vlsu_store_queue.sv",
-            "rtl/vlsu_bank_drain.sv",
-            "rtl/vlsu_bank_return.sv",
-            "rtl/vlsu_bist.sv",
-            "rtl/vlsu_bank.sv",
-            "rtl/vlsu_reset.sv",
-            "rtl/vlsu_cmd_input.sv",
-            "rtl/vlsu_addr_gen.sv",
-            "rtl/vlsu_arbiter.sv",
-            "rtl/vlsu_broadcast.sv",
-            "rtl/vlsu_return.sv",
-            "rtl/vlsu_completion.sv",
-            "rtl/vlsu_apb.sv",
-            "rtl/vlsu_bist_ctrl.sv",
-            "rtl/vlsu.sv"],
+  "files": [
+    "rtl/vlsu_pkg.sv",
+    "rtl/vlsu_sync.sv",
+    "rtl/vlsu_clock_gate.sv",
+    "rtl/vlsu_sram.sv",
+    "rtl/vlsu_bank_request.sv",
+    "rtl/vlsu_store_queue.sv",
+    "rtl/vlsu_bank_drain.sv",
+    "rtl/vlsu_bank_return.sv",
+    "rtl/vlsu_bist.sv",
+    "rtl/vlsu_bank.sv",
+    "rtl/vlsu_reset.sv",
+    "rtl/vlsu_cmd_input.sv",
+    "rtl/vlsu_addr_gen.sv",
+    "rtl/vlsu_arbiter.sv",
+    "rtl/vlsu_broadcast.sv",
+    "rtl/vlsu_return.sv",
+    "rtl/vlsu_completion.sv",
+    "rtl/vlsu_apb.sv",
+    "rtl/vlsu_bist_ctrl.sv",
+    "rtl/vlsu.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "vlsu_tb",
-    "files": ["tb/vlsu_tb.sv"],
+    "files": [
+      "tb/vlsu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1",
-                 "+test=strided +seed=2",
-                 "+test=gather +seed=3",
-                 "+test=backpressure +seed=4",
-                 "+test=sq_full +seed=5 +sq_depth=16",
-                 "+test=errors +seed=6",
-                 "+test=bist +seed=7",
-                 "+test=bist_fail +seed=8 +fakeram_fail=g_bank[5] +fakeram_fail_also=g_macro[2]",
-                 "+test=reset_core +seed=9",
-                 "+test=reset_apb +seed=10",
-                 "+test=resets +seed=11 +verilator+rand+reset+2",
-                 "+test=directed +seed=12"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=strided +seed=2",
+      "+test=gather +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=sq_full +seed=5 +sq_depth=16",
+      "+test=errors +seed=6",
+      "+test=bist +seed=7",
+      "+test=bist_fail +seed=8 +fakeram_fail=g_bank[5] +fakeram_fail_also=g_macro[2]",
+      "+test=reset_core +seed=9",
+      "+test=reset_apb +seed=10",
+      "+test=resets +seed=11 +verilator+rand+reset+2",
+      "+test=directed +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vlsu_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64",
+    "vlsu_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/vlsu/config.mk", "sdc": ["constraints/vlsu_func.sdc"]},
-  "goal": {"figure": "bench_min_unit_stride_per_kcycle", "claimed": 1000},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/vlsu/config.mk",
+    "sdc": [
+      "constraints/vlsu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_min_unit_stride_per_kcycle",
+    "claimed": 1000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

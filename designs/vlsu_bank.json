@@ -1,6 +1,7 @@
 {
   "top": "vlsu_bank",
   "files": [
+    "rtl/vlsu_pkg.sv",
     "rtl/vlsu_clock_gate.sv",
     "rtl/vlsu_sram.sv",
     "rtl/vlsu_bank_request.sv",
@@ -12,9 +13,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "vlsu_tb",
     "files": [
@@ -32,16 +41,33 @@
       "tb/vlsu_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.g_bank[0].u_bank",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/bank.rst",
   "model": "model/vlsu_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/vlsu_bank/config.mk", "sdc": ["constraints/vlsu_bank_func.sdc"]},
-  "goal": {"figure": "cell_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/vlsu_bank/config.mk",
+    "sdc": [
+      "constraints/vlsu_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

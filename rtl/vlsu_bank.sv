@@ -3,7 +3,7 @@
 // ============================================================================
 
 module vlsu_bank #(
-  parameter int SQ_DEPTH = 16
+  parameter int SQ_DEPTH = vlsu_pkg::SQ_DEPTH
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -13,7 +13,7 @@ model = ["tb/fakeram_256x64.v"]
 # taken with the ports of its RTL.
 [[macro]]
 name  = "vlsu_bank"
-model = ["rtl/vlsu_clock_gate.sv", "rtl/vlsu_sram.sv", "rtl/vlsu_bank_request.sv",
+model = ["rtl/vlsu_pkg.sv", "rtl/vlsu_clock_gate.sv", "rtl/vlsu_sram.sv", "rtl/vlsu_bank_request.sv",
          "rtl/vlsu_store_queue.sv", "rtl/vlsu_bank_drain.sv", "rtl/vlsu_bank_return.sv",
          "rtl/vlsu_bist.sv", "rtl/vlsu_bank.sv"]
 

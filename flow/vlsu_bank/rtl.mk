@@ -2,7 +2,8 @@
 # rtl.mk : source files of the bank partition
 # ============================================================================
 
-BANK_RTL = rtl/vlsu_bank.sv \
+BANK_RTL = rtl/vlsu_pkg.sv \
+           rtl/vlsu_bank.sv \
            rtl/vlsu_bank_request.sv \
            rtl/vlsu_store_queue.sv \
            rtl/vlsu_bank_drain.sv \

@@ -38,7 +38,7 @@ simulate() {
 
   # The bench goes first, so that its timescale also holds for the RTL.
   if ! iverilog -g2012 -s reset_x_tb -P "reset_x_tb.SQ_DEPTH=$depth" -o "$dir/sim.vvp" \
-       "$bench" "$rtl"/*.sv "${models[@]}" > "$dir/build.log" 2>&1; then
+       "$bench" "$rtl"/vlsu_pkg.sv $(ls "$rtl"/*.sv | grep -v /vlsu_pkg.sv) "${models[@]}" > "$dir/build.log" 2>&1; then
     cat "$dir/build.log"
     echo "$name: build failed"
     return 2

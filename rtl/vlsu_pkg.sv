@@ -1,0 +1,11 @@
+// ============================================================================
+// vlsu_pkg.sv : sizes shared by the top level and the banks
+// ============================================================================
+
+package vlsu_pkg;
+
+  // Store-queue entries per bank, set at first synthesis to come nearest to
+  // 20,000 cells per partition. The top's credit count must match it.
+  localparam int SQ_DEPTH = 24;
+
+endpackage
