@@ -7,7 +7,8 @@ THREADS  ?= 8
 SQ_DEPTH ?= 24
 
 .PHONY: test synth-bank place-bank report-bank picture-bank check-bank-floorplan \
-        ci-flow early early-bank early-top synth-top signoff-quick model bench sq8
+        ci-flow early early-bank early-top synth-top signoff-quick model bench sq8 \
+        signoff-function model-tests reset-x check-bank-floorplan-bad
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -88,6 +89,14 @@ check-bank-floorplan: $(BANK_STAMPS)/place.done
 	openroad -python -exit scripts/check_floorplan.py \
 	  --odb $(BANK_RESULTS)/3_place.odb --config $(BANK_CONFIG)
 
+# The check must reject a placed database with a turned macro and a moved pin.
+check-bank-floorplan-bad: $(BANK_STAMPS)/place.done
+	openroad -python -exit scripts/spoil_floorplan.py \
+	  $(BANK_RESULTS)/3_place.odb $(BANK_WORK)/spoiled.odb
+	if openroad -python -exit scripts/check_floorplan.py \
+	    --odb $(BANK_WORK)/spoiled.odb --config $(BANK_CONFIG); then \
+	  echo "check-bank-floorplan-bad: the spoiled database passed"; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -162,11 +171,23 @@ signoff-quick:
 	exit $$status
 
 # Every step runs, and any failure fails the whole.
+signoff-function:
+	signoff run signoff/vlsu.toml --only coverage,mutants -j $(THREADS)
+
+model-tests:
+	python3 -m pytest -q tests/test_model.py
+
+reset-x:
+	tests/reset_x/run.sh
+	tests/reset_x/run.sh --selftest
+
 test:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-quick || status=1; \
-	$(MAKE) --no-print-directory ci-flow || status=1; \
-	$(MAKE) --no-print-directory BANK_WORK=$(CI_WORK) early || status=1; \
+	for target in signoff-quick signoff-function model-tests reset-x sq8 ci-flow; do \
+	  $(MAKE) --no-print-directory $$target || { status=1; echo "test: $$target FAILED"; }; \
+	done; \
+	$(MAKE) --no-print-directory BANK_WORK=$(CI_WORK) early || { status=1; echo "test: early FAILED"; }; \
+	$(MAKE) --no-print-directory BANK_WORK=$(CI_WORK) check-bank-floorplan-bad || { status=1; echo "test: check-bank-floorplan-bad FAILED"; }; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

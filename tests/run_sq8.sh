@@ -14,21 +14,23 @@ cd "$(dirname "$0")/.."
 out=build/tb/sq8
 mkdir -p "$out"
 
-# The sign-off bench may not override parameters, so this build uses a
-# copy of the bench whose one instance sets SQ_DEPTH.
-bench="$out/vlsu_tb_sq8.sv"
-sed 's/^  vlsu dut (/  vlsu #(.SQ_DEPTH(8)) dut (/' tb/vlsu_tb.sv > "$bench"
-if [[ $(grep -c 'vlsu #(.SQ_DEPTH(8)) dut (' "$bench") -ne 1 ]]; then
-  echo "run_sq8: the dut instance was not found in tb/vlsu_tb.sv"
+# The sign-off bench may not override parameters, and the banks take their
+# depth from the package, so this build uses a copy of the package with
+# SQ_DEPTH 8 in place of the original.
+package="$out/vlsu_pkg.sv"
+sed 's/localparam int SQ_DEPTH = [0-9]*;/localparam int SQ_DEPTH = 8;/' rtl/vlsu_pkg.sv > "$package"
+if [[ $(grep -c 'localparam int SQ_DEPTH = 8;' "$package") -ne 1 ]]; then
+  echo "run_sq8: SQ_DEPTH was not found in rtl/vlsu_pkg.sv"
   exit 1
 fi
+bench=tb/vlsu_tb.sv
 
 mapfile -t sources < <(python3 -c '
-import json
+import json, sys
 design = json.load(open("design.json"))
 for name in design["files"] + ["tb/fakeram_256x64.v", "tb/cells/ICGx1_ASAP7_75t_R.v"]:
-    print(name)
-')
+    print(sys.argv[1] if name == "rtl/vlsu_pkg.sv" else name)
+' "$package")
 
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
        --top-module vlsu_tb -Mdir "$out/obj" -o vlsu_tb -j 3 \
@@ -45,6 +47,14 @@ runs=(
   "workload|+test=workload +count=3000 +seed=22 +sq_depth=8|1000"
   "sq_full|+test=sq_full +seed=23 +sq_depth=8|1000"
 )
+
+# Listed misses
+# A run named in signoff/pending as sq8_NAME is reported as a listed miss.
+# It still runs, and a listed run that passes fails the script, so that its
+# row is removed.
+listed() {
+  grep -q "^sq8_$1[[:space:]]" signoff/pending 2>/dev/null
+}
 
 failed=0
 for entry in "${runs[@]}"; do
@@ -64,8 +74,16 @@ for entry in "${runs[@]}"; do
     done < <(grep '^FIGURE unit_stride_per_kcycle' "$log" | awk '{print $3}')
     grep -q '^FIGURE unit_stride_per_kcycle' "$log" || verdict=FAIL
   fi
+  if listed "$name"; then
+    if [[ $verdict == FAIL ]]; then
+      verdict=MISS
+    else
+      verdict=FAIL
+      echo "run_sq8: $name passes but is listed in signoff/pending"
+    fi
+  fi
   [[ $verdict == FAIL ]] && failed=1
   printf '%-4s %-9s %s\n' "$verdict" "$name" "$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')"
-  [[ $verdict == FAIL ]] && grep -m3 'BENCH FAIL' "$log" | sed 's/^/     /'
+  [[ $verdict != PASS ]] && grep -m3 'BENCH FAIL' "$log" | sed 's/^/     /'
 done
 exit $failed
