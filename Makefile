@@ -175,7 +175,7 @@ signoff-function:
 	signoff run signoff/vlsu.toml --only coverage,mutants -j $(THREADS)
 
 model-tests:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m unittest tests/test_model.py
 
 reset-x:
 	tests/reset_x/run.sh
