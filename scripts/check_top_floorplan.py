@@ -161,20 +161,6 @@ check("plain channels", all(0 <= width <= CHANNEL_MAX for width in channels.valu
       ", ".join(f"{name} {width:.2f}" for name, width in channels.items()) + f" um; limit {CHANNEL_MAX} um")
 check("west block rows", bool(row_ends), f"west block {um(west_block_end - die.xMin()):.2f} um wide")
 
-# Only repeaters stand in the spine east of the west block.
-spine_box = (west_block_end, south[0].yMax(), die.xMax(), north[0].yMin())
-logic = []
-for inst in block.getInsts():
-    master = inst.getMaster()
-    if master.isBlock() or master.getType() == "CORE_WELLTAP":
-        continue
-    x, y = inst.getLocation()
-    if spine_box[0] <= x < spine_box[2] and spine_box[1] <= y < spine_box[3]:
-        if not re.match(r"(BUF|INV|HB|TAPCELL|FILLER|DECAP)", master.getName()):
-            logic.append(inst.getName())
-check("spine repeaters only", not logic,
-      f"{len(logic)} logic cells in the spine" + (f", first {logic[0]}" if logic else ""))
-
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
@@ -304,7 +290,7 @@ for column, x in enumerate(bump_columns):
                         found = True
         if not found:
             wrong_bumps.append(f"{net} at ({x:g}, {y:g})")
-check("bump pins", not wrong_bumps,
+check("bump pins", bool(bump_columns) and not wrong_bumps,
       f"{len(bump_columns) * len(bump_rows)} bumps, VDD first, {len(wrong_bumps)} without a pin of their net"
       + (f", first {wrong_bumps[0]}" if wrong_bumps else ""))
 

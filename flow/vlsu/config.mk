@@ -44,7 +44,7 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/lib/set_rc.tcl
 # and an edge channel above and below, rounded up to whole rows, and 2.2
 # times as wide as it is high. The core is inset by four rows so that edge
 # pins have room to escape.
-export SPINE_HEIGHT = 48.60
+export SPINE_HEIGHT = 56.16
 export EDGE_CHANNEL = 2.7
 export BANK_CHANNEL = 4.32
 export EAST_CHANNEL = 6.48

@@ -16,7 +16,7 @@ TOP_FLOW_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # The top is laid out from the netlist of its own synthesis run, with the
 # banks as black boxes.
-TOP_NETLIST ?= build/flow/vlsu/results/asap7/vlsu/early/1_2_yosys.v
+TOP_NETLIST ?= build/flow/vlsu/results/asap7/vlsu/early/synth.v
 
 .PHONY: floorplan-top place-top report-top picture-top check-top-floorplan
 
@@ -45,4 +45,4 @@ picture-top:
 
 check-top-floorplan:
 	openroad -python -exit scripts/check_top_floorplan.py \
-	  --odb $(TOP_PLACED)/3_place.odb --config $(TOP_CONFIG)
+	  --odb $(TOP_PLACED)/3_place.odb --config $(TOP_FLOW_DIR)/config.mk
