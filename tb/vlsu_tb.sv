@@ -53,6 +53,7 @@ module vlsu_tb;
     logic [575:0] data_beat;
     int           gap;
     bit           hold_data;
+    int           data_delay;
     bit           rate;
     int           group;
     bit           has_case;
@@ -64,6 +65,7 @@ module vlsu_tb;
   typedef struct {
     logic [575:0] data;
     bit           hold;
+    int           delay;
   } beat_t;
 
   typedef struct {
@@ -198,6 +200,8 @@ module vlsu_tb;
   bit           beat_taken;
   int           command_gap_left;
   bit           command_gap_loaded;
+  int           beat_gap_left;
+  bit           beat_gap_loaded;
   int           command_idle_percent;
   int           lane_idle_percent;
   int           load_ready_percent;
@@ -545,6 +549,7 @@ module vlsu_tb;
     command_taken        = 1'b0;
     beat_taken           = 1'b0;
     command_gap_loaded   = 1'b0;
+    beat_gap_loaded      = 1'b0;
     command_hold         = 1'b0;
     beat_release         = 1'b0;
     last_load_stalled    = 1'b0;
@@ -605,8 +610,9 @@ module vlsu_tb;
     end
     if (beat_taken) begin
       void'(beat_queue.pop_front());
-      lane_valid = 1'b0;
-      beat_taken = 1'b0;
+      lane_valid      = 1'b0;
+      beat_taken      = 1'b0;
+      beat_gap_loaded = 1'b0;
     end
 
     // BIST ports
@@ -658,7 +664,13 @@ module vlsu_tb;
       lane_valid = 1'b0;
     end else if (!lane_valid || beat_queue.size() == 0) begin
       lane_valid = 1'b0;
-      if (beat_queue.size() > 0 && (!beat_queue[0].hold || beat_release)) begin
+      if (beat_queue.size() > 0 && !beat_gap_loaded) begin
+        beat_gap_left   = beat_queue[0].delay;
+        beat_gap_loaded = 1'b1;
+      end
+      if (beat_gap_left > 0) begin
+        beat_gap_left = beat_gap_left - 1;
+      end else if (beat_queue.size() > 0 && (!beat_queue[0].hold || beat_release)) begin
         if (!chance(lane_idle_percent)) begin
           lane_valid = 1'b1;
           lane_data  = beat_queue[0].data;
@@ -924,13 +936,15 @@ module vlsu_tb;
     end
     command_queue.push_back(command);
     if (command.word[55:54] == 2'd2) begin
-      beat.data = command.index_beat;
-      beat.hold = 1'b0;
+      beat.data  = command.index_beat;
+      beat.hold  = 1'b0;
+      beat.delay = 0;
       beat_queue.push_back(beat);
     end
     if (command.word[56] && command.word[55:54] != 2'd3) begin
-      beat.data = command.data_beat;
-      beat.hold = command.hold_data;
+      beat.data  = command.data_beat;
+      beat.hold  = command.hold_data;
+      beat.delay = command.data_delay;
       beat_queue.push_back(beat);
     end
   endfunction
@@ -950,6 +964,7 @@ module vlsu_tb;
     command.data_beat       = make_beat(random_values(), '1);
     command.gap             = 0;
     command.hold_data       = 1'b0;
+    command.data_delay      = 0;
     command.rate            = 1'b0;
     command.group           = 0;
     command.has_case        = 1'b0;
@@ -971,6 +986,38 @@ module vlsu_tb;
   function automatic command_t word_load(input logic [15:0] address);
     return new_command(1'b0, MODE_UNIT, address, '0, 16'h0003);
   endfunction
+
+  function automatic logic [15:0] word_address(input int bank, input int macro,
+                                               input int row);
+    logic [7:0] row_bits;
+    logic [1:0] low_field;
+    row_bits  = 8'(row);
+    low_field = 2'(macro) - row_bits[1:0] - row_bits[3:2] - row_bits[5:4] - row_bits[7:6];
+    return {row_bits, low_field, 3'(bank), 3'd0};
+  endfunction
+
+  // Partial stores to one macro with loads of other rows between them, so
+  // that its drain slot falls behind and the queue fills, then stores that
+  // combine into the queued words and loads of them all
+  task automatic queue_backlog(input int bank, input int macro);
+    command_t command;
+    int       row;
+    row = random_below(128);
+    for (int n = 0; n < 24; n++) begin
+      command = word_store(word_address(bank, macro, row + n), random64());
+      command.data_beat[35:32] = 4'b0101;
+      command.data_beat[71:68] = 4'(random_below(16));
+      send(command);
+      send(word_load(word_address(bank, macro, (row + 64 + n) % 256)));
+    end
+    for (int n = 0; n < 24; n++) begin
+      command = word_store(word_address(bank, macro, row + n), random64());
+      command.data_beat[35:32] = 4'b1010;
+      command.data_beat[71:68] = 4'(random_below(16));
+      send(command);
+    end
+    for (int n = 0; n < 24; n++) send(word_load(word_address(bank, macro, row + n)));
+  endtask
 
   function automatic logic [15:0] random_stride();
     logic [15:0] strides [12];
@@ -1400,6 +1447,30 @@ module vlsu_tb;
     command_idle_percent = 20;
     random_traffic(command_count);
     wait_idle("backpressure");
+
+    // Long stretches of load_ready low fill the return and completion buffers
+    lane_idle_percent    = 0;
+    command_idle_percent = 0;
+    fork
+      random_traffic(command_count / 2);
+      for (int n = 0; n < 8; n++) begin
+        load_ready_percent = 0;
+        wait_cycles(50 + random_below(250));
+        load_ready_percent = 100;
+        wait_cycles(random_below(40));
+      end
+    join
+    load_ready_percent = 100;
+    wait_idle("load_ready low");
+
+    // Store data beats that come late
+    for (int n = 0; n < command_count / 4; n++) begin
+      command_t command;
+      command = random_command();
+      command.data_delay = random_below(4) == 0 ? random_below(30) : 0;
+      send(command);
+    end
+    wait_idle("late beats");
     load_ready_percent   = 100;
     lane_idle_percent    = 0;
     command_idle_percent = 0;
@@ -1424,6 +1495,10 @@ module vlsu_tb;
       send(command);
     end
     wait_idle("one bank");
+
+    // Every queue entry of every bank in use
+    for (int b = 0; b < 8; b++) queue_backlog(b, random_below(4));
+    wait_idle("backlog");
 
     // Power-of-two pitches
     for (int shift = 8; shift < 16; shift++) begin
@@ -1548,6 +1623,13 @@ module vlsu_tb;
       end
     join
     wait_idle("after BIST");
+
+    // Full queues in every bank at the start
+    for (int b = 0; b < 8; b++) queue_backlog(b, random_below(4));
+    while (command_queue.size() != 0) @(posedge clk);
+    bist_start(1'b1);
+    bist_finish(1'b0, 32'h0);
+    wait_idle("backlog before BIST");
 
     // Partial stores to one bank accepted just before the start, so
     // their drain writes are still pending when the ports close
@@ -1715,6 +1797,15 @@ module vlsu_tb;
     wait_core_status(1'b0);
     apb_expect(1'b0, REG_BIST_STATUS, '0, 1'b0, 32'h0, 32'h7);
     check_no_bist(200);
+
+    // Reset while load_ready is low and the return buffer is full
+    load_ready_percent = 0;
+    for (int n = 0; n < 48; n++) enqueue(random_command(), 1'b0);
+    wait_cycles(60);
+    core_reset(CORE_RESET_MIN);
+    load_ready_percent = 100;
+    for (int n = 0; n < 64; n++) send(new_command(1'b0, MODE_UNIT, 16'(64 * n), '0, 16'hFFFF));
+    wait_idle("reset with loads held");
 
     // Minimum length, mid-traffic
     traffic_on = 1'b1;
@@ -1962,6 +2053,8 @@ module vlsu_tb;
     beat_taken           = 1'b0;
     command_gap_left     = 0;
     command_gap_loaded   = 1'b0;
+    beat_gap_left        = 0;
+    beat_gap_loaded      = 1'b0;
     command_idle_percent = 0;
     lane_idle_percent    = 0;
     load_ready_percent   = 100;
