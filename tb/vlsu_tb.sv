@@ -996,27 +996,29 @@ module vlsu_tb;
     return {row_bits, low_field, 3'(bank), 3'd0};
   endfunction
 
-  // Partial stores to one macro with loads of other rows between them, so
-  // that its drain slot falls behind and the queue fills, then stores that
-  // combine into the queued words and loads of them all
+  // Partial stores to one macro with two loads of other rows after each,
+  // so that its drain slot falls behind and every queue entry fills, then
+  // stores that combine into the queued words and loads of them all
   task automatic queue_backlog(input int bank, input int macro);
     command_t command;
     int       row;
     row = random_below(128);
-    for (int n = 0; n < 24; n++) begin
+    for (int n = 0; n < 40; n++) begin
       command = word_store(word_address(bank, macro, row + n), random64());
       command.data_beat[35:32] = 4'b0101;
       command.data_beat[71:68] = 4'(random_below(16));
       send(command);
       send(word_load(word_address(bank, macro, (row + 64 + n) % 256)));
+      send(word_load(word_address(bank, macro, (row + 128 + n) % 256)));
     end
-    for (int n = 0; n < 24; n++) begin
+    for (int n = 0; n < 40; n++) begin
       command = word_store(word_address(bank, macro, row + n), random64());
       command.data_beat[35:32] = 4'b1010;
       command.data_beat[71:68] = 4'(random_below(16));
       send(command);
+      if (n % 2 == 1) send(word_load(word_address(bank, macro, row + n - 1)));
     end
-    for (int n = 0; n < 24; n++) send(word_load(word_address(bank, macro, row + n)));
+    for (int n = 0; n < 40; n++) send(word_load(word_address(bank, macro, row + n)));
   endtask
 
   function automatic logic [15:0] random_stride();
@@ -1417,6 +1419,32 @@ module vlsu_tb;
     profile_region_bytes = 2048;
     random_traffic(command_count);
     wait_idle("gather");
+
+    // Scatters granted over sixteen cycles, with the next store's beat
+    // waiting behind their data
+    for (int n = 0; n < 16; n++) begin
+      logic [15:0] base;
+      base = 16'(64 * random_below(1024) + 8 * random_below(8));
+      for (int lane = 0; lane < LANES; lane++) indices[32*lane +: 32] = 32'(64 * lane + 4 * (lane % 2));
+      command = new_command(1'b1, MODE_INDEXED, base, '0, 16'hFFFF);
+      command.index_beat = make_beat(indices, '0);
+      command.data_beat  = make_beat(random_values(), random_enables(50));
+      command.data_delay = 3 * (n % 4);
+      send(command);
+      command = new_command(1'b1, MODE_UNIT, base + 16'd4, '0, 16'hFFFF);
+      command.data_beat  = make_beat(random_values(), random_enables(50));
+      command.data_delay = n % 3;
+      send(command);
+      command = new_command(1'b1, MODE_INDEXED, base, '0, 16'hFFFF);
+      command.index_beat = make_beat(indices, '0);
+      send(command);
+      command = new_command(1'b0, MODE_INDEXED, base, '0, 16'hFFFF);
+      command.index_beat = make_beat(indices, '0);
+      send(command);
+      send(new_command(1'b0, MODE_STRIDED, base, 16'd64, 16'hFFFF));
+      send(new_command(1'b0, MODE_UNIT, base, '0, 16'hFFFF));
+    end
+    wait_idle("long scatters");
 
     // Back-to-back gathers
     for (int n = 0; n < 48; n++) begin
