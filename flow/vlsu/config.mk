@@ -64,6 +64,10 @@ export CORE_AREA = $(CORE_INSET) $(CORE_INSET) $(word 3,$(DIE_SIZE)) $(word 4,$(
 export MACRO_ROWS_HALO_X = 5.4
 export MACRO_ROWS_HALO_Y = 2.16
 
+# Every flip-flop becomes its scan twin before the floorplan, as in the
+# bank, so placement and timing see the scan netlist.
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lib/scan_swap.tcl
+
 export FOOTPRINT_TCL  = $(TOP_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
 
