@@ -41,7 +41,7 @@ west block                  76.25 um wide at full height, 5.45 um from
 All plain channels are below the specification's 12 um. Rows within 5.4 um
 of a partition's side and 2.16 um of its top or bottom are cut, which leaves
 no rows in the channels between partitions, in the east channel or in the
-edge channels. Rows there would be shorter than a tap cell needs.
+edge channels. Rows there would be too short to hold tap cells.
 
 2. Partitions
 =============
@@ -57,10 +57,11 @@ the wiring further, because every bank takes the same broadcast and its
 own bits come from the west block. The floorplan script finds the
 partitions by master, places them with ``place_macro`` and locks them.
 
-The placed layout of run 4 is shown below, with the partitions in grey,
-the top's cells coloured by unit (return crossbar pink, command and lane
-input blue, address generation cyan, arbiter orange, broadcast green), the
-M8 and M9 straps faint and the bump pins as outlined boxes.
+The placed layout of run 4 in Top spine height and keep-out is shown below,
+with the partitions in grey and the top's cells coloured by unit (return
+crossbar pink, command and lane input blue, address generation cyan,
+arbiter orange, broadcast green). The M8 and M9 straps are drawn faintly
+and the bump pins as outlined boxes.
 
 .. image:: top_place.png
    :width: 600
