@@ -8,7 +8,9 @@ identical `vlsu_bank` partitions around a spine, and a top level `vlsu`
 that holds the ports, address generation, conflict arbiter, return
 crossbar and APB-started March C- BIST.
 
-![Placed bank partition, cells coloured by unit](runs/bank_place_sq24.png)
+![Placed top level with its eight partitions](runs/top_place.png)
+
+The placed bank partition is shown in `runs/bank_place_sq24.png`.
 
 The design is **not signed off**. It is placed at both levels and has not
 yet been routed; the open items are listed in `signoff/pending` and below.
@@ -32,7 +34,8 @@ measurement, with the run and the commit it came from.
 | bank placed WNS at SS | no worse than -62 ps | 0 ps | runs/bank_place_sq24.rst |
 | bank utilization, aspect | 54%, 1.2:1 | 54.5%, 1.20 | same |
 | bank SLVT share | at most 28% | 16.0% | same |
-| top placed WNS at SS | no worse than -62 ps | see runs/top_floorplan.rst | runs/top_floorplan.rst |
+| top placed WNS at SS, func | no worse than -62 ps | +43.3 ps (run 4, own synthesis settings); -689.6 ps with the committed flow's RVT-only flat synthesis (run 5), not met | runs/top_spine.rst |
+| top spine height, overflow | from congestion | 56.16 um, 0 overflow | runs/top_spine.rst |
 | four-state reset simulation | no unknown control output | 123 passed, 0 failed | `tests/reset_x/run.sh` |
 
 Figures that rest on the macro's typical-only timing view are estimates.
