@@ -28,7 +28,7 @@ measurement, with the run and the commit it came from.
 | unit-stride rate at `SQ_DEPTH` 8, consecutive partial stores | 1000 | 1000 | `tests/run_sq8.sh`, `ef5bbfe` |
 | unit-stride rate at `SQ_DEPTH` 8, random-word partial stores | 1000 | 982 and 994 (listed misses) | `tests/run_sq8.sh`, `81e0e09` |
 | RTL line and branch coverage | 90% | 99.6%, 99.5% | `signoff --only coverage`, `acb72e6` |
-| mutants caught, all and control | 85%, 70% | 80%, 55% (listed miss) | `signoff --only mutants`, `acb72e6` |
+| mutants caught, all and control | 85%, 70% | 90%, 70% | `signoff --only mutants`, `81e0e09` |
 | bank cells at first synthesis | nearest 20,000 | 15,968 at `SQ_DEPTH` 24 | runs/bank_sq_depth.rst |
 | top cells at first synthesis (own logic) | 19,000 planned | 30,980 | runs/index.rst, row 8 |
 | bank placed WNS at SS | no worse than -62 ps | 0 ps | runs/bank_place_sq24.rst |
