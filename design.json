@@ -62,7 +62,7 @@
       "+test=strided +seed=2",
       "+test=gather +seed=3",
       "+test=backpressure +seed=4",
-      "+test=sq_full +seed=5 +sq_depth=16",
+      "+test=sq_full +seed=5 +sq_depth=24",
       "+test=errors +seed=6",
       "+test=bist +seed=7",
       "+test=bist_fail +seed=8 +fakeram_fail=g_bank[5] +fakeram_fail_also=g_macro[2]",

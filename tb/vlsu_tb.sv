@@ -266,8 +266,7 @@ module vlsu_tb;
   int           profile_duplicates;
   logic [15:0]  profile_region;
   int           profile_region_bytes;
-  int           avoid_bank;
-  int           avoid_macro;
+  logic [31:0]  avoid_map;
 
   // Directed case records
   logic [RECORD_BITS-1:0] case_records [CASE_RECORDS];
@@ -1029,15 +1028,16 @@ module vlsu_tb;
     return strides[random_below(12)];
   endfunction
 
+  function automatic bit avoided(input logic [15:0] address);
+    return avoid_map[4 * bank_of(address) + macro_of(address)];
+  endfunction
+
   function automatic bit touches_avoided(input command_t command);
     decoded_t d;
-    logic [15:0] address;
-    if (avoid_bank < 0) return 1'b0;
+    if (avoid_map == '0) return 1'b0;
     d = decode(command);
     for (int lane = 0; lane < LANES; lane++) begin
-      address = d.addresses[16*lane +: 16];
-      if (d.performed[lane] && bank_of(address) == avoid_bank &&
-          macro_of(address) == avoid_macro) return 1'b1;
+      if (d.performed[lane] && avoided(d.addresses[16*lane +: 16])) return 1'b1;
     end
     return 1'b0;
   endfunction
@@ -1117,8 +1117,7 @@ module vlsu_tb;
     measure_latency = 1'b1;
     for (int n = 0; n < 4; n++) begin
       address = 16'(8 * random_below(8192));
-      while (avoid_bank >= 0 && bank_of(address) == avoid_bank &&
-             macro_of(address) == avoid_macro) address = address + 16'd8;
+      while (avoided(address)) address = address + 16'd8;
       send(word_store(address, random64()));
       send(word_load(address));
       wait_idle("latency probe");
@@ -1716,27 +1715,45 @@ module vlsu_tb;
     latency_probe();
   endtask
 
+  function automatic bit contains(input string text, input string pattern);
+    for (int k = 0; k + pattern.len() <= text.len(); k++) begin
+      if (text.substr(k, k + pattern.len() - 1) == pattern) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_bist_fail();
     string       pattern;
+    string       also;
+    string       path;
+    bit          have_also;
     logic [15:0] address;
     command_t    command;
-    int          found;
+    logic [31:0] fail_map;
 
-    // The run must name bank 5, macro 2
-    found = 0;
-    if ($value$plusargs("fakeram_fail=%s", pattern) && pattern == "g_bank[5]") found = found + 1;
-    if ($value$plusargs("fakeram_fail_also=%s", pattern) && pattern == "g_macro[2]") found = found + 1;
-    if (found != 2) begin
-      fail("bist_fail needs +fakeram_fail=g_bank[5] +fakeram_fail_also=g_macro[2]");
+    // Macros that the SRAM model's fault options select, by the same match
+    if (!$value$plusargs("fakeram_fail=%s", pattern)) begin
+      fail("bist_fail needs +fakeram_fail");
       return;
     end
-    avoid_bank  = 5;
-    avoid_macro = 2;
+    have_also = $value$plusargs("fakeram_fail_also=%s", also);
+    fail_map  = '0;
+    for (int b = 0; b < 8; b++) begin
+      for (int m = 0; m < 4; m++) begin
+        path = $sformatf("vlsu_tb.dut.g_bank[%0d].u_bank.g_macro[%0d].u_sram.u_ram", b, m);
+        if (contains(path, pattern) && (!have_also || contains(path, also))) fail_map[4*b+m] = 1'b1;
+      end
+    end
+    if (fail_map == '0) begin
+      fail({"no macro matches +fakeram_fail=", pattern});
+      return;
+    end
+    avoid_map = fail_map;
 
     // Zeros over ones, with other words of the bank between
     for (int n = 0; n < 6; n++) begin
       address = 16'(64 * random_below(1024) + 8 * (n % 5));
-      if (macro_of(address) == avoid_macro && bank_of(address) == avoid_bank) address = address ^ 16'h40;
+      if (avoided(address)) address = address ^ 16'h40;
       send(word_store(address, '1));
       for (int k = 0; k < 4; k++) begin
         command = new_command(1'b1, MODE_STRIDED, (address & 16'h003F) + 16'(1024 * (k + 1)) + (address & 16'hFC00), 16'd64, 16'hFFFF);
@@ -1755,11 +1772,11 @@ module vlsu_tb;
     profile_default();
     random_traffic(100);
     bist_start(1'b1);
-    bist_finish(1'b1, 32'(1) << (4 * 5 + 2));
+    bist_finish(1'b1, fail_map);
     random_traffic(100);
     wait_idle("after failing BIST");
     bist_start(1'b1);
-    bist_finish(1'b1, 32'(1) << (4 * 5 + 2));
+    bist_finish(1'b1, fail_map);
     latency_probe();
   endtask
 
@@ -2111,8 +2128,7 @@ module vlsu_tb;
     last_progress        = 0;
     command_stall        = 0;
     stall_limit          = 1000;
-    avoid_bank           = -1;
-    avoid_macro          = -1;
+    avoid_map            = '0;
     for (int a = 0; a < MEMORY_BYTES; a++) begin
       memory_image[a]       = '0;
       memory_known[a]       = 1'b0;
@@ -2128,7 +2144,7 @@ module vlsu_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("count=%d", command_count)) command_count = 0;
     if (!$value$plusargs("store_percent=%d", store_percent)) store_percent = 50;
-    if (!$value$plusargs("sq_depth=%d", sq_depth)) sq_depth = 16;
+    if (!$value$plusargs("sq_depth=%d", sq_depth)) sq_depth = 24;
     if (!$value$plusargs("timeout=%d", timeout_cycles)) timeout_cycles = 1000000;
     random_state   = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
 
