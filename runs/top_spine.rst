@@ -45,12 +45,13 @@ Run Spine  Keep-out   Cells    WNS func    WNS flow   Overflow  Wires at
 3   48.60  none       36,761   +78.5       -565.4     8,795     1,325 (44%)
 4   56.16  none       37,384   +43.3       -555.0     0         1,264 (36%)
 5   56.16  none       37,372   -689.6 (c)  -689.6     0 (d)     not read
+6   56.16  none       37,554   -727.6 (c)  -753.0     0 (e)     not read
 === ====== ========== ======== =========== ========== ========= ===========
 
 (a) with the simpler constraints. (b) the full global route was stopped
 after nine extra iterations; the capacity table was not printed. (c) worst
 register path, the functional figure was not read separately. (d) after
-24 extra iterations of the router.
+24 extra iterations of the router. (e) after 27.
 
 2.1 Run 1
 ---------
@@ -135,6 +136,11 @@ Global route needed 24 extra iterations before it ended clean, against none
 in run 4. The floorplan check passed all 16 items. The gap to run 4 is the
 synthesis: run 4 mapped with LVT, RVT and SLVT (20.8% SLVT), an empty adder
 map, ``-noabc`` and the hierarchy kept, which is the bank's recipe.
+
+Run 6 repeats run 5 with the scan swap now run before the top's floorplan,
+which replaced 7,421 flip-flops. The worst register path is the same one at
+-727.6 ps (39 levels), the scan enables add the port paths at -602.9 ps,
+and the floorplan check again passed all 16 items.
 
 3. Timing of run 4
 ==================
