@@ -51,7 +51,7 @@ Run Spine  Keep-out   Cells    WNS func    WNS flow   Overflow  Wires at
 (a) with the simpler constraints. (b) the full global route was stopped
 after nine extra iterations; the capacity table was not printed. (c) worst
 register path, the functional figure was not read separately. (d) after
-24 extra iterations of the router. (e) after 27.
+24 extra iterations of the router. (e) after 28.
 
 2.1 Run 1
 ---------
