@@ -132,7 +132,7 @@ the top's floorplan. The address generator's cycle-1 paths then take 35 to
 
     -689.6    42  u_cmd_input.command_read -> u_addr_gen.lane_word[131]
 
-Global route needed 26 extra iterations before it ended clean, against none
+Global route needed 26 extra iterations before it ended clean, against 4
 in run 4. The floorplan check passed all 16 items. The gap to run 4 is the
 synthesis: run 4 mapped with LVT, RVT and SLVT (20.8% SLVT), an empty adder
 map, ``-noabc`` and the hierarchy kept, which is the bank's recipe.
