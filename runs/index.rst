@@ -25,6 +25,12 @@ stage does not give.
 7   top, early     synthesis 30,980     --    --    --    --        --    4,609            bank_checks
 8   bank, ci-flow  placement 15,883     0     0     -0.1  0         --    2,585 / 9,896    bank_place_sq24
 9   bank, sq24     tree      19,652     -8.5  -9.5  0     not run   --    3,000 / 9,896    bank_cts_trial
+10  top, place 1   placement 37,250     0     0     -231  0         --    5,937 / 138,170  top_spine
+11  top, place 2   placement 39,551     -1017 -1.8e6 -203 stopped   --    6,657 / 129,960  top_spine
+12  top, place 3   placement 36,761     -565  -9.7e5 -240 8,795     --    5,887 / 129,960  top_spine
+13  top, place 4   placement 37,384     -555  -4.2e5 -232 0         --    5,954 / 138,170  top_spine
+14  top, place 5   placement 37,372     -690  -1.5e5 -244 0         --    5,453 / 138,170  top_spine
+15  top, place 6   placement 37,554     -753  -1.8e6 -232 0         --    5,995 / 138,170  top_spine
 === ============== ========= ========== ===== ===== ===== ========= ===== ================ ====================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -33,3 +39,10 @@ bank part of ``make test``, after the macro grid's straps were moved off
 the macro sides, and passed every check. The top's synthesis (row 7) maps
 with RVT only and keeps the banks as black boxes. Its 30,980 cells are well
 above the 19,000 of the plan.
+
+Rows 10 to 15 are top placements on a bank abstract made from the placed
+bank, so they are estimates. Their WNS is the flow's own view, in which
+``scan_en`` is free and binds; in the functional mode run 4 closes with
++43.3 ps, while runs 5 and 6, with the committed RVT-only flat synthesis,
+miss by 690 ps and more in the address generator. Run 1 used simpler
+constraints than the project's.
