@@ -39,6 +39,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+# In the flow both test controls stay free but are bounded by the shift
+# period. They change only while the clocks run at 10 ns, and their fan-out
+# to every scan flip-flop cannot settle in one 1.25 ns cycle.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}]
+}
+
 # ----------------------------------------------------------------------------
 # Port drivers and loads
 # ----------------------------------------------------------------------------

@@ -234,7 +234,8 @@ contents undefined.
 8. Reset
 ========
 
-``rst_n`` is synchronous and must be low for at least one cycle. It clears
+``rst_n`` is registered at the pin, so the bank enters and leaves reset one
+cycle after it, and it must be low for at least one cycle. The reset clears
 every valid bit, drain slot state, the pick pointer, ``rsp_valid``,
 ``rsp_credit``, the BIST state, ``bist_done`` and ``bist_fail``. Queued
 stores are lost, and words with a store not yet written are undefined. The

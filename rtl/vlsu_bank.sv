@@ -29,6 +29,15 @@ module vlsu_bank #(
   output logic [3:0]   scan_out
 );
 
+  // Reset register
+  // The partition reset is registered at the pin, so its fan-out to the
+  // clock gate enables has a whole cycle rather than what the spine leaves.
+  logic bank_rst_n;
+
+  always_ff @(posedge clk) begin
+    bank_rst_n <= rst_n;
+  end
+
   // Chains are stitched after placement
   assign scan_out = 4'd0;
 
@@ -49,7 +58,7 @@ module vlsu_bank #(
 
   vlsu_bank_request u_request (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (bank_rst_n),
     .test_enable   (test_enable),
     .req_valid     (req_valid),
     .req_store     (req_store),
@@ -84,7 +93,7 @@ module vlsu_bank #(
     .SQ_DEPTH (SQ_DEPTH)
   ) u_store_queue (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (bank_rst_n),
     .test_enable   (test_enable),
     .req_word      (req_word),
     .capture_store (capture_store),
@@ -123,7 +132,7 @@ module vlsu_bank #(
 
   vlsu_bank_drain u_drain (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (bank_rst_n),
     .test_enable   (test_enable),
     .load_macro    (load_macro),
     .capture_row   (capture_word[9:2]),
@@ -171,7 +180,7 @@ module vlsu_bank #(
 
   vlsu_bank_return u_return (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (bank_rst_n),
     .test_enable   (test_enable),
     .capture_load  (capture_load),
     .load_macro    (load_macro),
@@ -190,7 +199,7 @@ module vlsu_bank #(
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!bank_rst_n) begin
       rsp_credit <= 2'd0;
     end else begin
       rsp_credit <= {1'b0, store_credit} + {1'b0, pick_valid};
@@ -207,7 +216,7 @@ module vlsu_bank #(
 
   vlsu_bist u_bist (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n),
     .bist_start   (bist_start),
     .bank_idle    (bank_idle),
     .read_data    (read_data),

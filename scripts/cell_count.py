@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
-# cell_count.py : cells of the bank by unit
+# cell_count.py : cells of either level by unit
 # ============================================================================
 
-"""Count the bank's cells by unit, from Yosys's hierarchy statistics or from
+"""Count a level's cells by unit, from Yosys's hierarchy statistics or from
 an OpenROAD database.
 
     cell_count.py --stat synth_stat.txt
@@ -20,7 +20,15 @@ UNITS = [
     ("u_drain", "drain"),
     ("u_return", "return"),
     ("g_macro", "macro"),
+    ("u_bist_ctrl", "BIST control"),
     ("u_bist", "BIST"),
+    ("u_cmd_input", "command and lane input"),
+    ("u_addr_gen", "address generation"),
+    ("u_arbiter", "conflict arbiter"),
+    ("u_broadcast", "broadcast"),
+    ("u_completion", "completion"),
+    ("u_apb", "APB"),
+    ("u_reset", "resets"),
 ]
 
 
@@ -50,7 +58,7 @@ def from_stat(path):
         if total is None:
             total = int(cells)
             continue
-        if len(gap) > 1:
+        if len(gap) > 1 or "$" not in name:
             continue
         instance = name.split("$", 1)[1].split(".", 1)[1]
         unit = unit_of(instance)
@@ -59,7 +67,7 @@ def from_stat(path):
         counts[unit] = counts.get(unit, 0) + int(cells)
     if total is None:
         sys.exit(f"cell_count: no totals found in {path}")
-    counts["bank top"] = total - sum(counts.values())
+    counts["level top"] = total - sum(counts.values())
     return total, counts
 
 
@@ -77,7 +85,7 @@ def from_odb(path):
         if master.getType() == "CORE_WELLTAP":
             unit = "taps"
         elif "/" in name:
-            unit = unit_of(name) or "bank top"
+            unit = unit_of(name) or "level top"
         else:
             unit = "flow buffers and ties"
         counts[unit] = counts.get(unit, 0) + 1
@@ -92,7 +100,7 @@ def main():
     source.add_argument("--odb")
     args = parser.parse_args()
     total, counts = from_stat(args.stat) if args.stat else from_odb(args.odb)
-    order = [unit for _, unit in UNITS] + ["bank top", "taps", "flow buffers and ties"]
+    order = [unit for _, unit in UNITS] + ["level top", "taps", "flow buffers and ties"]
     for unit in order:
         if unit in counts:
             print(f"{unit:24s} {counts[unit]:7d}")

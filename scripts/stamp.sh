@@ -6,7 +6,7 @@
 # stamp.sh STAMP INPUT...
 #
 # Each INPUT is a file, FILE@SECTION for the lines of one ruled section of a
-# make file, or NAME=VALUE for a setting. STAMP is rewritten only when the
+# make file (an underscore stands for a space), or NAME=VALUE for a setting. STAMP is rewritten only when the
 # hash changes, so make sees a new date only after a change of content.
 
 set -euo pipefail
@@ -22,6 +22,7 @@ hash=$(
       *@*)
         file="${input%@*}"
         section="${input#*@}"
+        section="${section//_/ }"
         test -f "${file}" || { echo "stamp.sh: missing ${file}" >&2; exit 1; }
         awk -v section="${section}" '
           /^# [A-Z]/ && previous ~ /^# ---/ { inside = ($0 == "# " section) }

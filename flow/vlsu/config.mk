@@ -17,6 +17,18 @@ export CORNER          = WC
 export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/vlsu.sv
 export SDC_FILE      ?= $(PROJECT_ROOT)/constraints/vlsu_func.sdc
 
+# Mapping as in the bank. Flat RVT-only mapping with the stock adder map
+# left 35 to 42 levels in the address generator and missed by 690 ps.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
 # ----------------------------------------------------------------------------
 # Bank partition views
 # ----------------------------------------------------------------------------
