@@ -6,7 +6,7 @@ SHELL    := /bin/bash
 THREADS  ?= 8
 SQ_DEPTH ?= 24
 
-.PHONY: test synth-bank place-bank report-bank picture-bank check-bank-floorplan \
+.PHONY: test synth-bank place-bank cts-bank route-bank final-bank bank-place-views report-bank picture-bank check-bank-floorplan \
         ci-flow early early-bank early-top synth-top signoff-quick model bench sq8 \
         signoff-function model-tests reset-x check-bank-floorplan-bad
 .DELETE_ON_ERROR:
@@ -64,6 +64,43 @@ place-bank: $(BANK_STAMPS)/place.done report-bank picture-bank check-bank-floorp
 $(BANK_STAMPS)/place.done: $(BANK_STAMPS)/floorplan.done $(BANK_STAMPS)/place.sha
 	$(BANK_ORFS) do-place
 	touch $@
+
+# Clock tree, routing, and the final database with its GDS
+BANK_CTS_INPUTS   = $(BANK_CONFIG)@Clock_tree flow/lib/post_cts.tcl flow/lib/macro_clock_detach.tcl \
+                    flow/lib/macro_clock_attach.tcl
+BANK_ROUTE_INPUTS = $(BANK_CONFIG)@Routing
+BANK_FINAL_INPUTS = $(BANK_CONFIG)@Routing
+
+cts-bank: $(BANK_STAMPS)/cts.done
+route-bank: $(BANK_STAMPS)/route.done
+final-bank: $(BANK_STAMPS)/final.done
+
+$(BANK_STAMPS)/cts.done: $(BANK_STAMPS)/place.done $(BANK_STAMPS)/cts.sha
+	$(BANK_ORFS) do-cts
+	touch $@
+
+$(BANK_STAMPS)/route.done: $(BANK_STAMPS)/cts.done $(BANK_STAMPS)/route.sha
+	$(BANK_ORFS) do-route
+	touch $@
+
+$(BANK_STAMPS)/final.done: $(BANK_STAMPS)/route.done $(BANK_STAMPS)/final.sha
+	$(BANK_ORFS) do-finish
+	$(BANK_ORFS) do-gds
+	touch $@
+
+# Abstract and timing views of the placed bank, for top placements ahead of
+# the routed bank. Each corner is written in a session of its own.
+BANK_PLACE_VIEWS = build/flow/vlsu_bank/views_place
+
+bank-place-views: $(BANK_PLACE_VIEWS)/vlsu_bank.lef
+
+$(BANK_PLACE_VIEWS)/vlsu_bank.lef: $(BANK_STAMPS)/place.done
+	mkdir -p $(BANK_PLACE_VIEWS)
+	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	cp $(BANK_RESULTS)/vlsu_bank_fast.lib $(BANK_PLACE_VIEWS)/vlsu_bank_ff.lib
+	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	cp $(BANK_RESULTS)/vlsu_bank_slow.lib $(BANK_PLACE_VIEWS)/vlsu_bank_ss.lib
+	cp $(BANK_RESULTS)/vlsu_bank.lef $@
 
 BANK_PLACE_REPORT = $(BANK_REPORTS)/place
 

@@ -31,6 +31,9 @@ stage does not give.
 13  top, place 4   placement 37,384     -555  -4.2e5 -232 0         --    5,954 / 138,170  top_spine
 14  top, place 5   placement 37,372     -690  -1.5e5 -244 0         --    5,453 / 138,170  top_spine
 15  top, place 6   placement 37,554     -753  -1.8e6 -232 0         --    5,995 / 138,170  top_spine
+16  bank, sq24     placement 15,847     0     0     -0.1  0         --    2,580 / 9,896    bank_place_sq24
+17  bank, sq24     tree      18,871     0     0     0     not run   --    2,931 / 9,896    bank_route
+18  top, place 7   placement 37,312     0     0     -221  0         --    5,935 / 138,170  top_spine
 === ============== ========= ========== ===== ===== ===== ========= ===== ================ ====================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -45,4 +48,7 @@ bank, so they are estimates. Their WNS is the flow's own view, in which
 ``scan_en`` is free and binds; in the functional mode run 4 closes with
 +43.3 ps, while runs 5 and 6, with the committed RVT-only flat synthesis,
 miss by 690 ps and more in the address generator. Run 1 used simpler
-constraints than the project's.
+constraints than the project's. Run 18 is the committed flow with the
+bank's synthesis recipe at the top, and closes placement timing. Row 16 is
+the bank with its pin reset register, and row 17 its clock tree with the
+macro clocks on the register tree.

@@ -142,6 +142,32 @@ which replaced 7,421 flip-flops. The worst register path is the same one at
 -727.6 ps (39 levels), the scan enables add the port paths at -602.9 ps,
 and the floorplan check again passed all 16 items.
 
+Run 7 is the committed flow after two changes: the top now synthesizes
+with the bank's recipe (LVT, RVT and SLVT, no adder map, ``-noabc``, the
+hierarchy kept), and the flow's constraints bound ``scan_en`` and
+``test_mode`` by the 10 ns shift period. The bank abstract was rebuilt from
+the bank's placed database after its reset register went in. The flow's
+own WNS is 0 with no negative TNS, the worst register path is +70.7 ps,
+and global route ended clean after 3 extra iterations::
+
+    slack_ps depth  from             to               start -> end
+        70.7    17  u_cmd_input      u_addr_gen       u_cmd_input/beat_read[0] -> u_addr_gen/same_word[23]
+
+======================= =========== ===========
+Figure                  Run 5       Run 7
+======================= =========== ===========
+cells                   37,372      37,312
+worst register path     -689.6 ps   +70.7 ps
+flow WNS                -689.6 ps   0 ps
+SLVT share              0%          20.9%
+global route overflow   0 (26 it.)  0 (3 it.)
+======================= =========== ===========
+
+The floorplan check passed all 16 items. The floorplan stage's setup repair
+read -5.9 ns on ``test_mode`` into the clock gates, from wire-load
+estimates of the unbuffered net, and made no progress before it stopped.
+Placement buffers the net and the figure is gone there.
+
 3. Timing of run 4
 ==================
 
@@ -169,7 +195,6 @@ tree and is not a result yet.
 4. Not done
 ===========
 
-No clock tree, routing or extraction was run. The top's scan chains were
-not stitched. The figures rest on the bank's abstract and on a netlist
-mapped with three thresholds, while the project's own top synthesis maps
-with RVT only.
+No clock tree, routing or extraction was run on these placements. The
+top's scan chains were not stitched. Every figure rests on a bank abstract
+made from the bank's placed database and is an estimate.

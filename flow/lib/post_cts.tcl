@@ -2,6 +2,12 @@
 # post_cts.tcl : port budgets on the built tree, then repair
 # ============================================================================
 
+# Macro clocks
+if {[info exists ::macro_clock_pins]} {
+  source $::env(FLOW_LIB)/macro_clock_attach.tcl
+  global_connect
+}
+
 # Port delays count from the mean clock arrival, which exists only once the
 # tree is built, so the constraints are read again before timing repair.
 set ::clock_tree_built 1

@@ -81,9 +81,12 @@ export PLACE_DENSITY = 0.62
 # Clock tree
 # ----------------------------------------------------------------------------
 
+export PRE_CTS_TCL            = $(FLOW_LIB)/macro_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_LIB)/post_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
+export FLOW_LIB
+
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------

@@ -30,11 +30,11 @@ measurement, with the run and the commit it came from.
 | RTL line and branch coverage | 90% | 99.6%, 99.5% | `signoff --only coverage`, `acb72e6` |
 | mutants caught, all and control | 85%, 70% | 90%, 70% | `signoff --only mutants`, `81e0e09` |
 | bank cells at first synthesis | nearest 20,000 | 15,968 at `SQ_DEPTH` 24 | runs/bank_sq_depth.rst |
-| top cells at first synthesis (own logic) | 19,000 planned | 30,980 | runs/index.rst, row 8 |
-| bank placed WNS at SS | no worse than -62 ps | 0 ps | runs/bank_place_sq24.rst |
-| bank utilization, aspect | 54%, 1.2:1 | 54.5%, 1.20 | same |
-| bank SLVT share | at most 28% | 16.0% | same |
-| top placed WNS at SS, func | no worse than -62 ps | +43.3 ps (run 4, own synthesis settings); -689.6 ps with the committed flow's RVT-only flat synthesis (run 5), not met | runs/top_spine.rst |
+| top cells at first synthesis (own logic) | 19,000 planned | 32,810 (return crossbar 15,834) | `make synth-top`, three thresholds, hierarchy kept |
+| bank placed WNS at SS | no worse than -62 ps | 0 ps | runs/index.rst, row 16 |
+| bank utilization, aspect | 54%, 1.2:1 | 54.5% placed, 58.0% after the tree, 1.20 | runs/index.rst, rows 16 and 17 |
+| bank SLVT share | at most 28% | 15.9% placed, 13.7% after the tree | same |
+| top placed WNS at SS | no worse than -62 ps | 0 ps, worst register path +70.7 ps, on a bank abstract from its placement (estimate) | runs/top_spine.rst, run 7, `make bank-place-views place-top BANK_VIEWS=$PWD/build/flow/vlsu_bank/views_place` |
 | top spine height, overflow | from congestion | 56.16 um, 0 overflow | runs/top_spine.rst |
 | four-state reset simulation | no unknown control output | 123 passed, 0 failed | `tests/reset_x/run.sh` |
 
@@ -47,6 +47,7 @@ completion.
     make test            # the CI checks (also run by .ci/run)
     make place-bank      # bank partition through placement
     make place-top       # top level through placement
+    make cts-bank route-bank final-bank   # bank clock tree, routing, GDS
     make model           # Murphi models of the bank protocol (outside CI)
     make bench           # the testbench's runs under Verilator
     make sq8             # the SQ_DEPTH 8 store-stream build
