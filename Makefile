@@ -40,7 +40,7 @@ BANK_SYNTH_INPUTS = $(BANK_RTL) $(BANK_CONFIG)@Synthesis $(BANK_CONFIG)@Corners 
                     SQ_DEPTH=$(SQ_DEPTH) "DONT_USE=$(DONT_USE)"
 BANK_FLOORPLAN_INPUTS = $(BANK_CONFIG)@Floorplan flow/lib/scan_swap.tcl flow/lib/set_rc.tcl \
                         flow/vlsu_bank/pins.tcl flow/vlsu_bank/floorplan.tcl flow/vlsu_bank/pdn.tcl
-BANK_PLACE_INPUTS = $(BANK_CONFIG)@Placement flow/lib/set_rc.tcl
+BANK_PLACE_INPUTS = $(BANK_CONFIG)@Placement flow/lib/set_rc.tcl flow/lib/scan_stitch.tcl
 
 $(BANK_STAMPS)/%.sha: FORCE
 	@scripts/stamp.sh $@ $(BANK_$(shell echo $* | tr a-z A-Z)_INPUTS)
@@ -134,6 +134,21 @@ check-bank-floorplan-bad: $(BANK_STAMPS)/place.done
 	    --odb $(BANK_WORK)/spoiled.odb --config $(BANK_CONFIG); then \
 	  echo "check-bank-floorplan-bad: the spoiled database passed"; exit 1; fi
 
+# Scan chains of the placed bank, and a shift through every chain, each with
+# a self-test on a broken chain
+.PHONY: check-bank-chains scan-shift-bank scan-shift-top
+
+check-bank-chains: $(BANK_STAMPS)/place.done
+	openroad -python -exit scripts/check_chains.py --odb $(BANK_RESULTS)/3_place.odb --config $(BANK_CONFIG)
+	openroad -python -exit scripts/check_chains.py --odb $(BANK_RESULTS)/3_place.odb --config $(BANK_CONFIG) --selftest
+
+scan-shift-bank: $(BANK_STAMPS)/place.done
+	tests/scan_shift/run.sh --bank $(BANK_RESULTS)/3_place.odb
+	tests/scan_shift/run.sh --bank $(BANK_RESULTS)/3_place.odb --selftest
+
+scan-shift-top:
+	tests/scan_shift/run.sh --bank $(BANK_RESULTS)/3_place.odb --top $(TOP_PLACED)/3_place.odb
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -225,6 +240,8 @@ test:
 	done; \
 	$(MAKE) --no-print-directory BANK_WORK=$(CI_WORK) early || { status=1; echo "test: early FAILED"; }; \
 	$(MAKE) --no-print-directory BANK_WORK=$(CI_WORK) check-bank-floorplan-bad || { status=1; echo "test: check-bank-floorplan-bad FAILED"; }; \
+	$(MAKE) --no-print-directory BANK_WORK=$(CI_WORK) check-bank-chains || { status=1; echo "test: check-bank-chains FAILED"; }; \
+	$(MAKE) --no-print-directory BANK_WORK=$(CI_WORK) scan-shift-bank || { status=1; echo "test: scan-shift-bank FAILED"; }; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -13,7 +13,9 @@ if {[info exists ::macro_clock_pins]} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# The scan chains add a short hold path at every flip-flop, so hold repair
+# needs more buffers than the resizer's default cap of a fifth of the cells.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement

@@ -7,3 +7,4 @@ BANK_VIEWS    ?= $(BANK_HOME)/build/flow/vlsu_bank/views
 BANK_LEF      ?= $(BANK_VIEWS)/vlsu_bank.lef
 BANK_LIB      ?= $(BANK_VIEWS)/vlsu_bank_ss.lib
 BANK_LIB_FAST ?= $(BANK_VIEWS)/vlsu_bank_ff.lib
+BANK_GDS      ?= $(BANK_VIEWS)/vlsu_bank.gds

@@ -37,6 +37,7 @@ include $(TOP_FLOW)/bank_views.mk
 
 export ADDITIONAL_LEFS += $(BANK_LEF)
 export ADDITIONAL_LIBS += $(BANK_LIB)
+export ADDITIONAL_GDS  += $(BANK_GDS)
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -100,6 +101,21 @@ export POST_PDN_TCL = $(TOP_FLOW)/bumps.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.55
+
+# Chains 0 to 31 run through the partitions. The top stitches 15 chains on
+# clk and one on pclk after global placement.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/scan_stitch.tcl
+export SCAN_CHAINS           = clk:32-46 pclk:47
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/lib/post_cts.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export FLOW_LIB               = $(PROJECT_ROOT)/flow/lib
+export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------
 # Routing

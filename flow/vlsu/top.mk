@@ -18,7 +18,7 @@ TOP_FLOW_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # banks as black boxes.
 TOP_NETLIST ?= build/flow/vlsu/results/asap7/vlsu/early/synth.v
 
-.PHONY: floorplan-top place-top report-top picture-top check-top-floorplan
+.PHONY: floorplan-top place-top report-top picture-top check-top-floorplan cts-top route-top final-top
 
 floorplan-top:
 	@test -f $(TOP_NETLIST) || { echo "floorplan-top: no netlist $(TOP_NETLIST)"; exit 1; }
@@ -46,3 +46,15 @@ picture-top:
 check-top-floorplan:
 	openroad -python -exit scripts/check_top_floorplan.py \
 	  --odb $(TOP_PLACED)/3_place.odb --config $(TOP_FLOW_DIR)/config.mk
+
+# Clock tree, routing, and the final database with its GDS, which holds
+# the partitions' GDS
+cts-top:
+	$(TOP_FLOW_ORFS) do-cts
+
+route-top:
+	$(TOP_FLOW_ORFS) do-route
+
+final-top:
+	$(TOP_FLOW_ORFS) do-finish
+	$(TOP_FLOW_ORFS) do-gds

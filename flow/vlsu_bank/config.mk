@@ -77,6 +77,10 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 export PLACE_DENSITY = 0.62
 
+# Four chains on clk, stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
+export SCAN_CHAINS           = clk:0-3
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
