@@ -111,11 +111,7 @@ export SCAN_CHAINS           = clk:32-46 pclk:47
 # Clock tree
 # ----------------------------------------------------------------------------
 
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/lib/post_cts.tcl
-export FLOW_SDC               = $(SDC_FILE)
-export FLOW_LIB               = $(PROJECT_ROOT)/flow/lib
-export HOLD_SLACK_MARGIN      = 10
+include $(TOP_FLOW)/cts.mk
 
 # ----------------------------------------------------------------------------
 # Routing
