@@ -149,6 +149,16 @@ scan-shift-bank: $(BANK_STAMPS)/place.done
 scan-shift-top:
 	tests/scan_shift/run.sh --bank $(BANK_RESULTS)/3_place.odb --top $(TOP_PLACED)/3_place.odb
 
+# Static IR drop of each of the eight partition instances under the top
+# grid, fed at its own bumps, and the check's self-test
+.PHONY: ir ir-selftest
+
+ir:
+	openroad -exit -no_splash -threads 1 scripts/ir_instances.tcl
+
+ir-selftest:
+	tests/ir/selftest.sh
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------

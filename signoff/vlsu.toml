@@ -27,11 +27,19 @@ sdc  = ["constraints/vlsu_func.sdc"]
 name = "shift"
 sdc  = ["constraints/vlsu_shift.sdc"]
 
-# Port budgets beyond the specification's. Scan ports take the command
-# port's budgets, and in shift mode every port keeps its functional budget.
+# Port budgets beyond the specification's. Scan ports are static in the
+# functional mode and take no budget there. In shift mode they take the
+# command port's budgets, and every other port keeps its functional budget.
 
 [[timing.port]]
 name      = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name      = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes     = ["shift"]
 input_ns  = [0.0, 0.625]
 output_ns = [0.0, 0.680]
 
@@ -60,3 +68,47 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and chains stitched after placement"
+
+# Power
+
+# The workload's sustained traffic (2,000 cycles) gives the activity. The
+# grid is fed only at the package bumps: 50 um pitch, the first at 25 um from
+# the lower-left corner and VDD, then a checkerboard. Each bump is three
+# points along the M9 strap of its own net under the 16 um pad, with VDD 4 um
+# east and VSS 4 um west of the bump's centre line.
+[power]
+mode    = "func"
+from_ns = 127.5
+to_ns   = 2627.5
+sources.VDD = [
+    ["M9", 29, 20], ["M9", 29, 25], ["M9", 29, 30], ["M9", 29, 120], ["M9", 29, 125], ["M9", 29, 130],
+    ["M9", 29, 220], ["M9", 29, 225], ["M9", 29, 230], ["M9", 79, 70], ["M9", 79, 75], ["M9", 79, 80],
+    ["M9", 79, 170], ["M9", 79, 175], ["M9", 79, 180], ["M9", 129, 20], ["M9", 129, 25], ["M9", 129, 30],
+    ["M9", 129, 120], ["M9", 129, 125], ["M9", 129, 130], ["M9", 129, 220], ["M9", 129, 225], ["M9", 129, 230],
+    ["M9", 179, 70], ["M9", 179, 75], ["M9", 179, 80], ["M9", 179, 170], ["M9", 179, 175], ["M9", 179, 180],
+    ["M9", 229, 20], ["M9", 229, 25], ["M9", 229, 30], ["M9", 229, 120], ["M9", 229, 125], ["M9", 229, 130],
+    ["M9", 229, 220], ["M9", 229, 225], ["M9", 229, 230], ["M9", 279, 70], ["M9", 279, 75], ["M9", 279, 80],
+    ["M9", 279, 170], ["M9", 279, 175], ["M9", 279, 180], ["M9", 329, 20], ["M9", 329, 25], ["M9", 329, 30],
+    ["M9", 329, 120], ["M9", 329, 125], ["M9", 329, 130], ["M9", 329, 220], ["M9", 329, 225], ["M9", 329, 230],
+    ["M9", 379, 70], ["M9", 379, 75], ["M9", 379, 80], ["M9", 379, 170], ["M9", 379, 175], ["M9", 379, 180],
+    ["M9", 429, 20], ["M9", 429, 25], ["M9", 429, 30], ["M9", 429, 120], ["M9", 429, 125], ["M9", 429, 130],
+    ["M9", 429, 220], ["M9", 429, 225], ["M9", 429, 230], ["M9", 479, 70], ["M9", 479, 75], ["M9", 479, 80],
+    ["M9", 479, 170], ["M9", 479, 175], ["M9", 479, 180], ["M9", 529, 20], ["M9", 529, 25], ["M9", 529, 30],
+    ["M9", 529, 120], ["M9", 529, 125], ["M9", 529, 130], ["M9", 529, 220], ["M9", 529, 225], ["M9", 529, 230],
+]
+sources.VSS = [
+    ["M9", 21, 70], ["M9", 21, 75], ["M9", 21, 80], ["M9", 21, 170], ["M9", 21, 175], ["M9", 21, 180],
+    ["M9", 71, 20], ["M9", 71, 25], ["M9", 71, 30], ["M9", 71, 120], ["M9", 71, 125], ["M9", 71, 130],
+    ["M9", 71, 220], ["M9", 71, 225], ["M9", 71, 230], ["M9", 121, 70], ["M9", 121, 75], ["M9", 121, 80],
+    ["M9", 121, 170], ["M9", 121, 175], ["M9", 121, 180], ["M9", 171, 20], ["M9", 171, 25], ["M9", 171, 30],
+    ["M9", 171, 120], ["M9", 171, 125], ["M9", 171, 130], ["M9", 171, 220], ["M9", 171, 225], ["M9", 171, 230],
+    ["M9", 221, 70], ["M9", 221, 75], ["M9", 221, 80], ["M9", 221, 170], ["M9", 221, 175], ["M9", 221, 180],
+    ["M9", 271, 20], ["M9", 271, 25], ["M9", 271, 30], ["M9", 271, 120], ["M9", 271, 125], ["M9", 271, 130],
+    ["M9", 271, 220], ["M9", 271, 225], ["M9", 271, 230], ["M9", 321, 70], ["M9", 321, 75], ["M9", 321, 80],
+    ["M9", 321, 170], ["M9", 321, 175], ["M9", 321, 180], ["M9", 371, 20], ["M9", 371, 25], ["M9", 371, 30],
+    ["M9", 371, 120], ["M9", 371, 125], ["M9", 371, 130], ["M9", 371, 220], ["M9", 371, 225], ["M9", 371, 230],
+    ["M9", 421, 70], ["M9", 421, 75], ["M9", 421, 80], ["M9", 421, 170], ["M9", 421, 175], ["M9", 421, 180],
+    ["M9", 471, 20], ["M9", 471, 25], ["M9", 471, 30], ["M9", 471, 120], ["M9", 471, 125], ["M9", 471, 130],
+    ["M9", 471, 220], ["M9", 471, 225], ["M9", 471, 230], ["M9", 521, 70], ["M9", 521, 75], ["M9", 521, 80],
+    ["M9", 521, 170], ["M9", 521, 175], ["M9", 521, 180],
+]

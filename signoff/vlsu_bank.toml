@@ -48,3 +48,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and chains stitched after placement"
+
+# Power
+
+# The top's workload run, over its 2,000 cycles of sustained traffic. The
+# partition is fed at its M6 supply pins.
+[power]
+mode    = "func"
+from_ns = 127.5
+to_ns   = 2627.5
