@@ -134,6 +134,27 @@ check-bank-floorplan-bad: $(BANK_STAMPS)/place.done
 	    --odb $(BANK_WORK)/spoiled.odb --config $(BANK_CONFIG); then \
 	  echo "check-bank-floorplan-bad: the spoiled database passed"; exit 1; fi
 
+# Hand-off views of the routed bank
+include flow/vlsu_bank/views.mk
+
+# ECO on the routed bank: scan_out buffers, slew, setup and hold repair with
+# extracted parasitics, in a variant of its own that then takes the flow's
+# final report and GDS steps.
+BANK_ECO_VARIANT = $(BANK_VARIANT)_eco
+BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/vlsu_bank/$(BANK_ECO_VARIANT)
+
+.PHONY: eco-bank
+eco-bank: $(BANK_STAMPS)/eco.done
+
+$(BANK_STAMPS)/eco.done: $(BANK_STAMPS)/final.done flow/lib/eco.tcl $(BANK_VIEW_DIR)/vlsu_bank_ss.spef $(BANK_VIEW_DIR)/vlsu_bank_ff.spef
+	mkdir -p $(BANK_ECO_RESULTS)
+	cp $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/
+	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) \
+	  ECO_SPEF_SLOW=$(abspath $(BANK_VIEW_DIR))/vlsu_bank_ss.spef \
+	  ECO_SPEF_FAST=$(abspath $(BANK_VIEW_DIR))/vlsu_bank_ff.spef RUN_LOG_NAME_STEM=6_eco
+	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) do-6_report do-gds
+	touch $@
+
 # Scan chains of the placed bank, and a shift through every chain, each with
 # a self-test on a broken chain
 .PHONY: check-bank-chains scan-shift-bank scan-shift-top
@@ -148,6 +169,42 @@ scan-shift-bank: $(BANK_STAMPS)/place.done
 
 scan-shift-top:
 	tests/scan_shift/run.sh --bank $(BANK_RESULTS)/3_place.odb --top $(TOP_PLACED)/3_place.odb
+
+# Flat timing across both levels, clock insertion and skew, utilization,
+# channels, outline and SLVT share, each with its spoiled-input runs
+CHECK_DIR          = build/checks
+TOP_FINAL          = build/flow/vlsu/results/asap7/vlsu/base
+FLAT_TOP_NETLIST  ?= $(TOP_FINAL)/6_final.v
+FLAT_TOP_SPEF     ?= $(TOP_FINAL)/6_final.spef
+FLAT_BANK_NETLIST ?= $(BANK_VIEW_DIR)/vlsu_bank.v
+FLAT_BANK_SPEF    ?= $(BANK_VIEW_DIR)/vlsu_bank_CORNER.spef
+FLAT_RUNS          = func-ss func-ff shift-ss shift-ff
+CHECK_BANK_ODB    ?= $(BANK_RESULTS)/6_final.odb
+CHECK_TOP_ODB     ?= $(TOP_FINAL)/6_final.odb
+
+.PHONY: flat-timing check-area check-vt own-checks
+
+flat-timing: $(addprefix flat-,$(FLAT_RUNS))
+
+# A static pattern, since flat-% would also match flat-timing
+$(addprefix flat-,$(FLAT_RUNS)): flat-%:
+	@mkdir -p $(CHECK_DIR)
+	env SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_SPEF=$(subst CORNER,$(word 2,$(subst -, ,$*)),$(FLAT_BANK_SPEF)) \
+	  FLAT_REPORT_DIR=$(CHECK_DIR)/flat \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(CHECK_DIR)/flat_$*.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|parasitics)" $(CHECK_DIR)/flat_$*.log; exit $$status
+
+check-area:
+	openroad -python -exit scripts/check_area.py --bank $(CHECK_BANK_ODB) --top $(CHECK_TOP_ODB)
+
+check-vt:
+	openroad -python -exit scripts/check_vt.py --odb $(CHECK_TOP_ODB) --odb $(CHECK_BANK_ODB)
+
+own-checks:
+	BANK_ODB=$(CHECK_BANK_ODB) TOP_ODB=$(CHECK_TOP_ODB) BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) tests/own_checks/run.sh
 
 # Static IR drop of each of the eight partition instances under the top
 # grid, fed at its own bumps, and the check's self-test

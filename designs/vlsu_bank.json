@@ -47,7 +47,18 @@
     "seconds": 40,
     "instance": "dut.g_bank[0].u_bank",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=strided +seed=2",
+      "+test=gather +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=sq_full +seed=5 +sq_depth=24",
+      "+test=errors +seed=6",
+      "+test=bist +seed=7",
+      "+test=bist_fail +seed=8 +fakeram_fail=g_bank[5] +fakeram_fail_also=g_macro[2]",
+      "+test=reset_core +seed=9",
+      "+test=reset_apb +seed=10",
+      "+test=resets +seed=11 +verilator+rand+reset+2",
+      "+test=directed +seed=12"
     ]
   },
   "spec": "doc/bank.rst",

@@ -5,14 +5,22 @@
 include = "signoff/vlsu.limits.toml"
 design  = "design.json"
 
+[files]
+synth = "build/flow/vlsu/results/asap7/vlsu/early/synth.v"
+odb   = "build/flow/vlsu/results/asap7/vlsu/base/6_final.odb"
+gds   = "build/flow/vlsu/results/asap7/vlsu/base/6_final.gds"
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
 
-# The bank partition is hardened on its own. Until its views exist it is
-# taken with the ports of its RTL.
+# The bank partition is hardened on its own, and the top is laid out with
+# the views of its routed database.
 [[macro]]
 name  = "vlsu_bank"
+lef   = "build/flow/vlsu_bank/views/vlsu_bank.lef"
+gds   = "build/flow/vlsu_bank/views/vlsu_bank.gds"
+lib   = { slow = "build/flow/vlsu_bank/views/vlsu_bank_ss.lib", typical = "build/flow/vlsu_bank/views/vlsu_bank_tt.lib", fast = "build/flow/vlsu_bank/views/vlsu_bank_ff.lib" }
 model = ["rtl/vlsu_pkg.sv", "rtl/vlsu_clock_gate.sv", "rtl/vlsu_sram.sv", "rtl/vlsu_bank_request.sv",
          "rtl/vlsu_store_queue.sv", "rtl/vlsu_bank_drain.sv", "rtl/vlsu_bank_return.sv",
          "rtl/vlsu_bist.sv", "rtl/vlsu_bank.sv"]

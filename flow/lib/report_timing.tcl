@@ -4,7 +4,7 @@
 
 # Reads the stage database named by REPORT_STAGE and writes a summary and
 # the worst paths into REPORT_DIR. Setup is read at the slow corner and hold
-# at the fast one, with placement parasitics.
+# at the fast one, with placement parasitics. Fill cells are not counted.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
@@ -48,6 +48,9 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master isFiller]} {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
