@@ -134,26 +134,35 @@ check-bank-floorplan-bad: $(BANK_STAMPS)/place.done
 	    --odb $(BANK_WORK)/spoiled.odb --config $(BANK_CONFIG); then \
 	  echo "check-bank-floorplan-bad: the spoiled database passed"; exit 1; fi
 
-# Hand-off views of the routed bank
-include flow/vlsu_bank/views.mk
-
 # ECO on the routed bank: scan_out buffers, slew, setup and hold repair with
 # extracted parasitics, in a variant of its own that then takes the flow's
 # final report and GDS steps.
 BANK_ECO_VARIANT = $(BANK_VARIANT)_eco
 BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/vlsu_bank/$(BANK_ECO_VARIANT)
+BANK_ECO_INPUT   = $(BANK_WORK)/eco_input
+
+# Parasitics of the routed database, each corner in a session of its own
+$(BANK_ECO_INPUT)/vlsu_bank_%.spef: $(BANK_STAMPS)/final.done flow/lib/write_views.tcl
+	$(BANK_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(abspath flow/lib/write_views.tcl) \
+	  LOG_DIR=$(abspath $(BANK_ECO_INPUT))/logs VIEW_DB=$(abspath $(BANK_RESULTS))/6_final.odb \
+	  VIEW_DIR=$(abspath $(BANK_ECO_INPUT)) VIEW_SDC=$(abspath constraints/vlsu_bank_func.sdc) \
+	  VIEW=$* RUN_LOG_NAME_STEM=eco_input_$*
 
 .PHONY: eco-bank
 eco-bank: $(BANK_STAMPS)/eco.done
 
-$(BANK_STAMPS)/eco.done: $(BANK_STAMPS)/final.done flow/lib/eco.tcl $(BANK_VIEW_DIR)/vlsu_bank_ss.spef $(BANK_VIEW_DIR)/vlsu_bank_ff.spef
+$(BANK_STAMPS)/eco.done: $(BANK_STAMPS)/final.done flow/lib/eco.tcl $(BANK_ECO_INPUT)/vlsu_bank_ss.spef \
+                         $(BANK_ECO_INPUT)/vlsu_bank_ff.spef
 	mkdir -p $(BANK_ECO_RESULTS)
 	cp $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/
 	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) \
-	  ECO_SPEF_SLOW=$(abspath $(BANK_VIEW_DIR))/vlsu_bank_ss.spef \
-	  ECO_SPEF_FAST=$(abspath $(BANK_VIEW_DIR))/vlsu_bank_ff.spef RUN_LOG_NAME_STEM=6_eco
+	  ECO_SPEF_SLOW=$(abspath $(BANK_ECO_INPUT))/vlsu_bank_ss.spef \
+	  ECO_SPEF_FAST=$(abspath $(BANK_ECO_INPUT))/vlsu_bank_ff.spef RUN_LOG_NAME_STEM=6_eco
 	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) do-6_report do-gds
 	touch $@
+
+# Hand-off views of the bank after its ECO
+include flow/vlsu_bank/views.mk
 
 # Scan chains of the placed bank, and a shift through every chain, each with
 # a self-test on a broken chain

@@ -5,7 +5,8 @@
 # Included by the Makefile after the bank partition's variables.
 
 BANK_VIEW_SOURCE  ?= 6_final
-BANK_VIEW_DB      ?= $(BANK_RESULTS)/$(BANK_VIEW_SOURCE).odb
+BANK_VIEW_RESULTS ?= $(BANK_ECO_RESULTS)
+BANK_VIEW_DB      ?= $(BANK_VIEW_RESULTS)/$(BANK_VIEW_SOURCE).odb
 BANK_VIEW_DIR     ?= $(BANK_WORK)/views
 BANK_VIEW_SDC     ?= constraints/vlsu_bank_func.sdc
 BANK_VIEW_THREADS ?= 2
@@ -29,8 +30,8 @@ BANK_VIEW_RUN = $(BANK_ORFS) NUM_CORES=$(BANK_VIEW_THREADS) run \
 
 bank-views: $(BANK_VIEW_LEF) $(BANK_VIEW_LIBS)
 
-$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.sdc \
-$(BANK_RESULTS)/6_final.gds: $(BANK_STAMPS)/final.done
+$(BANK_VIEW_RESULTS)/6_final.odb $(BANK_VIEW_RESULTS)/6_final.v $(BANK_VIEW_RESULTS)/6_final.sdc \
+$(BANK_VIEW_RESULTS)/6_final.gds: $(BANK_STAMPS)/eco.done
 
 $(BANK_VIEW_LEF): $(BANK_VIEW_DB) flow/lib/write_views.tcl
 	$(BANK_VIEW_RUN) VIEW=lef RUN_LOG_NAME_STEM=lef
@@ -57,14 +58,14 @@ bank-handoff-source:
 	@test "$(BANK_VIEW_SOURCE)" = 6_final || \
 	  { echo "bank-handoff: the views are from $(BANK_VIEW_SOURCE), not from 6_final"; exit 1; }
 
-$(BANK_VIEW_DIR)/vlsu_bank.v: $(BANK_RESULTS)/6_final.v
+$(BANK_VIEW_DIR)/vlsu_bank.v: $(BANK_VIEW_RESULTS)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(BANK_VIEW_DIR)/vlsu_bank.sdc: $(BANK_RESULTS)/6_final.sdc
+$(BANK_VIEW_DIR)/vlsu_bank.sdc: $(BANK_VIEW_RESULTS)/6_final.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(BANK_VIEW_DIR)/vlsu_bank.gds: $(BANK_RESULTS)/6_final.gds
+$(BANK_VIEW_DIR)/vlsu_bank.gds: $(BANK_VIEW_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
