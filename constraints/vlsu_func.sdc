@@ -79,14 +79,14 @@ set_input_delay  {*}$apb -min 0    [get_ports {apb_psel apb_penable apb_pwrite a
 set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0    [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-# Scan, south edge. The scan ports are static in this mode, so they take no
-# budget and have the whole cycle. Chains 0 to 31 cross the die to the
+# Scan, south edge. The tester holds the scan ports in this mode, so they
+# take a tenth of the period. Chains 0 to 31 cross the die to the
 # partitions, which no 625 ps budget allows at 1.25 ns. The shift mode times
 # them with the command port's budgets.
-set_input_delay  {*}$core -max 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay  {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_input_delay  {*}$core -max 125 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$core -max 125 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossing

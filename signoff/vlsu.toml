@@ -35,15 +35,17 @@ sdc  = ["constraints/vlsu_func.sdc"]
 name = "shift"
 sdc  = ["constraints/vlsu_shift.sdc"]
 
-# Port budgets beyond the specification's. Scan ports are static in the
-# functional mode and take no budget there. In shift mode they take the
-# command port's budgets, and every other port keeps its functional budget.
+# Port budgets beyond the specification's. Scan ports are held by the
+# tester in the functional mode and take a tenth of the period there, since
+# chains 0 to 31 cross the die to the partitions. In shift mode they take
+# the command port's budgets, and every other port keeps its functional
+# budget.
 
 [[timing.port]]
 name      = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.125]
+output_ns = [0.0, 0.125]
 
 [[timing.port]]
 name      = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
