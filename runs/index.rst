@@ -13,28 +13,31 @@ the placed database. Area is standard cell area (taps included, macros
 excluded) and, after a slash, the core. A dash marks a figure that the
 stage does not give.
 
-=== ============== ========= ========== ===== ===== ===== ========= ===== ================ ====================
-#   Level, run     Stage     Cells      WNS   TNS   Hold  Overflow  DRC   Area (um2)       Record
-=== ============== ========= ========== ===== ===== ===== ========= ===== ================ ====================
-1   bank, sq8      synthesis 9,311      --    --    --    --        --    1,281            bank_sq_depth
-2   bank, sq16     synthesis 13,207     --    --    --    --        --    1,851            bank_sq_depth
-3   bank, sq24     synthesis 15,968     --    --    --    --        --    2,319            bank_sq_depth
-4   bank, sq16     placement 13,303     0     0     -0.1  not run   --    2,082 / 8,958    bank_sq_depth
-5   bank, sq24     placement 15,890     0     0     -0.1  0         --    2,585 / 9,896    bank_place_sq24
-6   bank, ci-flow  placement 15,890     0     0     -0.1  0         --    2,585 / 9,896    bank_checks
-7   top, early     synthesis 30,980     --    --    --    --        --    4,609            bank_checks
-8   bank, ci-flow  placement 15,883     0     0     -0.1  0         --    2,585 / 9,896    bank_place_sq24
-9   bank, sq24     tree      19,652     -8.5  -9.5  0     not run   --    3,000 / 9,896    bank_cts_trial
-10  top, place 1   placement 37,250     0     0     -231  0         --    5,937 / 138,170  top_spine
-11  top, place 2   placement 39,551     -1017 -1.8e6 -203 stopped   --    6,657 / 129,960  top_spine
-12  top, place 3   placement 36,761     -565  -9.7e5 -240 8,795     --    5,887 / 129,960  top_spine
-13  top, place 4   placement 37,384     -555  -4.2e5 -232 0         --    5,954 / 138,170  top_spine
-14  top, place 5   placement 37,372     -690  -1.5e5 -244 0         --    5,453 / 138,170  top_spine
-15  top, place 6   placement 37,554     -753  -1.8e6 -232 0         --    5,995 / 138,170  top_spine
-16  bank, sq24     placement 15,847     0     0     -0.1  0         --    2,580 / 9,896    bank_place_sq24
-17  bank, sq24     tree      18,871     0     0     0     not run   --    2,931 / 9,896    bank_route
-18  top, place 7   placement 37,312     0     0     -221  0         --    5,935 / 138,170  top_spine
-=== ============== ========= ========== ===== ===== ===== ========= ===== ================ ====================
+== ============= ========= ====== ===== ====== ==== ======== === =============== ===============
+#  Level, run    Stage     Cells  WNS   TNS    Hold Overflow DRC Area (um2)      Record
+== ============= ========= ====== ===== ====== ==== ======== === =============== ===============
+1  bank, sq8     synthesis 9,311  --    --     --   --       --  1,281           bank_sq_depth
+2  bank, sq16    synthesis 13,207 --    --     --   --       --  1,851           bank_sq_depth
+3  bank, sq24    synthesis 15,968 --    --     --   --       --  2,319           bank_sq_depth
+4  bank, sq16    placement 13,303 0     0      -0.1 not run  --  2,082 / 8,958   bank_sq_depth
+5  bank, sq24    placement 15,890 0     0      -0.1 0        --  2,585 / 9,896   bank_place_sq24
+6  bank, ci-flow placement 15,890 0     0      -0.1 0        --  2,585 / 9,896   bank_checks
+7  top, early    synthesis 30,980 --    --     --   --       --  4,609           bank_checks
+8  bank, ci-flow placement 15,883 0     0      -0.1 0        --  2,585 / 9,896   bank_place_sq24
+9  bank, sq24    tree      19,652 -8.5  -9.5   0    not run  --  3,000 / 9,896   bank_cts_trial
+10 top, place 1  placement 37,250 0     0      -231 0        --  5,937 / 138,170 top_spine
+11 top, place 2  placement 39,551 -1017 -1.8e6 -203 stopped  --  6,657 / 129,960 top_spine
+12 top, place 3  placement 36,761 -565  -9.7e5 -240 8,795    --  5,887 / 129,960 top_spine
+13 top, place 4  placement 37,384 -555  -4.2e5 -232 0        --  5,954 / 138,170 top_spine
+14 top, place 5  placement 37,372 -690  -1.5e5 -244 0        --  5,453 / 138,170 top_spine
+15 top, place 6  placement 37,554 -753  -1.8e6 -232 0        --  5,995 / 138,170 top_spine
+16 bank, sq24    placement 15,847 0     0      -0.1 0        --  2,580 / 9,896   bank_place_sq24
+17 bank, sq24    tree      18,871 0     0      0    not run  --  2,931 / 9,896   bank_route
+18 top, place 7  placement 37,312 0     0      -221 0        --  5,935 / 138,170 top_spine
+19 bank, sq24    routed    20,862 -22   -99    +4.4 0        0   3,037 / 9,896   bank_route
+20 top, place 8  placement 37,334 0     0      -221 0        --  5,941 / 138,170 top_clock
+21 top, tree 8   tree      48,891 -432  -4,799 0    --       --  7,030 / 138,170 top_clock
+== ============= ========= ====== ===== ====== ==== ======== === =============== ===============
 
 Run 6 placed as run 5 but failed in its last step, where the search for
 unmatched constraint names also caught Liberty warnings. Run 8 is the
@@ -51,4 +54,8 @@ miss by 690 ps and more in the address generator. Run 1 used simpler
 constraints than the project's. Run 18 is the committed flow with the
 bank's synthesis recipe at the top, and closes placement timing. Row 16 is
 the bank with its pin reset register, and row 17 its clock tree with the
-macro clocks on the register tree.
+macro clocks on the register tree. Row 19 is the bank with its scan chains
+to GDS, with sign-off's extracted timing. Rows 20 and 21 are the top with
+its scan chains and its own clock trunk, on bank views from the bank's
+tree. Row 21's misses are all scan-port paths into the far partitions,
+under a 625 ps budget that the functional mode no longer sets.
