@@ -75,10 +75,41 @@ their causes are:
   57% of mutants). The configuration now runs all twelve runs.
 - ``record``: no row in ``runs/signoff.csv`` yet.
 
-3. Next
-=======
+3. ECO
+======
 
-The ECO stage (``make eco-bank``) buffers the ``scan_out`` ports and
-repairs slew, setup and hold on the routed database with the extracted
-parasitics. The utilization miss (59.5% against 54%) needs a larger core,
-since the tree and hold buffers add five points after placement.
+``make eco-bank`` read the routed database with parasitics extracted in
+sessions of their own, buffered the four ``scan_out`` ports, and ran
+``repair_design`` and setup and hold repair with 5 ps margins. Wires were
+removed from the 1,050 nets of new, resized and moved cells, and the
+detailed router took the bank from 1,488 violations back to 0 in 70
+minutes on 5 threads, most of it in four passes over the last 17. Sign-off
+was then run again on the ECO variant (``sq24_eco``), with ``--record``.
+
+========================== ================ ================
+Figure                     Before the ECO   After the ECO
+========================== ================ ================
+setup at SS, func          -22.2 ps         +11.8 ps
+hold                       +4.4 ps          +5.5 ps
+slew pins over the limit   6                0
+ports without a buffer     4                0
+VSS drop                   0.71%            0.71%
+checks passed              22               26 of 27
+========================== ================ ================
+
+The verdict is SIGNOFF FAIL on ``ir`` alone, which is listed in
+``signoff/pending``. The drop peaks at the clock buffer of macro 1, which
+the clock-tree hook placed at the end of a short row in the channel
+between macros 0 and 1, while the buffers of the other macros read less.
+Moving that buffer into a full row, or giving the channel its own straps,
+is the fix to try. Bench, coverage and mutants pass at this level now that
+its bench runs all twelve runs. A scan shift through the four chains of
+the routed database (before the ECO) passed, 4 of 4.
+
+4. Not checked
+==============
+
+The utilization miss (59.5% against 54%) needs a larger core, since the
+tree and hold buffers add five points after placement, and fewer hold
+buffers, by ordering each chain by clock branch. Neither was changed in
+this run.

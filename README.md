@@ -10,10 +10,12 @@ crossbar and APB-started March C- BIST.
 
 ![Placed top level with its eight partitions](runs/top_place.png)
 
-The placed bank partition is shown in `runs/bank_place_sq24.png`.
+The routed bank partition is shown in `runs/bank_route.png`.
 
-The design is **not signed off**. It is placed at both levels and has not
-yet been routed; the open items are listed in `signoff/pending` and below.
+The design is **not signed off**. The bank partition is routed to GDS and
+has been through sign-off; the top level is placed with its scan chains and
+clock tree, and its routing was not finished. The open items are listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
@@ -22,25 +24,36 @@ measurement, with the run and the commit it came from.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| unit-stride rate | 1000 per kcycle | 1000 | `signoff --only bench`, `acb72e6` |
+| unit-stride rate | 1000 per kcycle | 1000 | `signoff --only bench`, both levels |
 | gather excess cycles | 0 | 0 | same |
 | load latency | at most 8 cycles | 7 | same |
 | unit-stride rate at `SQ_DEPTH` 8, consecutive partial stores | 1000 | 1000 | `tests/run_sq8.sh`, `ef5bbfe` |
 | unit-stride rate at `SQ_DEPTH` 8, random-word partial stores | 1000 | 982 and 994 (listed misses) | `tests/run_sq8.sh`, `81e0e09` |
-| RTL line and branch coverage | 90% | 99.6%, 99.5% | `signoff --only coverage`, `acb72e6` |
-| mutants caught, all and control | 85%, 70% | 90%, 70% | `signoff --only mutants`, `81e0e09` |
-| bank cells at first synthesis | nearest 20,000 | 15,968 at `SQ_DEPTH` 24 | runs/bank_sq_depth.rst |
-| top cells at first synthesis (own logic) | 19,000 planned | 32,810 (return crossbar 15,834) | `make synth-top`, three thresholds, hierarchy kept |
+| RTL line and branch coverage, top | 90% | 99.6%, 99.5% | `signoff --only coverage`, `acb72e6` |
+| RTL coverage and mutants, bank | 90%; 85%, 70% | pass (3 of 3, 2 of 2) | `signoff --only bench,coverage,mutants`, `413a1b8` |
+| mutants caught, top, all and control | 85%, 70% | 90%, 70% | `signoff --only mutants`, `81e0e09` |
+| bank cells at first synthesis | nearest 20,000 | 15,966 at `SQ_DEPTH` 24 | runs/bank_sq_depth.rst |
+| top cells at first synthesis (own logic) | 19,000 planned | 32,810 (return crossbar 15,834) | `make synth-top` |
 | bank placed WNS at SS | no worse than -62 ps | 0 ps | runs/index.rst, row 16 |
-| bank utilization, aspect | 54%, 1.2:1 | 54.5% placed, 58.0% after the tree, 1.20 | runs/index.rst, rows 16 and 17 |
-| bank SLVT share | at most 28% | 15.9% placed, 13.7% after the tree | same |
-| top placed WNS at SS | no worse than -62 ps | 0 ps, worst register path +70.7 ps, on a bank abstract from its placement (estimate) | runs/top_spine.rst, run 7, `make bank-place-views place-top BANK_VIEWS=$PWD/build/flow/vlsu_bank/views_place` |
+| top placed WNS at SS | no worse than -62 ps | 0 ps, worst register path +69.7 ps (estimate on bank views) | runs/index.rst, row 20 |
+| bank routed setup and hold at SS and FF, sign-off | 0 | +11.8 ps, +5.5 ps after the ECO (-22.2 ps before) | runs/bank_route.rst |
+| bank sign-off | SIGNOFF PASS | 26 of 27 checks pass, `ir` fails (listed) | `signoff run signoff/vlsu_bank.toml`, runs/signoff.csv |
+| bank utilization | 54% | 54.5% placed, 59.5% routed (miss) | same, `scripts/check_area.py` |
+| bank SLVT share | at most 28% | 12.5% routed | `scripts/check_vt.py` |
+| bank IR drop (own share) | 0.6% | 0.71% on VSS (miss), VDD passes | runs/bank_route.rst |
+| bank power, workload at TT | | 14.6 mW | same |
+| IR drop, eight instances under the top grid | 3% | 2.86% worst, instance 4 (estimate, placed bank) | runs/ir_instances.rst |
+| clock insertion, flat | at most 595 ps | about 630 ps (estimate, miss) | runs/top_clock.rst |
+| clock skew, flat | at most 100 ps | about 90 ps registers, 157 ps with SRAM pins (estimate) | same |
+| scan chains | at most 1,000 per chain | bank 4 of 796, top 15 of 490 and one of 77 | `make check-bank-chains`, `tests/scan_shift` |
+| scan shift simulation | every chain | bank 4 of 4 routed, top 48 of 48 placed | `tests/scan_shift/run.sh` |
 | top spine height, overflow | from congestion | 56.16 um, 0 overflow | runs/top_spine.rst |
+| top outline, channels | 2.2:1, at most 12 um | 2.2000:1, 2.8 to 6.5 um | `scripts/check_area.py` on the placed top |
 | four-state reset simulation | no unknown control output | 123 passed, 0 failed | `tests/reset_x/run.sh` |
 
 Figures that rest on the macro's typical-only timing view are estimates.
-Clock tree, routing, GDS, IR drop, DRC and LVS have not been run to
-completion.
+The top level's routing, GDS and sign-off, and flat timing across both
+levels, have not been run to completion.
 
 ## Use
 
@@ -48,6 +61,10 @@ completion.
     make place-bank      # bank partition through placement
     make place-top       # top level through placement
     make cts-bank route-bank final-bank   # bank clock tree, routing, GDS
+    make eco-bank bank-handoff   # bank ECO, then its hand-off views
+    make cts-top route-top final-top      # top clock tree, routing, GDS
+    make ir              # IR drop of the eight partition instances
+    make flat-timing check-area check-vt  # own checks across both levels
     make model           # Murphi models of the bank protocol (outside CI)
     make bench           # the testbench's runs under Verilator
     make sq8             # the SQ_DEPTH 8 store-stream build
@@ -56,8 +73,9 @@ completion.
 coverage and mutants, the reference model's checks, the four-state reset
 simulation and its self-test, the `SQ_DEPTH` 8 build, the bank flow through
 global placement with its constraint, placement and supply checks,
-`signoff --early` on both levels, and the floorplan check on a good and a
-spoiled database.
+`signoff --early` on both levels, the floorplan check on a good and a
+spoiled database, and the scan chain check and a shift through every
+chain of the placed bank, each also on a broken chain.
 
 ## Tools
 
