@@ -188,7 +188,7 @@ FLAT_TOP_SPEF     ?= $(TOP_FINAL)/6_final.spef
 FLAT_BANK_NETLIST ?= $(BANK_VIEW_DIR)/vlsu_bank.v
 FLAT_BANK_SPEF    ?= $(BANK_VIEW_DIR)/vlsu_bank_CORNER.spef
 FLAT_RUNS          = func-ss func-ff shift-ss shift-ff
-CHECK_BANK_ODB    ?= $(BANK_RESULTS)/6_final.odb
+CHECK_BANK_ODB    ?= $(BANK_ECO_RESULTS)/6_final.odb
 CHECK_TOP_ODB     ?= $(TOP_FINAL)/6_final.odb
 
 .PHONY: flat-timing check-area check-vt own-checks

@@ -60,12 +60,23 @@ set_input_delay  {*}$apb -min 0    [get_ports {apb_psel apb_penable apb_pwrite a
 set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0    [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-# Scan, south edge. Chain 47 runs on pclk, the others on clk. The budgets
-# are those of the command port, which leave ample margin at 10 ns.
-set_input_delay  {*}$core -max 625 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max 680 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
+# Scan, south edge. Chain 47 runs on pclk and is timed on it, the others on
+# clk. The budgets are those of the command port, which leave ample margin
+# at 10 ns.
+set clk_scan_in  {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 47} {incr chain} {
+  lappend clk_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$core -max 625 [concat [get_ports {scan_en test_mode}] $clk_scan_in]
+set_input_delay  {*}$core -min 0   [concat [get_ports {scan_en test_mode}] $clk_scan_in]
+set_output_delay {*}$core -max 680 $clk_scan_out
+set_output_delay {*}$core -min 0   $clk_scan_out
+set_input_delay  {*}$apb  -max 625 [get_ports {scan_in[47]}]
+set_input_delay  {*}$apb  -min 0   [get_ports {scan_in[47]}]
+set_output_delay {*}$apb  -max 680 [get_ports {scan_out[47]}]
+set_output_delay {*}$apb  -min 0   [get_ports {scan_out[47]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossing
@@ -79,6 +90,16 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# scan_en also reaches the scan enables of the pclk registers. The tester
+# changes it a whole shift cycle ahead of the capture edge of either clock,
+# so its bound into pclk is the shift period, not the crossing bound. The
+# synthesized netlist has no scan flip-flops yet, so the bound is set only
+# where those pins exist.
+set pclk_scan_enables [get_pins -quiet -of_objects [all_registers -clock pclk] -filter "lib_pin_name == SE"]
+if {[llength $pclk_scan_enables]} {
+  set_max_delay 10000 -from [get_ports scan_en] -to $pclk_scan_enables
+}
 
 # ----------------------------------------------------------------------------
 # Raw resets

@@ -2,13 +2,14 @@
 # vlsu.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/vlsu.limits.toml"
-design  = "design.json"
+include  = "signoff/vlsu.limits.toml"
+design   = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/vlsu/results/asap7/vlsu/early/synth.v"
-odb   = "build/flow/vlsu/results/asap7/vlsu/base/6_final.odb"
-gds   = "build/flow/vlsu/results/asap7/vlsu/base/6_final.gds"
+odb   = "build/flow/vlsu/results/asap7/vlsu/base_eco/6_final.odb"
+gds   = "build/flow/vlsu/results/asap7/vlsu/base_eco/6_final.gds"
 
 [[macro]]
 name  = "fakeram_256x64"

@@ -136,7 +136,7 @@ proc add_buffer {name x y input_net loads} {
   $inst setOrient $orient
   $inst setLocation $site_x $site_y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
@@ -361,6 +361,11 @@ while {$pending ne {}} {
 }
 lappend tree_nets [[$block findBTerm pclk] getNet]
 
+# Supply pins of the new buffers, tied before they are made dont_touch
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 # The tree builder stops on a dont_touch net that it would rewire (ODB-0370,
 # RSZ-3006), so the feeds and taps stay free.
 foreach inst $::clock_trunk_cells {
@@ -370,6 +375,7 @@ foreach inst $::clock_trunk_cells {
   $inst setDoNotTouch 1
   [[$inst findITerm Y] getNet] setDoNotTouch 1
 }
+
 
 set names {}
 foreach net $tree_nets {

@@ -18,7 +18,7 @@ TOP_FLOW_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # banks as black boxes.
 TOP_NETLIST ?= build/flow/vlsu/results/asap7/vlsu/early/synth.v
 
-.PHONY: floorplan-top place-top report-top picture-top check-top-floorplan cts-top route-top final-top
+.PHONY: floorplan-top place-top report-top picture-top check-top-floorplan cts-top route-top final-top eco-top
 
 floorplan-top:
 	@test -f $(TOP_NETLIST) || { echo "floorplan-top: no netlist $(TOP_NETLIST)"; exit 1; }
@@ -58,3 +58,14 @@ route-top:
 final-top:
 	$(TOP_FLOW_ORFS) do-finish
 	$(TOP_FLOW_ORFS) do-gds
+
+# Net names and supply ties of the clock trunk on the routed top, in a
+# variant of its own that then takes the flow's final report and GDS steps
+TOP_ECO_RESULTS = $(TOP_PLACE_WORK)/results/asap7/vlsu/base_eco
+
+eco-top:
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_PLACED)/6_final.odb $(TOP_PLACED)/6_final.sdc $(TOP_ECO_RESULTS)/
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=base_eco run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR)/eco_trunk.tcl) \
+	  RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=base_eco do-6_report do-gds
