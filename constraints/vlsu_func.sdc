@@ -79,14 +79,25 @@ set_input_delay  {*}$apb -min 0    [get_ports {apb_psel apb_penable apb_pwrite a
 set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0    [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-# Scan, south edge. The tester holds the scan ports in this mode, so they
-# take a tenth of the period. Chains 0 to 31 cross the die to the
-# partitions, which no 625 ps budget allows at 1.25 ns. The shift mode times
-# them with the command port's budgets.
-set_input_delay  {*}$core -max 125 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay  {*}$core -min 0   [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max 125 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
+# Scan, south edge. Chain 47 runs on pclk and is timed on it, the others on
+# clk. The tester holds the scan ports in this mode, so they take a tenth of
+# the period. Chains 0 to 31 cross the die to the partitions, which no
+# 625 ps budget allows at 1.25 ns. The shift mode times them with the
+# command port's budgets.
+set clk_scan_in  {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 47} {incr chain} {
+  lappend clk_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$core -max 125 [concat [get_ports {scan_en test_mode}] $clk_scan_in]
+set_input_delay  {*}$core -min 0   [concat [get_ports {scan_en test_mode}] $clk_scan_in]
+set_output_delay {*}$core -max 125 $clk_scan_out
+set_output_delay {*}$core -min 0   $clk_scan_out
+set_input_delay  {*}$apb  -max 125 [get_ports {scan_in[47]}]
+set_input_delay  {*}$apb  -min 0   [get_ports {scan_in[47]}]
+set_output_delay {*}$apb  -max 125 [get_ports {scan_out[47]}]
+set_output_delay {*}$apb  -min 0   [get_ports {scan_out[47]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossing

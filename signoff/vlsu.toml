@@ -123,3 +123,52 @@ sources.VSS = [
     ["M9", 471, 220], ["M9", 471, 225], ["M9", 471, 230], ["M9", 521, 70], ["M9", 521, 75], ["M9", 521, 80],
     ["M9", 521, 170], ["M9", 521, 175], ["M9", 521, 180],
 ]
+
+# Inputs that the logic does not read. The APB registers are word-aligned
+# and take their control bits from the low end of the write data, and the
+# command word's top seven bits are reserved.
+[[allow]]
+what   = "unread_input"
+names  = [
+         "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]",
+         "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]",
+         "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]",
+         "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+         "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+         "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+         "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "cmd_data[57]", "cmd_data[58]",
+         "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]"
+]
+reason = "word-aligned APB registers with few writable bits, and reserved command bits"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.bist_request", "u_bist_ctrl.bist_acknowledge"]
+reason = "four-phase BIST request and acknowledge, each through a two-register synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.u_core_sync.q"]
+reason = "core-in-reset flag into pclk through the APB slave's two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bist_ctrl.bist_result"]
+to     = ["u_apb.bist_fail", "u_apb.bist_fail_map"]
+reason = "BIST result held stable from before the acknowledge rises until the next request, and taken by pclk on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_reset.u_core_sync.stage"]
+reason = "raw core reset into its own two-register synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["presetn"]
+to     = ["u_reset.u_apb_sync.stage"]
+reason = "raw APB reset into its own two-register synchronizer"
