@@ -106,10 +106,11 @@ set_output_delay {*}$apb  -min 0   [get_ports {scan_out[47]}]
 # clk and pclk are asynchronous. Every signal between them enters a
 # two-register synchronizer or is held stable by the BIST handshake, so only
 # the delay into the far domain is bounded, to one clk period, which keeps
-# the bits of a crossing word within one clk cycle of each other. Hold has
-# no meaning between the two.
+# the bits of a crossing word within one clk cycle of each other.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+
+# Hold has no meaning between the two asynchronous clocks.
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 

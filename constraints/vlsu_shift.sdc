@@ -85,9 +85,11 @@ set_output_delay {*}$apb  -min 0   [get_ports {scan_out[47]}]
 # clk and pclk are asynchronous. Every signal between them enters a
 # two-register synchronizer or is held stable by the BIST handshake, so only
 # the delay into the far domain is bounded. The bound is that of the
-# functional mode, and hold has no meaning between the two.
+# functional mode.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+
+# Hold has no meaning between the two asynchronous clocks.
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 

@@ -161,14 +161,12 @@ reason = "BIST result held stable from before the acknowledge rises until the ne
 
 [[crossing]]
 scheme = "reset"
-modes  = ["func"]
 from   = ["rst_n"]
 to     = ["u_reset.u_core_sync.stage"]
 reason = "raw core reset into its own two-register synchronizer"
 
 [[crossing]]
 scheme = "reset"
-modes  = ["func"]
 from   = ["presetn"]
 to     = ["u_reset.u_apb_sync.stage"]
 reason = "raw APB reset into its own two-register synchronizer"
