@@ -37,6 +37,8 @@ stage does not give.
 19 bank, sq24    routed    20,862 -22   -99    +4.4 0        0   3,037 / 9,896   bank_route
 20 top, place 8  placement 37,334 0     0      -221 0        --  5,941 / 138,170 top_clock
 21 top, tree 8   tree      48,891 -432  -4,799 0    --       --  7,030 / 138,170 top_clock
+22 top, route 8  routed    50,347 -52   -106   -14  0        0   7,143 / 138,170 top_route
+23 bank, eco     routed    20,869 +12   0      +5.5 0        0   3,038 / 9,896   bank_route
 == ============= ========= ====== ===== ====== ==== ======== === =============== ===============
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -58,4 +60,6 @@ macro clocks on the register tree. Row 19 is the bank with its scan chains
 to GDS, with sign-off's extracted timing. Rows 20 and 21 are the top with
 its scan chains and its own clock trunk, on bank views from the bank's
 tree. Row 21's misses are all scan-port paths into the far partitions,
-under a 625 ps budget that the functional mode no longer sets.
+under a 625 ps budget that the functional mode no longer sets. Rows 19,
+22 and 23 give sign-off's own slack with extracted parasitics; row 22 is
+the top before its timing ECO, row 23 the bank after its ECO.

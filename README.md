@@ -8,14 +8,15 @@ identical `vlsu_bank` partitions around a spine, and a top level `vlsu`
 that holds the ports, address generation, conflict arbiter, return
 crossbar and APB-started March C- BIST.
 
-![Placed top level with its eight partitions](runs/top_place.png)
+![Routed top level with its eight partitions](runs/top_route.png)
 
 The routed bank partition is shown in `runs/bank_route.png`.
 
-The design is **not signed off**. The bank partition is routed to GDS and
-has been through sign-off; the top level is placed with its scan chains and
-clock tree, and its routing was not finished. The open items are listed in
-`signoff/pending` and below.
+The design is **not signed off**. Both levels are routed to GDS, with the
+partitions' GDS in the top's, and both have been through sign-off: the bank
+fails on its IR drop alone, and the top on slack, slew, port skew and IR
+drop before its timing ECO. The open items are listed in `signoff/pending`
+and below.
 
 ## Targets and results
 
@@ -43,17 +44,22 @@ measurement, with the run and the commit it came from.
 | bank IR drop (own share) | 0.6% | 0.71% on VSS (miss), VDD passes | runs/bank_route.rst |
 | bank power, workload at TT | | 14.6 mW | same |
 | IR drop, eight instances under the top grid | 3% | 2.86% worst, instance 4 (estimate, placed bank) | runs/ir_instances.rst |
-| clock insertion, flat | at most 595 ps | about 630 ps (estimate, miss) | runs/top_clock.rst |
-| clock skew, flat | at most 100 ps | about 90 ps registers, 157 ps with SRAM pins (estimate) | same |
+| top routed setup and hold, sign-off | 0 | -51.8 ps at SS, -14.0 ps at FF, before a timing ECO (miss) | runs/top_route.rst |
+| top DRC, LVS, routing, equivalence | clean | LVS, routing, equivalence, gate simulation pass | same |
+| top IR drop (own share) | 1.8% | 2.13% VDD, 2.08% VSS (miss) | same |
+| flat timing, both levels | 0 | setup -245.6 ps, hold -56.1 ps (miss) | `make flat-timing`, runs/top_route.rst |
+| clock insertion, flat | at most 595 ps | 618.1 ps at SS (miss) | same |
+| clock skew, flat | at most 100 ps | 162.5 ps at SS (miss) | same |
+| SLVT share, both levels | at most 28% | 13.8% | `make check-vt` |
 | scan chains | at most 1,000 per chain | bank 4 of 796, top 15 of 490 and one of 77 | `make check-bank-chains`, `tests/scan_shift` |
 | scan shift simulation | every chain | bank 4 of 4 routed, top 48 of 48 placed | `tests/scan_shift/run.sh` |
 | top spine height, overflow | from congestion | 56.16 um, 0 overflow | runs/top_spine.rst |
-| top outline, channels | 2.2:1, at most 12 um | 2.2000:1, 2.8 to 6.5 um | `scripts/check_area.py` on the placed top |
+| top outline, channels | 2.2:1, at most 12 um | 2.2000:1, 2.8 to 6.5 um | `scripts/check_area.py` on the routed top |
 | four-state reset simulation | no unknown control output | 123 passed, 0 failed | `tests/reset_x/run.sh` |
 
 Figures that rest on the macro's typical-only timing view are estimates.
-The top level's routing, GDS and sign-off, and flat timing across both
-levels, have not been run to completion.
+The top's DRC and mutant checks were still running when these figures
+were taken; their results are not in this table.
 
 ## Use
 
