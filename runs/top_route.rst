@@ -64,7 +64,18 @@ structure       40 unread inputs not yet listed (since listed)
 crossings       70 crossings not yet listed (since listed)
 exceptions      two hold false paths without a reason beside them (since
                 given)
+ir              2.13% on VDD and 2.08% on VSS against the top's 1.8%
+drc             22 markers of M9.W.5: the M9 bump straps are 6 um wide,
+                and the deck allows 2 um
+levels          the bank's own run says FAIL (its IR drop)
+record          no row for the top in ``runs/signoff.csv`` yet
 =============== ==============================================================
+
+The run passed 20 checks and took about 45 minutes on 8 threads, most of it in
+the DRC deck (on 292 of 1,456 windows) and mutants (pass). Power in the
+workload is 137.5 mW at TT. A focused re-run after the configuration
+fixes passed structure (7 of 7), crossings (9 of 9) and exceptions (3 of
+3).
 
 The remaining checks of that run are in ``signoff/pending`` with their
 figures.

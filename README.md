@@ -14,8 +14,8 @@ The routed bank partition is shown in `runs/bank_route.png`.
 
 The design is **not signed off**. Both levels are routed to GDS, with the
 partitions' GDS in the top's, and both have been through sign-off: the bank
-fails on its IR drop alone, and the top on slack, slew, port skew and IR
-drop before its timing ECO. The open items are listed in `signoff/pending`
+fails on its IR drop alone, and the top on slack, slew, port skew, IR
+drop and M9 strap width before its timing ECO. The open items are listed in `signoff/pending`
 and below.
 
 ## Targets and results
@@ -45,7 +45,7 @@ measurement, with the run and the commit it came from.
 | bank power, workload at TT | | 14.6 mW | same |
 | IR drop, eight instances under the top grid | 3% | 2.86% worst, instance 4 (estimate, placed bank) | runs/ir_instances.rst |
 | top routed setup and hold, sign-off | 0 | -51.8 ps at SS, -14.0 ps at FF, before a timing ECO (miss) | runs/top_route.rst |
-| top DRC, LVS, routing, equivalence | clean | LVS, routing, equivalence, gate simulation pass | same |
+| top DRC, LVS, routing, equivalence | clean | LVS, routing, equivalence, gate simulation pass; DRC 22 markers on M9 straps (miss) | same |
 | top IR drop (own share) | 1.8% | 2.13% VDD, 2.08% VSS (miss) | same |
 | flat timing, both levels | 0 | setup -245.6 ps, hold -56.1 ps (miss) | `make flat-timing`, runs/top_route.rst |
 | clock insertion, flat | at most 595 ps | 618.1 ps at SS (miss) | same |
@@ -58,8 +58,8 @@ measurement, with the run and the commit it came from.
 | four-state reset simulation | no unknown control output | 123 passed, 0 failed | `tests/reset_x/run.sh` |
 
 Figures that rest on the macro's typical-only timing view are estimates.
-The top's DRC and mutant checks were still running when these figures
-were taken; their results are not in this table.
+The top's DRC found 22 markers, all on its M9 bump straps, which are wider
+than the deck allows; its mutants pass.
 
 ## Use
 
