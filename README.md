@@ -15,8 +15,8 @@ The routed bank partition is shown in `runs/bank_route.png`.
 The design is **not signed off**. Both levels are routed to GDS, with the
 partitions' GDS in the top's, and both have been through sign-off: the bank
 fails on its IR drop alone, and the top on slack, slew, port skew, IR
-drop and M9 strap width before its timing ECO. The open items are listed in `signoff/pending`
-and below.
+drop and M9 strap width before its timing ECO. The open items are listed
+in `signoff/pending` and below.
 
 ## Targets and results
 
