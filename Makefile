@@ -134,31 +134,53 @@ check-bank-floorplan-bad: $(BANK_STAMPS)/place.done
 	    --odb $(BANK_WORK)/spoiled.odb --config $(BANK_CONFIG); then \
 	  echo "check-bank-floorplan-bad: the spoiled database passed"; exit 1; fi
 
-# ECO on the routed bank: scan_out buffers, slew, setup and hold repair with
-# extracted parasitics, in a variant of its own that then takes the flow's
-# final report and GDS steps.
-BANK_ECO_VARIANT = $(BANK_VARIANT)_eco
-BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/vlsu_bank/$(BANK_ECO_VARIANT)
-BANK_ECO_INPUT   = $(BANK_WORK)/eco_input
+# ECO on the routed bank in two rounds, each in a variant of its own that
+# then takes the flow's final report and GDS steps. The first buffers the
+# scan_out ports and repairs slew, setup and hold with extracted
+# parasitics. The second moves the clock cells at row ends onto straps.
+BANK_ECO_VARIANT  = $(BANK_VARIANT)_eco
+BANK_ECO_RESULTS  = $(BANK_WORK)/results/asap7/vlsu_bank/$(BANK_ECO_VARIANT)
+BANK_ECO_INPUT    = $(BANK_WORK)/eco_input
+BANK_ECO2_VARIANT = $(BANK_VARIANT)_eco2
+BANK_ECO2_RESULTS = $(BANK_WORK)/results/asap7/vlsu_bank/$(BANK_ECO2_VARIANT)
+BANK_ECO2_INPUT   = $(BANK_WORK)/eco2_input
+BANK_ECO_INPUTS   = flow/lib/eco.tcl
 
-# Parasitics of the routed database, each corner in a session of its own
-$(BANK_ECO_INPUT)/vlsu_bank_%.spef: $(BANK_STAMPS)/final.done flow/lib/write_views.tcl
+# Parasitics of a routed database, each corner in a session of its own
+define bank_eco_parasitics
 	$(BANK_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(abspath flow/lib/write_views.tcl) \
-	  LOG_DIR=$(abspath $(BANK_ECO_INPUT))/logs VIEW_DB=$(abspath $(BANK_RESULTS))/6_final.odb \
-	  VIEW_DIR=$(abspath $(BANK_ECO_INPUT)) VIEW_SDC=$(abspath constraints/vlsu_bank_func.sdc) \
+	  LOG_DIR=$(abspath $(@D))/logs VIEW_DB=$(abspath $(1))/6_final.odb \
+	  VIEW_DIR=$(abspath $(@D)) VIEW_SDC=$(abspath constraints/vlsu_bank_func.sdc) \
 	  VIEW=$* RUN_LOG_NAME_STEM=eco_input_$*
+endef
+
+# One round: SOURCE RESULTS VARIANT PARASITICS SETTINGS
+define bank_eco_round
+	mkdir -p $(2)
+	cp $(1)/6_final.odb $(1)/6_final.sdc $(2)/
+	$(BANK_ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) \
+	  ECO_SPEF_SLOW=$(abspath $(4))/vlsu_bank_ss.spef \
+	  ECO_SPEF_FAST=$(abspath $(4))/vlsu_bank_ff.spef RUN_LOG_NAME_STEM=6_eco $(5)
+	$(BANK_ORFS) FLOW_VARIANT=$(3) do-6_report do-gds
+endef
+
+$(BANK_ECO_INPUT)/vlsu_bank_%.spef: $(BANK_STAMPS)/final.done flow/lib/write_views.tcl
+	$(call bank_eco_parasitics,$(BANK_RESULTS))
+
+$(BANK_ECO2_INPUT)/vlsu_bank_%.spef: $(BANK_STAMPS)/eco.done flow/lib/write_views.tcl
+	$(call bank_eco_parasitics,$(BANK_ECO_RESULTS))
 
 .PHONY: eco-bank
-eco-bank: $(BANK_STAMPS)/eco.done
+eco-bank: $(BANK_STAMPS)/eco2.done
 
-$(BANK_STAMPS)/eco.done: $(BANK_STAMPS)/final.done flow/lib/eco.tcl $(BANK_ECO_INPUT)/vlsu_bank_ss.spef \
-                         $(BANK_ECO_INPUT)/vlsu_bank_ff.spef
-	mkdir -p $(BANK_ECO_RESULTS)
-	cp $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/
-	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) \
-	  ECO_SPEF_SLOW=$(abspath $(BANK_ECO_INPUT))/vlsu_bank_ss.spef \
-	  ECO_SPEF_FAST=$(abspath $(BANK_ECO_INPUT))/vlsu_bank_ff.spef RUN_LOG_NAME_STEM=6_eco
-	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) do-6_report do-gds
+$(BANK_STAMPS)/eco.done: $(BANK_STAMPS)/final.done $(BANK_STAMPS)/eco.sha \
+                         $(BANK_ECO_INPUT)/vlsu_bank_ss.spef $(BANK_ECO_INPUT)/vlsu_bank_ff.spef
+	$(call bank_eco_round,$(BANK_RESULTS),$(BANK_ECO_RESULTS),$(BANK_ECO_VARIANT),$(BANK_ECO_INPUT))
+	touch $@
+
+$(BANK_STAMPS)/eco2.done: $(BANK_STAMPS)/eco.done $(BANK_STAMPS)/eco.sha \
+                          $(BANK_ECO2_INPUT)/vlsu_bank_ss.spef $(BANK_ECO2_INPUT)/vlsu_bank_ff.spef
+	$(call bank_eco_round,$(BANK_ECO_RESULTS),$(BANK_ECO2_RESULTS),$(BANK_ECO2_VARIANT),$(BANK_ECO2_INPUT),ECO_RAIL_MOVES=1)
 	touch $@
 
 # Hand-off views of the bank after its ECO
@@ -182,13 +204,13 @@ scan-shift-top:
 # Flat timing across both levels, clock insertion and skew, utilization,
 # channels, outline and SLVT share, each with its spoiled-input runs
 CHECK_DIR          = build/checks
-TOP_FINAL          = build/flow/vlsu/results/asap7/vlsu/base_eco
+TOP_FINAL          = build/flow/vlsu/results/asap7/vlsu/grid_eco
 FLAT_TOP_NETLIST  ?= $(TOP_FINAL)/6_final.v
 FLAT_TOP_SPEF     ?= $(TOP_FINAL)/6_final.spef
 FLAT_BANK_NETLIST ?= $(BANK_VIEW_DIR)/vlsu_bank.v
 FLAT_BANK_SPEF    ?= $(BANK_VIEW_DIR)/vlsu_bank_CORNER.spef
 FLAT_RUNS          = func-ss func-ff shift-ss shift-ff
-CHECK_BANK_ODB    ?= $(BANK_ECO_RESULTS)/6_final.odb
+CHECK_BANK_ODB    ?= $(BANK_ECO2_RESULTS)/6_final.odb
 CHECK_TOP_ODB     ?= $(TOP_FINAL)/6_final.odb
 
 .PHONY: flat-timing check-area check-vt own-checks
@@ -220,7 +242,7 @@ own-checks:
 .PHONY: ir ir-selftest
 
 ir:
-	openroad -exit -no_splash -threads 1 scripts/ir_instances.tcl
+	IR_BANK_ODB=$${IR_BANK_ODB:-$(CHECK_BANK_ODB)} openroad -exit -no_splash -threads 1 scripts/ir_instances.tcl
 
 ir-selftest:
 	tests/ir/selftest.sh
@@ -318,6 +340,30 @@ test:
 	$(MAKE) --no-print-directory BANK_WORK=$(CI_WORK) check-bank-floorplan-bad || { status=1; echo "test: check-bank-floorplan-bad FAILED"; }; \
 	$(MAKE) --no-print-directory BANK_WORK=$(CI_WORK) check-bank-chains || { status=1; echo "test: check-bank-chains FAILED"; }; \
 	$(MAKE) --no-print-directory BANK_WORK=$(CI_WORK) scan-shift-bank || { status=1; echo "test: scan-shift-bank FAILED"; }; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off from a clean checkout
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS with their ECOs, then the command on each level and the
+# project's own checks. This takes hours and runs outside CI.
+.PHONY: layouts signoff
+
+layouts:
+	$(MAKE) --no-print-directory eco-bank bank-handoff
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory floorplan-top
+	$(MAKE) --no-print-directory place-top
+	$(MAKE) --no-print-directory cts-top route-top final-top eco-top
+
+signoff: layouts
+	status=0; \
+	signoff run signoff/vlsu_bank.toml -j $(THREADS) || status=1; \
+	signoff run signoff/vlsu.toml -j $(THREADS) || status=1; \
+	for target in flat-timing check-area check-vt ir own-checks scan-shift-bank scan-shift-top reset-x; do \
+	  $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target FAILED"; }; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

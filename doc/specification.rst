@@ -232,11 +232,13 @@ map, starting from 56 um.
 
 Supply enters only from the package bumps on a 50 um grid, the first bump
 25 um from the lower-left die corner, VDD and VSS in a checkerboard, the
-first bump VDD. Pairs of VDD and VSS straps on M9 (vertical) and M8
-(horizontal) pass under each bump column and row. M7 straps cover the die
-and land on the partitions' M6 straps and on the top's own M5 and M6 grid.
-Partitions have M1 and M2 rails and M5 and M6 straps, also over their
-macros.
+first bump VDD. Two pairs of VDD and VSS straps on M9 (vertical) and M8
+(horizontal) pass under each bump column and row, within the 16 um bump
+pad, and each bump feeds both straps of its own net. The straps are 2 um
+wide, the widest that the ASAP7 rules allow on M8 and M9. M7 straps cover
+the die and land on the partitions' M6 straps and on the top's own M5 and
+M6 grid. Partitions have M1 and M2 rails and M5 and M6 straps, also over
+their macros.
 
 The drop limit is 3% of 0.7 V (21 mV) per rail at 1.25 times peak power.
 Static drop is linear in current, so at the peak power of the workload run,

@@ -281,8 +281,10 @@ foreach connect [grid eval {set recorded_connects}] {
   }
 }
 interp delete grid
-if {[llength $stripes] != 3} {
-  error "ir_instances: expected M7, M8 and M9 stripes in flow/vlsu/pdn.tcl, found [llength $stripes]"
+foreach layer $upper {
+  if {[lsearch -index 0 $stripes $layer] < 0} {
+    error "ir_instances: no $layer stripes in flow/vlsu/pdn.tcl"
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -7,8 +7,8 @@ design  = "designs/vlsu_bank.json"
 
 [files]
 synth = "build/flow/vlsu_bank/results/asap7/vlsu_bank/sq24/1_2_yosys.v"
-odb   = "build/flow/vlsu_bank/results/asap7/vlsu_bank/sq24_eco/6_final.odb"
-gds   = "build/flow/vlsu_bank/results/asap7/vlsu_bank/sq24_eco/6_final.gds"
+odb   = "build/flow/vlsu_bank/results/asap7/vlsu_bank/sq24_eco2/6_final.odb"
+gds   = "build/flow/vlsu_bank/results/asap7/vlsu_bank/sq24_eco2/6_final.gds"
 
 [[macro]]
 name  = "fakeram_256x64"

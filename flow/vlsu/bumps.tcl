@@ -33,27 +33,28 @@ foreach net {VDD VSS} {
 }
 
 # Checkerboard from VDD at the lower-left bump. Each bump becomes a pin on
-# the M9 strap of its own net that passes under it, as long as the pad.
+# every M9 strap of its own net that passes under its pad, as long as the
+# pad.
 set count 0
 set column 0
 for {set x $first} {$x < [$die xMax]} {incr x $pitch} {
   set row 0
   for {set y $first} {$y < [$die yMax]} {incr y $pitch} {
     set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-    set strap {}
+    set found 0
     foreach span [dict get $straps $net] {
       lassign $span x1 x2
-      if {abs(($x1 + $x2) / 2 - $x) <= $half} {
-        set strap $span
-        break
+      if {$x1 < $x - $half || $x2 > $x + $half} {
+        continue
       }
+      set bpin [odb::dbBPin_create [$block findBTerm $net]]
+      odb::dbBox_create $bpin $m9 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}]
+      $bpin setPlacementStatus FIRM
+      incr found
     }
-    if {$strap eq {}} {
+    if {$found == 0} {
       error "bumps: no $net strap on M9 under the bump at [expr {$x / double($dbu)}] um"
     }
-    set bpin [odb::dbBPin_create [$block findBTerm $net]]
-    odb::dbBox_create $bpin $m9 [lindex $strap 0] [expr {$y - $half}] [lindex $strap 1] [expr {$y + $half}]
-    $bpin setPlacementStatus FIRM
     incr count
     incr row
   }

@@ -20,12 +20,14 @@ set core_y [expr {[$core yMin] / double($dbu)}]
 
 set bump_pitch  $::env(BUMP_PITCH)
 set bump_first  $::env(BUMP_OFFSET)
-set strap_space 2.0
 
-# M8 is held to 2 um by the technology. M9 has no maximum, so its pair
-# fills most of a bump pad.
-set m8_width 2.0
-set m9_width 6.0
+# The deck holds M8 and M9 to 2 um. pdngen drops a strap that comes within
+# about 2 um of a strap from another add_pdn_stripe, so the pairs under a
+# pad stand 2.5 um apart.
+set bump_width  2.0
+set bump_space  1.0
+set bump_gap    2.5
+set bump_pairs  2
 
 # ----------------------------------------------------------------------------
 # Standard-cell grid
@@ -47,15 +49,22 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0 \
   -extend_to_boundary
 
-# A VDD and VSS pair under every bump row on M8 and every bump column on M9.
-# pdngen takes the offset from the core edge to the first strap's centre
-# line, so the pair is centred on the bump by half a strap and a space.
-set m8_offset [expr {$bump_first - $core_y - ($m8_width + $strap_space) / 2.0}]
-set m9_offset [expr {$bump_first - $core_x - ($m9_width + $strap_space) / 2.0}]
-add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $strap_space \
-  -pitch $bump_pitch -offset $m8_offset -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $strap_space \
-  -pitch $bump_pitch -offset $m9_offset -extend_to_boundary
+# Two VDD and VSS pairs under every bump row on M8 and every bump column on
+# M9, centred on the pad, and one more pair midway between rows and between
+# columns, which halves the run along M7 to the partitions' pins. pdngen
+# takes the offset from the core edge to the first strap's centre line.
+set pair_pitch [expr {2.0 * $bump_width + $bump_space + $bump_gap}]
+set pair_span  [expr {$bump_pairs * $pair_pitch - $bump_gap}]
+foreach {layer core_edge} [list M8 $core_y M9 $core_x] {
+  for {set pair 0} {$pair < $bump_pairs} {incr pair} {
+    set offset [expr {$bump_first - $core_edge - $pair_span / 2.0 + $bump_width / 2.0 + $pair * $pair_pitch}]
+    add_pdn_stripe -grid top -layer $layer -width $bump_width -spacing $bump_space \
+      -pitch $bump_pitch -offset $offset -starts_with GROUND -extend_to_boundary
+  }
+  set offset [expr {$bump_first + $bump_pitch / 2.0 - $core_edge - ($bump_width + $bump_space) / 2.0}]
+  add_pdn_stripe -grid top -layer $layer -width $bump_width -spacing $bump_space \
+    -pitch $bump_pitch -offset $offset -starts_with GROUND -extend_to_boundary
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -61,11 +61,50 @@ final-top:
 
 # Net names and supply ties of the clock trunk on the routed top, in a
 # variant of its own that then takes the flow's final report and GDS steps
-TOP_ECO_RESULTS = $(TOP_PLACE_WORK)/results/asap7/vlsu/base_eco
+TOP_ECO_RESULTS    = $(TOP_PLACE_WORK)/results/asap7/vlsu/base_eco
+TOP_TIMING_RESULTS = $(TOP_PLACE_WORK)/results/asap7/vlsu/timing_eco
+TOP_GRID_RESULTS   = $(TOP_PLACE_WORK)/results/asap7/vlsu/grid_eco
+TOP_STAMPS         = $(TOP_PLACE_WORK)/stamps
 
-eco-top:
-	mkdir -p $(TOP_ECO_RESULTS)
+eco-top: $(TOP_STAMPS)/grid_eco.done
+
+$(TOP_STAMPS)/base_eco.done: $(TOP_PLACED)/6_final.odb $(TOP_FLOW_DIR)/eco_trunk.tcl
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_STAMPS)
 	cp $(TOP_PLACED)/6_final.odb $(TOP_PLACED)/6_final.sdc $(TOP_ECO_RESULTS)/
 	$(TOP_FLOW_ORFS) FLOW_VARIANT=base_eco run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR)/eco_trunk.tcl) \
 	  RUN_LOG_NAME_STEM=6_eco
 	$(TOP_FLOW_ORFS) FLOW_VARIANT=base_eco do-6_report do-gds
+	touch $@
+
+# Timing, slew and scan_out buffers on the trunk-fixed top, and a clock
+# delay on one port register. Both corners read the one SPEF of the final
+# report, since the kit has a single extraction model.
+TOP_TIMING_INPUTS = flow/lib/eco.tcl $(TOP_FLOW_DIR)/eco_edits.tcl
+
+$(TOP_STAMPS)/timing_eco.sha: FORCE
+	@scripts/stamp.sh $@ $(TOP_TIMING_INPUTS)
+
+$(TOP_STAMPS)/timing_eco.done: $(TOP_STAMPS)/base_eco.done $(TOP_STAMPS)/timing_eco.sha
+	mkdir -p $(TOP_TIMING_RESULTS)
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_TIMING_RESULTS)/
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=timing_eco run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) \
+	  ECO_EDIT_TCL=$(abspath $(TOP_FLOW_DIR)/eco_edits.tcl) \
+	  ECO_SPEF_SLOW=$(abspath $(TOP_ECO_RESULTS))/6_final.spef \
+	  ECO_SPEF_FAST=$(abspath $(TOP_ECO_RESULTS))/6_final.spef RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=timing_eco do-6_report do-gds
+	touch $@
+
+# The supply grid drawn again above the signal layers. No wire changes, so
+# the database goes straight to the final report and GDS.
+TOP_GRID_INPUTS = $(TOP_FLOW_DIR)/eco_grid.tcl $(TOP_FLOW_DIR)/pdn.tcl $(TOP_FLOW_DIR)/bumps.tcl
+
+$(TOP_STAMPS)/grid_eco.sha: FORCE
+	@scripts/stamp.sh $@ $(TOP_GRID_INPUTS)
+
+$(TOP_STAMPS)/grid_eco.done: $(TOP_STAMPS)/timing_eco.done $(TOP_STAMPS)/grid_eco.sha
+	mkdir -p $(TOP_GRID_RESULTS)
+	cp $(TOP_TIMING_RESULTS)/6_final.odb $(TOP_TIMING_RESULTS)/6_final.sdc $(TOP_GRID_RESULTS)/
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=grid_eco run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR)/eco_grid.tcl) \
+	  RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=grid_eco do-6_report do-gds
+	touch $@

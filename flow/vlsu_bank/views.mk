@@ -5,7 +5,7 @@
 # Included by the Makefile after the bank partition's variables.
 
 BANK_VIEW_SOURCE  ?= 6_final
-BANK_VIEW_RESULTS ?= $(BANK_ECO_RESULTS)
+BANK_VIEW_RESULTS ?= $(BANK_ECO2_RESULTS)
 BANK_VIEW_DB      ?= $(BANK_VIEW_RESULTS)/$(BANK_VIEW_SOURCE).odb
 BANK_VIEW_DIR     ?= $(BANK_WORK)/views
 BANK_VIEW_SDC     ?= constraints/vlsu_bank_func.sdc
@@ -31,7 +31,7 @@ BANK_VIEW_RUN = $(BANK_ORFS) NUM_CORES=$(BANK_VIEW_THREADS) run \
 bank-views: $(BANK_VIEW_LEF) $(BANK_VIEW_LIBS)
 
 $(BANK_VIEW_RESULTS)/6_final.odb $(BANK_VIEW_RESULTS)/6_final.v $(BANK_VIEW_RESULTS)/6_final.sdc \
-$(BANK_VIEW_RESULTS)/6_final.gds: $(BANK_STAMPS)/eco.done
+$(BANK_VIEW_RESULTS)/6_final.gds: $(BANK_STAMPS)/eco2.done
 
 $(BANK_VIEW_LEF): $(BANK_VIEW_DB) flow/lib/write_views.tcl
 	$(BANK_VIEW_RUN) VIEW=lef RUN_LOG_NAME_STEM=lef

@@ -395,7 +395,8 @@ pdngen
 # ----------------------------------------------------------------------------
 
 # Checkerboard from VDD at the lower-left bump, as the top's own pins. Each
-# bump inside the window feeds its net's M9 strap under it, as long as the pad.
+# bump inside the window feeds its net's M9 straps under its pad, as long as
+# the pad.
 set m9 [$tech findLayer M9]
 
 set bumps {}
@@ -422,15 +423,16 @@ for {set x [um $bump_first]} {$x < [um $die_x2]} {incr x [um $bump_pitch]} {
       continue
     }
     set net [$block findNet $name]
-    set strap {}
+    set straps {}
     foreach wire [$net getSWires] {
       foreach box [$wire getWires] {
-        if {![$box isVia] && [$box getTechLayer] eq $m9 && abs(([$box xMin] + [$box xMax]) / 2 - $x) <= $half} {
-          set strap [list [$box xMin] [$box xMax]]
+        if {![$box isVia] && [$box getTechLayer] eq $m9 &&
+            [$box xMin] >= $x - $half && [$box xMax] <= $x + $half} {
+          lappend straps [list [$box xMin] [$box xMax]]
         }
       }
     }
-    if {$strap eq {}} {
+    if {$straps eq {}} {
       lappend skipped [list $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       continue
     }
@@ -438,12 +440,15 @@ for {set x [um $bump_first]} {$x < [um $die_x2]} {incr x [um $bump_pitch]} {
     if {$port eq "NULL"} {
       set port [odb::dbBTerm_create $net $name]
     }
-    set pin [odb::dbBPin_create $port]
-    odb::dbBox_create $pin $m9 [lindex $strap 0] [expr {max($y - $half, $window_y1)}] \
-      [lindex $strap 1] [expr {min($y + $half, $window_y2)}]
-    $pin setPlacementStatus FIRM
+    foreach strap $straps {
+      set pin [odb::dbBPin_create $port]
+      odb::dbBox_create $pin $m9 [lindex $strap 0] [expr {max($y - $half, $window_y1)}] \
+        [lindex $strap 1] [expr {min($y + $half, $window_y2)}]
+      $pin setPlacementStatus FIRM
+    }
     lappend bumps [list $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-      [expr {[lindex $strap 0] / double($dbu)}] [expr {[lindex $strap 1] / double($dbu)}]]
+      [expr {[tcl::mathfunc::min {*}[lmap strap $straps {lindex $strap 0}]] / double($dbu)}] \
+      [expr {[tcl::mathfunc::max {*}[lmap strap $straps {lindex $strap 1}]] / double($dbu)}]]
   }
   incr column
 }
