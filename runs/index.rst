@@ -39,6 +39,7 @@ stage does not give.
 21 top, tree 8   tree      48,891 -432  -4,799 0    --       --  7,030 / 138,170 top_clock
 22 top, route 8  routed    50,347 -52   -106   -14  0        0   7,143 / 138,170 top_route
 23 bank, eco     routed    20,869 +12   0      +5.5 0        0   3,038 / 9,896   bank_route
+24 bank, eco2    routed    20,869 +11   0      +6.0 0        0   3,038 / 9,896   bank_eco_rails
 == ============= ========= ====== ===== ====== ==== ======== === =============== ===============
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -62,4 +63,6 @@ its scan chains and its own clock trunk, on bank views from the bank's
 tree. Row 21's misses are all scan-port paths into the far partitions,
 under a 625 ps budget that the functional mode no longer sets. Rows 19,
 22 and 23 give sign-off's own slack with extracted parasitics; row 22 is
-the top before its timing ECO, row 23 the bank after its ECO.
+the top before its timing ECO, row 23 the bank after its ECO. Row 24 is the
+bank's second ECO round, which moved twelve clock cells onto supply straps
+for its IR drop.

@@ -7,10 +7,10 @@ vlsu_bank,core_area_um2,9895.74
 vlsu_bank,die_area_um2,10797.7
 vlsu_bank,excepted_endpoints,0
 vlsu_bank,exceptions,2
-vlsu_bank,hold_slack_ns,0.005475
+vlsu_bank,hold_slack_ns,0.006042
 vlsu_bank,period_ns,1.25
-vlsu_bank,power_mw,14.6067
-vlsu_bank,setup_slack_ns,0.011784
+vlsu_bank,power_mw,14.6056
+vlsu_bank,setup_slack_ns,0.010748
 vlsu_bank,synth_cells,15966
 vlsu_bank,timed_endpoints,16760
-vlsu_bank,wire_length_um,181659
+vlsu_bank,wire_length_um,181633
