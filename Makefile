@@ -233,6 +233,13 @@ check-area:
 check-vt:
 	openroad -python -exit scripts/check_vt.py --odb $(CHECK_TOP_ODB) --odb $(CHECK_BANK_ODB)
 
+# The testbench's BIST runs on the final netlists, and its self-test on an
+# unexpected macro fault
+.PHONY: bist-netlist
+bist-netlist:
+	tests/bist_netlist/run.sh --top $(FLAT_TOP_NETLIST) --bank $(FLAT_BANK_NETLIST)
+	tests/bist_netlist/run.sh --top $(FLAT_TOP_NETLIST) --bank $(FLAT_BANK_NETLIST) --selftest
+
 own-checks:
 	BANK_ODB=$(CHECK_BANK_ODB) TOP_ODB=$(CHECK_TOP_ODB) BANK_NETLIST=$(FLAT_BANK_NETLIST) \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) tests/own_checks/run.sh
@@ -361,7 +368,7 @@ signoff: layouts
 	status=0; \
 	signoff run signoff/vlsu_bank.toml -j $(THREADS) || status=1; \
 	signoff run signoff/vlsu.toml -j $(THREADS) || status=1; \
-	for target in flat-timing check-area check-vt ir own-checks scan-shift-bank scan-shift-top reset-x; do \
+	for target in flat-timing check-area check-vt ir own-checks bist-netlist scan-shift-bank scan-shift-top reset-x; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target FAILED"; }; \
 	done; \
 	exit $$status

@@ -23,6 +23,10 @@ file copy -force $::env(FLOW_SDC) $::env(RESULTS_DIR)/6_eco_input.sdc
 load_design 6_final.odb 6_eco_input.sdc
 set_propagated_clock [all_clocks]
 
+# Without this the resizer used the weak HB1xp67 delay cell as a repeater
+# on the top's long broadcast wires, at 0.7 ns of slew.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)

@@ -69,6 +69,8 @@ than the deck allows; its mutants pass.
     make cts-bank route-bank final-bank   # bank clock tree, routing, GDS
     make eco-bank bank-handoff   # bank ECO, then its hand-off views
     make cts-top route-top final-top      # top clock tree, routing, GDS
+    make eco-top         # top ECOs: trunk nets, timing, supply grid
+    make signoff         # both levels from a clean checkout, sign-off, own checks
     make ir              # IR drop of the eight partition instances
     make flat-timing check-area check-vt  # own checks across both levels
     make model           # Murphi models of the bank protocol (outside CI)
@@ -82,6 +84,13 @@ global placement with its constraint, placement and supply checks,
 `signoff --early` on both levels, the floorplan check on a good and a
 spoiled database, and the scan chain check and a shift through every
 chain of the placed bank, each also on a broken chain.
+
+## RTL freeze
+
+The RTL in `rtl/` is frozen at commit `5a50508`, with `SQ_DEPTH` 24 in
+`rtl/vlsu_pkg.sv`. Both levels are laid out from it. A later change to the
+RTL is made as an ECO: a patch in `eco/` that make applies to a copy, a
+script on the frozen database, and a sign-off configuration of its own.
 
 ## Tools
 
