@@ -308,7 +308,11 @@ unit-stride rate         1000  aligned unit-stride vectors (base a multiple
                                 of 8) accepted per 1,000 cycles, counted as
                                 ``1000*(N-1)/(t_last - t_first)`` over N
                                 accepts, for any mix of loads and stores with
-                                any byte enables
+                                any byte enables, except a stream of
+                                partial-word stores whose words in every bank
+                                all fall on one macro: each such word needs a
+                                read and a write of that macro, so that
+                                stream runs at 500
 gather excess            0     for back-to-back gathers, the cycles between
                                 the first and last load beat less the sum of
                                 ``D`` over all but the first, where ``D`` is

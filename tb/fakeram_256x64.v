@@ -20,9 +20,13 @@ module fakeram_256x64 (
   reg [1023:0] fail_pattern;
   reg [1023:0] also_pattern;
   reg          stuck;
+  integer      heal_after;
+  integer      faulty_writes;
 
   initial begin
     stuck = 1'b0;
+    faulty_writes = 0;
+    if (!$value$plusargs("fakeram_heal=%d", heal_after)) heal_after = 0;
     if ($value$plusargs("fakeram_fail=%s", fail_pattern)) begin
       stuck = name_has(fail_pattern);
       if ($value$plusargs("fakeram_fail_also=%s", also_pattern)) begin
@@ -67,6 +71,12 @@ module fakeram_256x64 (
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= stuck ? (wd_in | 64'd1) : wd_in;
+        // A fault that heals after a set number of writes, so that a later
+        // BIST of the same run must report the macro good again
+        if (stuck && heal_after > 0) begin
+          faulty_writes = faulty_writes + 1;
+          if (faulty_writes >= heal_after) stuck = 1'b0;
+        end
       end
       rd_out <= mem[addr_in];
     end else begin

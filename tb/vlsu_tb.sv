@@ -1592,7 +1592,54 @@ module vlsu_tb;
       if (group_completions[n] != group_completions[n-1] + 1) consecutive = 1'b0;
     end
     if (!consecutive) fail($sformatf("%0d stores to one bank were not taken back to back", sq_depth));
+
+    // Every word of the vectors on one macro of each bank
+    for (int macro = 0; macro < 4; macro++) begin
+      macro_stream(macro, 1'b0);
+      macro_stream(macro, 1'b1);
+    end
     latency_probe();
+  endtask
+
+  // Stores whose eight words all fall on one macro, so each bank feeds a
+  // single drain slot. The slot takes a full word in every cycle and a
+  // partial one every two (read, then merge and write), and once the
+  // credits are spent the stores are accepted at that pace.
+  task automatic macro_stream(input int macro, input bit partial);
+    command_t command;
+    string    kind;
+    int       count;
+    int       half;
+    int       row;
+    int       bound;
+    longint   span;
+    kind  = partial ? "partial" : "full";
+    count = 4 * sq_depth;
+    half  = count / 2;
+    bound = (partial ? 2 : 1) * (count - 1 - half) + 2;
+    row   = random_below(256);
+    group_accepts.delete();
+    group_completions.delete();
+    for (int n = 0; n < count; n++) begin
+      command = new_command(1'b1, MODE_UNIT, word_address(0, macro, (row + n) % 256), '0, 16'hFFFF);
+      command.data_beat = make_beat(random_values(), partial ? {16{4'b0011}} : '1);
+      command.group     = 3;
+      send(command);
+    end
+    wait_idle("one macro");
+    if (group_accepts.size() != count) begin
+      fail("one-macro stores not recorded");
+      return;
+    end
+
+    // Second half only, after the credit count has run down
+    span = group_accepts[count-1] - group_accepts[half];
+    $display("BENCH macro %0d, %0s words: last %0d stores accepted over %0d cycles",
+             macro, kind, count - 1 - half, span);
+    if (span > bound) begin
+      fail($sformatf("%0s-word stores to macro %0d: last %0d accepted over %0d cycles, at most %0d expected",
+                     kind, macro, count - 1 - half, span, bound));
+    end
   endtask
 
   task automatic test_errors();
@@ -1777,6 +1824,11 @@ module vlsu_tb;
     wait_idle("after failing BIST");
     bist_start(1'b1);
     bist_finish(1'b1, fail_map);
+    // Fault healed: the fail map holds the last BIST only
+    if ($test$plusargs("fakeram_heal")) begin
+      bist_start(1'b1);
+      bist_finish(1'b0, 32'h0);
+    end
     latency_probe();
   endtask
 
