@@ -40,6 +40,7 @@ stage does not give.
 22 top, route 8  routed    50,347 -52   -106   -14  0        0   7,143 / 138,170 top_route
 23 bank, eco     routed    20,869 +12   0      +5.5 0        0   3,038 / 9,896   bank_route
 24 bank, eco2    routed    20,869 +11   0      +6.0 0        0   3,038 / 9,896   bank_eco_rails
+25 top, eco      routed    50,597 -2.2  -2.2   +5.3 0        0   7,014 / 138,170 top_eco
 == ============= ========= ====== ===== ====== ==== ======== === =============== ===============
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -65,4 +66,5 @@ under a 625 ps budget that the functional mode no longer sets. Rows 19,
 22 and 23 give sign-off's own slack with extracted parasitics; row 22 is
 the top before its timing ECO, row 23 the bank after its ECO. Row 24 is the
 bank's second ECO round, which moved twelve clock cells onto supply straps
-for its IR drop.
+for its IR drop. Row 25 is the top after its timing ECO and the redrawn
+supply grid, with sign-off's slack.

@@ -13,10 +13,11 @@ crossbar and APB-started March C- BIST.
 The routed bank partition is shown in `runs/bank_route.png`.
 
 The design is **not signed off**. Both levels are routed to GDS, with the
-partitions' GDS in the top's, and both have been through sign-off: the bank
-fails on its IR drop alone, and the top on slack, slew, port skew, IR
-drop and M9 strap width before its timing ECO. The open items are listed
-in `signoff/pending` and below.
+partitions' GDS in the top's. The bank partition gives SIGNOFF PASS. The
+top, after its timing ECO and supply grid stage, misses setup by 2.2 ps
+on one endpoint and the slew limit on 36 pins, and the project's own flat
+checks miss clock insertion, skew, flat timing and the bank's utilization.
+The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -28,38 +29,42 @@ measurement, with the run and the commit it came from.
 | unit-stride rate | 1000 per kcycle | 1000 | `signoff --only bench`, both levels |
 | gather excess cycles | 0 | 0 | same |
 | load latency | at most 8 cycles | 7 | same |
+| unit-stride rate, partial-word stores all on one macro of each bank | 1000 | 500 (listed miss) | `sq_full` run of the bench |
 | unit-stride rate at `SQ_DEPTH` 8, consecutive partial stores | 1000 | 1000 | `tests/run_sq8.sh`, `ef5bbfe` |
 | unit-stride rate at `SQ_DEPTH` 8, random-word partial stores | 1000 | 982 and 994 (listed misses) | `tests/run_sq8.sh`, `81e0e09` |
 | RTL line and branch coverage, top | 90% | 99.6%, 99.5% | `signoff --only coverage`, `acb72e6` |
-| RTL coverage and mutants, bank | 90%; 85%, 70% | pass (3 of 3, 2 of 2) | `signoff --only bench,coverage,mutants`, `413a1b8` |
+| RTL coverage and mutants, bank | 90%; 85%, 70% | 100%, 100%; 96.7%, 95.0% | `signoff run signoff/vlsu_bank.toml` |
 | mutants caught, top, all and control | 85%, 70% | 90%, 70% | `signoff --only mutants`, `81e0e09` |
 | bank cells at first synthesis | nearest 20,000 | 15,966 at `SQ_DEPTH` 24 | runs/bank_sq_depth.rst |
 | top cells at first synthesis (own logic) | 19,000 planned | 32,810 (return crossbar 15,834) | `make synth-top` |
 | bank placed WNS at SS | no worse than -62 ps | 0 ps | runs/index.rst, row 16 |
 | top placed WNS at SS | no worse than -62 ps | 0 ps, worst register path +69.7 ps (estimate on bank views) | runs/index.rst, row 20 |
-| bank routed setup and hold at SS and FF, sign-off | 0 | +11.8 ps, +5.5 ps after the ECO (-22.2 ps before) | runs/bank_route.rst |
-| bank sign-off | SIGNOFF PASS | 26 of 27 checks pass, `ir` fails (listed) | `signoff run signoff/vlsu_bank.toml`, runs/signoff.csv |
-| bank utilization | 54% | 54.5% placed, 59.5% routed (miss) | same, `scripts/check_area.py` |
+| bank routed setup and hold at SS and FF, sign-off | 0 | +10.7 ps, +6.0 ps after two ECO rounds | runs/bank_eco_rails.rst |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/vlsu_bank.toml`, runs/signoff.csv |
+| bank utilization | 54% | 54.5% placed, 59.5% routed (miss) | `scripts/check_area.py` on sq24_eco2 |
 | bank SLVT share | at most 28% | 12.5% routed | `scripts/check_vt.py` |
-| bank IR drop (own share) | 0.6% | 0.71% on VSS (miss), VDD passes | runs/bank_route.rst |
+| bank IR drop (own share) | 0.6% | 0.366% VSS, 0.362% VDD | runs/bank_eco_rails.rst |
 | bank power, workload at TT | | 14.6 mW | same |
-| IR drop, eight instances under the top grid | 3% | 2.86% worst, instance 4 (estimate, placed bank) | runs/ir_instances.rst |
-| top routed setup and hold, sign-off | 0 | -51.8 ps at SS, -14.0 ps at FF, before a timing ECO (miss) | runs/top_route.rst |
-| top DRC, LVS, routing, equivalence | clean | LVS, routing, equivalence, gate simulation pass; DRC 22 markers on M9 straps (miss) | same |
-| top IR drop (own share) | 1.8% | 2.13% VDD, 2.08% VSS (miss) | same |
-| flat timing, both levels | 0 | setup -245.6 ps, hold -56.1 ps (miss) | `make flat-timing`, runs/top_route.rst |
-| clock insertion, flat | at most 595 ps | 618.1 ps at SS (miss) | same |
-| clock skew, flat | at most 100 ps | 162.5 ps at SS (miss) | same |
+| IR drop, eight instances under the top grid | 3% | 1.58% worst, instance 4 (routed bank) | runs/ir_instances.rst |
+| top routed setup and hold, sign-off | 0 | -2.2 ps at SS on one endpoint (miss), hold passes | runs/top_eco.rst |
+| top DRC, LVS, routing, equivalence | clean | pass, gate simulation too | runs/top_eco.rst |
+| top IR drop (own share) | 1.8% | 1.45% VDD, 1.33% VSS | runs/top_eco.rst |
+| flat timing, both levels | 0 | setup -245.5 ps (scan-in), hold -32.5 ps at FF (miss) | `make flat-timing`, runs/top_eco.rst |
+| clock insertion, flat | at most 595 ps | 619.2 ps at SS (miss) | same |
+| clock skew, flat | at most 100 ps | 162.1 ps at SS (miss) | same |
 | SLVT share, both levels | at most 28% | 13.8% | `make check-vt` |
 | scan chains | at most 1,000 per chain | bank 4 of 796, top 15 of 490 and one of 77 | `make check-bank-chains`, `tests/scan_shift` |
 | scan shift simulation | every chain | bank 4 of 4 routed, top 48 of 48 placed | `tests/scan_shift/run.sh` |
 | top spine height, overflow | from congestion | 56.16 um, 0 overflow | runs/top_spine.rst |
 | top outline, channels | 2.2:1, at most 12 um | 2.2000:1, 2.8 to 6.5 um | `scripts/check_area.py` on the routed top |
 | four-state reset simulation | no unknown control output | 123 passed, 0 failed | `tests/reset_x/run.sh` |
+| BIST simulation on the final netlists | both runs pass | pass, self-test fails as it must | `make bist-netlist` |
+| top slew limit | 320 ps | 401 ps on 36 pins at SS (miss) | runs/top_eco.rst |
 
 Figures that rest on the macro's typical-only timing view are estimates.
-The top's DRC found 22 markers, all on its M9 bump straps, which are wider
-than the deck allows; its mutants pass.
+Mutants that survive the bank's sign-off run are the test-mode override of
+the drain slots' clock gates (`test_enable` stuck at 0), which no stated
+port behaviour in the functional or shift mode can show.
 
 ## Use
 
