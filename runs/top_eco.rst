@@ -87,8 +87,9 @@ afterwards passed on the bank's SIGNOFF PASS, and that row was removed too.
 For the same reason the full run counted no power for the eight banks
 (20.7 mW in all, IR drop 0.61%), so its power and IR figures in
 ``runs/signoff.csv`` leave the banks out. The IR figures in the table come
-from runs of ``power`` and ``ir`` alone with the banks' own power
-(14.61 mW each) counted.
+from a run of ``power`` and ``ir`` alone on ``grid_eco`` afterwards, with
+the banks' own power (14.61 mW each) counted: 137.5 mW, 10.1 mV on VDD and
+9.3 mV on VSS.
 
 The remaining setup miss is ``u_cmd_input/command_read`` to
 ``u_addr_gen/same_word[78]``. The slew misses are placement buffers in the
