@@ -54,7 +54,7 @@
       "+test=sq_full +seed=5 +sq_depth=24",
       "+test=errors +seed=6",
       "+test=bist +seed=7",
-      "+test=bist_fail +seed=8 +fakeram_fail=g_bank[5] +fakeram_fail_also=g_macro[2] +fakeram_heal=2560",
+      "+test=bist_fail +seed=8 +fakeram_fail=g_bank[6] +fakeram_fail_also=g_macro[1] +fakeram_heal=2560 +fakeram_couple=g_macro[3]",
       "+test=reset_core +seed=9",
       "+test=reset_apb +seed=10",
       "+test=resets +seed=11 +verilator+rand+reset+2",

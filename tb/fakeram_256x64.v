@@ -17,15 +17,28 @@ module fakeram_256x64 (
   // +fakeram_fail=A and +fakeram_fail_also=B make bit 0 of every written
   // word stuck at 1 in each instance whose hierarchical name contains A
   // and, if given, B.
+  // +fakeram_couple=C gives each instance whose name contains C a coupling
+  // fault: a write that raises bit 0 of row 8'h81 also sets bit 0 of row
+  // 8'h7e. March C- finds it only in its first descending element.
+  localparam [7:0] COUPLE_AGGRESSOR = 8'h81;
+  localparam [7:0] COUPLE_VICTIM    = 8'h7e;
+
   reg [1023:0] fail_pattern;
   reg [1023:0] also_pattern;
+  reg [1023:0] couple_pattern;
   reg          stuck;
+  reg          coupled;
+  reg [63:0]   written;
   integer      heal_after;
   integer      faulty_writes;
 
   initial begin
     stuck = 1'b0;
+    coupled = 1'b0;
     faulty_writes = 0;
+    if ($value$plusargs("fakeram_couple=%s", couple_pattern)) begin
+      coupled = name_has(couple_pattern);
+    end
     if (!$value$plusargs("fakeram_heal=%d", heal_after)) heal_after = 0;
     if ($value$plusargs("fakeram_fail=%s", fail_pattern)) begin
       stuck = name_has(fail_pattern);
@@ -70,7 +83,11 @@ module fakeram_256x64 (
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
-        mem[addr_in] <= stuck ? (wd_in | 64'd1) : wd_in;
+        written = stuck ? (wd_in | 64'd1) : wd_in;
+        mem[addr_in] <= written;
+        if (coupled && addr_in == COUPLE_AGGRESSOR && !mem[addr_in][0] && written[0]) begin
+          mem[COUPLE_VICTIM][0] <= 1'b1;
+        end
         // A fault that heals after a set number of writes, so that a later
         // BIST of the same run must report the macro good again
         if (stuck && heal_after > 0) begin

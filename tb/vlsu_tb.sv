@@ -23,6 +23,10 @@ module vlsu_tb;
   // covers the request synchronizer with a wide margin.
   localparam int BIST_CLOSE     = 16;
 
+  // Row whose rising bit 0 disturbs another row in the SRAM model's
+  // coupling fault
+  localparam logic [7:0] COUPLE_AGGRESSOR_ROW = 8'h81;
+
   localparam logic [11:0] REG_ID          = 12'h000;
   localparam logic [11:0] REG_STATUS      = 12'h004;
   localparam logic [11:0] REG_BIST_CTRL   = 12'h008;
@@ -267,6 +271,7 @@ module vlsu_tb;
   logic [15:0]  profile_region;
   int           profile_region_bytes;
   logic [31:0]  avoid_map;
+  logic [31:0]  couple_map;
 
   // Directed case records
   logic [RECORD_BITS-1:0] case_records [CASE_RECORDS];
@@ -1028,13 +1033,17 @@ module vlsu_tb;
     return strides[random_below(12)];
   endfunction
 
+  // Traffic keeps off macros with a stuck bit, and off the aggressor row
+  // of macros with a coupling fault
   function automatic bit avoided(input logic [15:0] address);
-    return avoid_map[4 * bank_of(address) + macro_of(address)];
+    int index;
+    index = 4 * bank_of(address) + macro_of(address);
+    return avoid_map[index] || (couple_map[index] && address[15:8] == COUPLE_AGGRESSOR_ROW);
   endfunction
 
   function automatic bit touches_avoided(input command_t command);
     decoded_t d;
-    if (avoid_map == '0) return 1'b0;
+    if (avoid_map == '0 && couple_map == '0) return 1'b0;
     d = decode(command);
     for (int lane = 0; lane < LANES; lane++) begin
       if (d.performed[lane] && avoided(d.addresses[16*lane +: 16])) return 1'b1;
@@ -1772,8 +1781,10 @@ module vlsu_tb;
   task automatic test_bist_fail();
     string       pattern;
     string       also;
+    string       couple;
     string       path;
     bit          have_also;
+    bit          have_couple;
     logic [15:0] address;
     command_t    command;
     logic [31:0] fail_map;
@@ -1783,16 +1794,23 @@ module vlsu_tb;
       fail("bist_fail needs +fakeram_fail");
       return;
     end
-    have_also = $value$plusargs("fakeram_fail_also=%s", also);
-    fail_map  = '0;
+    have_also   = $value$plusargs("fakeram_fail_also=%s", also);
+    have_couple = $value$plusargs("fakeram_couple=%s", couple);
+    fail_map    = '0;
+    couple_map  = '0;
     for (int b = 0; b < 8; b++) begin
       for (int m = 0; m < 4; m++) begin
         path = $sformatf("vlsu_tb.dut.g_bank[%0d].u_bank.g_macro[%0d].u_sram.u_ram", b, m);
         if (contains(path, pattern) && (!have_also || contains(path, also))) fail_map[4*b+m] = 1'b1;
+        if (have_couple && contains(path, couple)) couple_map[4*b+m] = 1'b1;
       end
     end
     if (fail_map == '0) begin
       fail({"no macro matches +fakeram_fail=", pattern});
+      return;
+    end
+    if (have_couple && couple_map == '0) begin
+      fail({"no macro matches +fakeram_couple=", couple});
       return;
     end
     avoid_map = fail_map;
@@ -1800,7 +1818,7 @@ module vlsu_tb;
     // Zeros over ones, with other words of the bank between
     for (int n = 0; n < 6; n++) begin
       address = 16'(64 * random_below(1024) + 8 * (n % 5));
-      if (avoided(address)) address = address ^ 16'h40;
+      while (avoided(address)) address = address + 16'h40;
       send(word_store(address, '1));
       for (int k = 0; k < 4; k++) begin
         command = new_command(1'b1, MODE_STRIDED, (address & 16'h003F) + 16'(1024 * (k + 1)) + (address & 16'hFC00), 16'd64, 16'hFFFF);
@@ -1819,15 +1837,20 @@ module vlsu_tb;
     profile_default();
     random_traffic(100);
     bist_start(1'b1);
-    bist_finish(1'b1, fail_map);
+    bist_finish(1'b1, fail_map | couple_map);
     random_traffic(100);
     wait_idle("after failing BIST");
+
+    // March C- writes each word five times, 1,280 writes per macro, so a
+    // heal count of 2,560 keeps the stuck bit up to the last write of this
+    // run, which element M5 then reads.
     bist_start(1'b1);
-    bist_finish(1'b1, fail_map);
-    // Fault healed: the fail map holds the last BIST only
+    bist_finish(1'b1, fail_map | couple_map);
+
+    // Stuck bit healed, so the fail map holds the coupling faults alone
     if ($test$plusargs("fakeram_heal")) begin
       bist_start(1'b1);
-      bist_finish(1'b0, 32'h0);
+      bist_finish(couple_map != '0, couple_map);
     end
     latency_probe();
   endtask
@@ -2181,6 +2204,7 @@ module vlsu_tb;
     command_stall        = 0;
     stall_limit          = 1000;
     avoid_map            = '0;
+    couple_map           = '0;
     for (int a = 0; a < MEMORY_BYTES; a++) begin
       memory_image[a]       = '0;
       memory_known[a]       = 1'b0;
