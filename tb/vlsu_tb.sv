@@ -23,6 +23,11 @@ module vlsu_tb;
   // covers the request synchronizer with a wide margin.
   localparam int BIST_CLOSE     = 16;
 
+  // An idle bank raises bist_done this many cycles after bist_start. From
+  // the START write to the reopened ports the top may add at most
+  // BIST_CLOSE cycles on each side for its synchronizer and sequencing.
+  localparam int BIST_MARCH_CYCLES = 2563;
+
   // Row whose rising bit 0 disturbs another row in the SRAM model's
   // coupling fault
   localparam logic [7:0] COUPLE_AGGRESSOR_ROW = 8'h81;
@@ -2080,11 +2085,17 @@ module vlsu_tb;
       check_no_bist(60);
     end
 
-    // A whole BIST gives the length of the handshake
+    // A whole BIST gives the length of the handshake. The queues are given
+    // time to drain first, so that every bank starts March C- at once.
+    wait_cycles(100);
     bist_start(1'b1);
     bist_finish(1'b0, 32'h0);
     bist_length = bist_reopen_cycle - bist_start_cycle;
     $display("BENCH BIST takes %0d cycles from START to reopened ports", bist_length);
+    if (bist_length < BIST_MARCH_CYCLES || bist_length > BIST_MARCH_CYCLES + 2 * BIST_CLOSE) begin
+      fail($sformatf("BIST on idle banks took %0d cycles, expected %0d to %0d",
+                     bist_length, BIST_MARCH_CYCLES, BIST_MARCH_CYCLES + 2 * BIST_CLOSE));
+    end
 
     // Core reset over the start, one clk cycle apart
     for (int offset = 0; offset < start_points; offset++) begin
