@@ -32,9 +32,9 @@ measurement, with the run and the commit it came from.
 | unit-stride rate, partial-word stores all on one macro of each bank | 1000 | 500 (listed miss) | `sq_full` run of the bench |
 | unit-stride rate at `SQ_DEPTH` 8, consecutive partial stores | 1000 | 1000 | `tests/run_sq8.sh`, `ef5bbfe` |
 | unit-stride rate at `SQ_DEPTH` 8, random-word partial stores | 1000 | 982 and 994 (listed misses) | `tests/run_sq8.sh`, `81e0e09` |
-| RTL line and branch coverage, top | 90% | 99.6%, 99.5% | `signoff --only coverage`, `acb72e6` |
-| RTL coverage and mutants, bank | 90%; 85%, 70% | 100%, 100%; 96.7%, 95.0% | `signoff run signoff/vlsu_bank.toml` |
-| mutants caught, top, all and control | 85%, 70% | 90%, 70% | `signoff --only mutants`, `81e0e09` |
+| RTL line and branch coverage, top | 90% | 99.6%, 99.5% | `signoff --only bench,coverage,mutants`, `e96c092` |
+| RTL coverage and mutants, bank | 90%; 85%, 70% | 100%, 100%; 96.7%, 95.0% | `signoff --only bench,coverage,mutants` on the bank, `e96c092` |
+| mutants caught, top, all and control | 85%, 70% | 93.3%, 90.0% | `signoff --only bench,coverage,mutants`, `e96c092` |
 | bank cells at first synthesis | nearest 20,000 | 15,966 at `SQ_DEPTH` 24 | runs/bank_sq_depth.rst |
 | top cells at first synthesis (own logic) | 19,000 planned | 32,810 (return crossbar 15,834) | `make synth-top` |
 | bank placed WNS at SS | no worse than -62 ps | 0 ps | runs/index.rst, row 16 |
@@ -65,6 +65,16 @@ Figures that rest on the macro's typical-only timing view are estimates.
 Mutants that survive the bank's sign-off run are the test-mode override of
 the drain slots' clock gates (`test_enable` stuck at 0), which no stated
 port behaviour in the functional or shift mode can show.
+
+Four mutants survive the top's run at `e96c092`. None of them changes an
+outcome that the specification defines at the ports.
+
+| Mutant | Change | Why no run can fail |
+|---|---|---|
+| 7 | completion queue `available` compares `reserved_next` with bit 0 forced to 0 | the two differ only at a count of 7, and the count stops at 6 because a reservation needs `available` from the cycle before |
+| 28 | bit 5 of the store-queue pick pointer of bank 0 inverted | the drain order and with it the cycle timing change (the `sq_full` run ends 5 cycles sooner), but every eligible entry is a correct pick, so data, ordering and the rate figures stay the same. Only a cycle-accurate model of the bank could tell the two apart. |
+| 99 | broadcast store data also loaded while a scatter waits for its data beat | the first extra load falls on the edge at which the banks capture the previous vector's data, and the right beat is loaded before the scatter's first grant |
+| 103 | return markers (`mark_valid`) without their reset | no load issues after the first reset cycle, so the four markers are clear long before the 32-cycle minimum reset ends |
 
 ## Use
 
