@@ -38,8 +38,17 @@ $(BANK_VIEW_LEF): $(BANK_VIEW_DB) flow/lib/write_views.tcl
 
 # One session for each corner. A routed source also gives that corner's
 # SPEF.
+#
+# The model's checks are scalars taken at a zero input slew, and it has no
+# slew limit, so the top saw none of the 2 ns edges that long channel wires
+# brought to the partition pins. A limit of 250 ps keeps the first cell
+# inside the partition under the library's 320 ps and its delay close to
+# the model's.
 $(BANK_VIEW_DIR)/vlsu_bank_%.lib: $(BANK_VIEW_DB) flow/lib/write_views.tcl $(BANK_VIEW_SDC)
 	$(BANK_VIEW_RUN) VIEW=$* RUN_LOG_NAME_STEM=lib_$*
+	sed -i 's/^  library_features(.*);$$/&\n  default_max_transition : 250;/' $@
+	@grep -q "^  default_max_transition : 250;" $@ || \
+	  { echo "bank-views: no slew limit in $@"; exit 1; }
 	@grep -q "library (vlsu_bank_$*)" $@ || \
 	  { echo "bank-views: $@ does not name its library vlsu_bank_$*"; exit 1; }
 

@@ -14,10 +14,12 @@ The routed bank partition is shown in `runs/bank_route.png`.
 
 The design is **not signed off**. Both levels are routed to GDS, with the
 partitions' GDS in the top's. The bank partition gives SIGNOFF PASS. The
-top, after its timing ECO and supply grid stage, misses setup by 2.2 ps
-on one endpoint and the slew limit on 36 pins, and the project's own flat
-checks miss clock insertion, skew, flat timing and the bank's utilization.
-The open items are listed in `signoff/pending` and below.
+top, after its timing ECO and supply grid stage (`grid_eco`), misses setup
+by 2.2 ps on one endpoint and the slew limit on 36 pins, and the project's
+own flat checks miss clock insertion, skew, flat timing and the bank's
+utilization. A final round with a clock rebalance and slew repair at the
+partition pins (`make eco-top-final`) has not yet finished its detailed
+route. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -33,14 +35,14 @@ measurement, with the run and the commit it came from.
 | unit-stride rate at `SQ_DEPTH` 8, consecutive partial stores | 1000 | 1000 | `tests/run_sq8.sh`, `ef5bbfe` |
 | unit-stride rate at `SQ_DEPTH` 8, random-word partial stores | 1000 | 982 and 994 (listed misses) | `tests/run_sq8.sh`, `81e0e09` |
 | RTL line and branch coverage, top | 90% | 99.6%, 99.5% | `signoff --only bench,coverage,mutants`, `e96c092` |
-| RTL coverage and mutants, bank | 90%; 85%, 70% | 100%, 100%; 96.7%, 95.0% | `signoff --only bench,coverage,mutants` on the bank, `e96c092` |
+| RTL coverage and mutants, bank | 90%; 85%, 70% | 100%, 100%; 96.7%, 95.0% | `signoff run signoff/vlsu_bank.toml --record` at `99abbbb` |
 | mutants caught, top, all and control | 85%, 70% | 93.3%, 90.0% | `signoff --only bench,coverage,mutants`, `e96c092` |
 | bank cells at first synthesis | nearest 20,000 | 15,966 at `SQ_DEPTH` 24 | runs/bank_sq_depth.rst |
 | top cells at first synthesis (own logic) | 19,000 planned | 32,810 (return crossbar 15,834) | `make synth-top` |
 | bank placed WNS at SS | no worse than -62 ps | 0 ps | runs/index.rst, row 16 |
 | top placed WNS at SS | no worse than -62 ps | 0 ps, worst register path +69.7 ps (estimate on bank views) | runs/index.rst, row 20 |
 | bank routed setup and hold at SS and FF, sign-off | 0 | +10.7 ps, +6.0 ps after two ECO rounds | runs/bank_eco_rails.rst |
-| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/vlsu_bank.toml`, runs/signoff.csv |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/vlsu_bank.toml --record` at `99abbbb`, runs/signoff.csv |
 | bank utilization | 54% | 54.5% placed, 59.5% routed (miss) | `scripts/check_area.py` on sq24_eco2 |
 | bank SLVT share | at most 28% | 12.5% routed | `scripts/check_vt.py` |
 | bank IR drop (own share) | 0.6% | 0.366% VSS, 0.362% VDD | runs/bank_eco_rails.rst |
@@ -49,7 +51,7 @@ measurement, with the run and the commit it came from.
 | top routed setup and hold, sign-off | 0 | -2.2 ps at SS on one endpoint (miss), hold passes | runs/top_eco.rst |
 | top DRC, LVS, routing, equivalence | clean | pass, gate simulation too | runs/top_eco.rst |
 | top IR drop (own share) | 1.8% | 1.45% VDD, 1.33% VSS | runs/top_eco.rst |
-| flat timing, both levels | 0 | setup -245.5 ps (scan-in), hold -32.5 ps at FF (miss) | `make flat-timing`, runs/top_eco.rst |
+| flat timing, both levels | 0 | setup -245.5 ps (scan-in), hold -32.5 ps at FF (miss) | `make flat-timing`, runs/top_eco.rst, cause in runs/top_final_eco.rst |
 | clock insertion, flat | at most 595 ps | 619.2 ps at SS (miss) | same |
 | clock skew, flat | at most 100 ps | 162.1 ps at SS (miss) | same |
 | SLVT share, both levels | at most 28% | 13.8% | `make check-vt` |
@@ -76,6 +78,17 @@ outcome that the specification defines at the ports.
 | 99 | broadcast store data also loaded while a scatter waits for its data beat | the first extra load falls on the edge at which the banks capture the previous vector's data, and the right beat is loaded before the scatter's first grant |
 | 103 | return markers (`mark_valid`) without their reset | no load issues after the first reset cycle, so the four markers are clear long before the 32-cycle minimum reset ends |
 
+## Checks the sign-off command does not make
+
+The top's sign-off times each bank through its Liberty view. The view's
+checks are scalars taken at a zero input slew, so the top's sign-off
+passed a scan-in path that arrives at a partition pin with a 2,263 ps
+edge, which flat timing fails by 245.5 ps. The views now carry a 250 ps
+slew limit, which the flow's repair reads, but a sign-off run on
+`grid_eco` with these views still judged none of the partition pins
+(runs/top_final_eco.rst). Flat timing over both netlists
+(`make flat-timing`) is the check for these paths.
+
 ## Use
 
     make test            # the CI checks (also run by .ci/run)
@@ -85,6 +98,7 @@ outcome that the specification defines at the ports.
     make eco-bank bank-handoff   # bank ECO, then its hand-off views
     make cts-top route-top final-top      # top clock tree, routing, GDS
     make eco-top         # top ECOs: trunk nets, timing, supply grid
+    make eco-top-final   # top clock rebalance and slew round (route unfinished)
     make signoff         # both levels from a clean checkout, sign-off, own checks
     make ir              # IR drop of the eight partition instances
     make flat-timing check-area check-vt  # own checks across both levels
