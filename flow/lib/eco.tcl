@@ -155,9 +155,29 @@ if {[info exists ::env(ECO_RAIL_MOVES)] && $::env(ECO_RAIL_MOVES)} {
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Margins in percent of the slew and capacitance limits, and in ps of
+# setup slack. A later round takes more, since new wires are estimated here
+# and come out longer once routed.
+set slew_margin  [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 5
+
+# New and resized cells keep one site clear on either side, so that they
+# take no access point from an unchanged neighbour.
+if {[info exists ::env(ECO_NEIGHBOUR_NETS)] && $::env(ECO_NEIGHBOUR_NETS)} {
+  set fresh 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      dpl::set_padding_inst $inst 1 1
+      incr fresh
+    }
+  }
+  puts "eco: $fresh new or resized cells padded by one site"
+}
 detailed_placement
 check_placement
 
@@ -166,12 +186,14 @@ check_placement
 # ----------------------------------------------------------------------------
 
 set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -179,6 +201,58 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# A cell next to a new or moved one can lose the access point of a pin
+# whose wire stays, and the router then stops (DRT-1231). With
+# ECO_NEIGHBOUR_NETS set, the nets of every cell within half a micron in
+# its own row or the rows above and below are routed again as well.
+if {[info exists ::env(ECO_NEIGHBOUR_NETS)] && $::env(ECO_NEIGHBOUR_NETS)} {
+  set dbu    [$block getDbUnitsPerMicron]
+  set reach  [expr {round(0.5 * $dbu)}]
+  set bucket [expr {5 * $dbu}]
+  set cells  [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set index [expr {[$box xMin] / $bucket}]} {$index <= [$box xMax] / $bucket} {incr index} {
+      dict lappend cells $index $inst
+    }
+  }
+  set neighbours [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x_low  [expr {[$box xMin] - $reach}]
+    set x_high [expr {[$box xMax] + $reach}]
+    set y_low  [expr {[$box yMin] - [$box getDY]}]
+    set y_high [expr {[$box yMax] + [$box getDY]}]
+    for {set index [expr {$x_low / $bucket}]} {$index <= $x_high / $bucket} {incr index} {
+      if {![dict exists $cells $index]} {
+        continue
+      }
+      foreach other [dict get $cells $index] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high ||
+            [$other_box yMax] <= $y_low || [$other_box yMin] >= $y_high} {
+          continue
+        }
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+  set count [dict size $touched]
+  dict for {name other} $neighbours {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "eco: [dict size $neighbours] neighbour cells add [expr {[dict size $touched] - $count}] nets"
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -188,7 +262,50 @@ dict for {name net} $touched {
 puts "eco: wires removed from [dict size $touched] nets"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# The router can still stop on a pin of an unchanged net that it rips up
+# (DRT-1231). The pin is read from the log, the wires of its cell and of
+# that cell's neighbours are removed, and the route starts again.
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set pin {}
+  if {$attempt < 4 && [file exists $log_file]} {
+    set channel [open $log_file r]
+    foreach line [split [read $channel] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+    }
+    close $channel
+  }
+  if {$pin eq {}} {
+    error $message
+  }
+  set cell [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$cell eq "NULL"} {
+    error "eco: no cell for pin $pin"
+  }
+  set box [$cell getBBox]
+  set across [expr {2 * [$block getDbUnitsPerMicron]}]
+  set up [expr {2 * [$box getDY]}]
+  set count 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $across || [$other_box xMin] > [$box xMax] + $across ||
+        [$other_box yMax] < [$box yMin] - $up || [$other_box yMin] > [$box yMax] + $up} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  puts "eco: route attempt $attempt stopped at $pin, wires removed from $count more nets"
+}
 
 # ----------------------------------------------------------------------------
 # Fill and save

@@ -18,7 +18,8 @@ TOP_FLOW_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # banks as black boxes.
 TOP_NETLIST ?= build/flow/vlsu/results/asap7/vlsu/early/synth.v
 
-.PHONY: floorplan-top place-top report-top picture-top check-top-floorplan cts-top route-top final-top eco-top
+.PHONY: floorplan-top place-top report-top picture-top check-top-floorplan cts-top route-top final-top eco-top \
+        eco-top-final
 
 floorplan-top:
 	@test -f $(TOP_NETLIST) || { echo "floorplan-top: no netlist $(TOP_NETLIST)"; exit 1; }
@@ -64,6 +65,7 @@ final-top:
 TOP_ECO_RESULTS    = $(TOP_PLACE_WORK)/results/asap7/vlsu/base_eco
 TOP_TIMING_RESULTS = $(TOP_PLACE_WORK)/results/asap7/vlsu/timing_eco
 TOP_GRID_RESULTS   = $(TOP_PLACE_WORK)/results/asap7/vlsu/grid_eco
+TOP_FINAL_RESULTS  = $(TOP_PLACE_WORK)/results/asap7/vlsu/final_eco
 TOP_STAMPS         = $(TOP_PLACE_WORK)/stamps
 
 eco-top: $(TOP_STAMPS)/grid_eco.done
@@ -80,6 +82,10 @@ $(TOP_STAMPS)/base_eco.done: $(TOP_PLACED)/6_final.odb $(TOP_FLOW_DIR)/eco_trunk
 # delay on one port register. Both corners read the one SPEF of the final
 # report, since the kit has a single extraction model.
 TOP_TIMING_INPUTS = flow/lib/eco.tcl $(TOP_FLOW_DIR)/eco_edits.tcl
+
+# The router's result depends on its thread count, so the rounds that
+# route are pinned to the count they were run with.
+$(TOP_STAMPS)/timing_eco.done $(TOP_STAMPS)/final_eco.done: TOP_THREADS = 8
 
 $(TOP_STAMPS)/timing_eco.sha: FORCE
 	@scripts/stamp.sh $@ $(TOP_TIMING_INPUTS)
@@ -107,4 +113,28 @@ $(TOP_STAMPS)/grid_eco.done: $(TOP_STAMPS)/timing_eco.done $(TOP_STAMPS)/grid_ec
 	$(TOP_FLOW_ORFS) FLOW_VARIANT=grid_eco run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR)/eco_grid.tcl) \
 	  RUN_LOG_NAME_STEM=6_eco
 	$(TOP_FLOW_ORFS) FLOW_VARIANT=grid_eco do-6_report do-gds
+	touch $@
+
+# A second round on the finished grid: the clock feeds rebalanced against
+# the routed banks, and timing repair with margins on slew and setup after
+# the partition views gained their pin slew limit. The cells next to every
+# change are routed again too. Its detailed route has not yet finished
+# (runs/top_final_eco.rst), so eco-top stops at the grid stage.
+eco-top-final: $(TOP_STAMPS)/final_eco.done
+
+TOP_FINAL_SETTINGS = ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=15 ECO_NEIGHBOUR_NETS=1
+TOP_FINAL_INPUTS   = flow/lib/eco.tcl $(TOP_FLOW_DIR)/eco_clock.tcl $(BANK_LIB) $(BANK_LIB_FAST) \
+                     $(TOP_FINAL_SETTINGS)
+
+$(TOP_STAMPS)/final_eco.sha: FORCE
+	@scripts/stamp.sh $@ $(TOP_FINAL_INPUTS)
+
+$(TOP_STAMPS)/final_eco.done: $(TOP_STAMPS)/grid_eco.done $(TOP_STAMPS)/final_eco.sha
+	mkdir -p $(TOP_FINAL_RESULTS)
+	cp $(TOP_GRID_RESULTS)/6_final.odb $(TOP_GRID_RESULTS)/6_final.sdc $(TOP_FINAL_RESULTS)/
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=final_eco run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) \
+	  ECO_EDIT_TCL=$(abspath $(TOP_FLOW_DIR)/eco_clock.tcl) $(TOP_FINAL_SETTINGS) \
+	  ECO_SPEF_SLOW=$(abspath $(TOP_GRID_RESULTS))/6_final.spef \
+	  ECO_SPEF_FAST=$(abspath $(TOP_GRID_RESULTS))/6_final.spef RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=final_eco do-6_report do-gds
 	touch $@
