@@ -69,5 +69,5 @@ bank's second ECO round, which moved twelve clock cells onto supply straps
 for its IR drop. Row 25 is the top after its timing ECO and the redrawn
 supply grid, with sign-off's slack.
 The top's final round (``final_eco``, runs/top_final_eco.rst) has no row:
-its detailed route stopped three times on ``DRT-1231`` and had not
-finished when this table was written.
+its detailed route stopped three times on ``DRT-1231``, and the fourth
+route was stopped by hand.

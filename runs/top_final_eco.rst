@@ -95,8 +95,8 @@ Four attempts stopped and none was kept:
   pin of the first attempt. The second began with pin access over all
   57,699 cells (no pin without an access point), left 10,599 violations
   after its second pass and stopped at the start of its third pass on the
-  pin of the third attempt. A third route was still running when this
-  record was written.
+  pin of the third attempt. A third route was stopped by hand in its
+  first pass, as it could not have ended in the time left.
 
 Both pins belong to flip-flops of one column (x = 52.434 um) under an M5
 strap pair, and in each attempt the stop came as the third pass began,
