@@ -18,7 +18,8 @@ top, after its timing ECO and supply grid stage (`grid_eco`), misses setup
 by 2.2 ps on one endpoint and the slew limit on 36 pins, and the project's
 own flat checks miss clock insertion, skew, flat timing and the bank's
 utilization. A final round with a clock rebalance and slew repair at the
-partition pins (`make eco-top-final`) did not finish its detailed route. The open items are listed in `signoff/pending` and below.
+partition pins (`make eco-top-final`) did not finish its detailed route.
+The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
