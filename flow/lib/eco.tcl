@@ -43,8 +43,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# With ECO_FULL_ROUTE set, every signal net is routed again from a fresh
+# global route after the repair, as in the flow's own route step. An
+# incremental route of about 2,000 changed cells stopped three times with
+# DRT-1231 on pins of unchanged cells (runs/top_final_eco.rst).
+set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
+
 remove_fillers
-global_route -start_incremental
+if {!$full_route} {
+  global_route -start_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Output buffers on scan_out
@@ -253,15 +261,29 @@ if {[info exists ::env(ECO_NEIGHBOUR_NETS)] && $::env(ECO_NEIGHBOUR_NETS)} {
   puts "eco: [dict size $neighbours] neighbour cells add [expr {[dict size $touched] - $count}] nets"
 }
 
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+if {$full_route} {
+  set count 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
   }
+  puts "eco: wires removed from all $count routed signal nets ([dict size $touched] of them changed)"
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt \
+    -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+} else {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: wires removed from [dict size $touched] nets"
+  global_route -end_incremental
 }
-puts "eco: wires removed from [dict size $touched] nets"
-
-global_route -end_incremental
 
 # The router can still stop on a pin of an unchanged net that it rips up
 # (DRT-1231). The pin is read from the log, the wires of its cell and of
@@ -306,6 +328,8 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "eco: route attempt $attempt stopped at $pin, wires removed from $count more nets"
 }
+
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 # ----------------------------------------------------------------------------
 # Fill and save

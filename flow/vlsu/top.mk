@@ -85,7 +85,8 @@ TOP_TIMING_INPUTS = flow/lib/eco.tcl $(TOP_FLOW_DIR)/eco_edits.tcl
 
 # The router's result depends on its thread count, so the rounds that
 # route are pinned to the count they were run with.
-$(TOP_STAMPS)/timing_eco.done $(TOP_STAMPS)/final_eco.done: TOP_THREADS = 8
+$(TOP_STAMPS)/timing_eco.done: TOP_THREADS = 8
+$(TOP_STAMPS)/final_eco.done: TOP_THREADS = 12
 
 $(TOP_STAMPS)/timing_eco.sha: FORCE
 	@scripts/stamp.sh $@ $(TOP_TIMING_INPUTS)
@@ -117,12 +118,12 @@ $(TOP_STAMPS)/grid_eco.done: $(TOP_STAMPS)/timing_eco.done $(TOP_STAMPS)/grid_ec
 
 # A second round on the finished grid: the clock feeds rebalanced against
 # the routed banks, and timing repair with margins on slew and setup after
-# the partition views gained their pin slew limit. The cells next to every
-# change are routed again too. Its detailed route has not yet finished
-# (runs/top_final_eco.rst), so eco-top stops at the grid stage.
+# the partition views gained their pin slew limit. Incremental routes of
+# this round stopped on DRT-1231 (runs/top_final_eco.rst), so every signal
+# net is routed again from a fresh global route.
 eco-top-final: $(TOP_STAMPS)/final_eco.done
 
-TOP_FINAL_SETTINGS = ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=15 ECO_NEIGHBOUR_NETS=1
+TOP_FINAL_SETTINGS = ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=15 ECO_FULL_ROUTE=1
 TOP_FINAL_INPUTS   = flow/lib/eco.tcl $(TOP_FLOW_DIR)/eco_clock.tcl $(BANK_LIB) $(BANK_LIB_FAST) \
                      $(TOP_FINAL_SETTINGS)
 
