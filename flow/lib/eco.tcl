@@ -28,6 +28,16 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
+
+# Without an estimate, nets that the repair makes or changes are timed with
+# the library's wire load model, that is without their wire, and the slew
+# repair of the final round left edges of up to 602 ps behind its new
+# buffers. With ECO_ESTIMATE set, placement estimates are made first and the
+# SPEF read over them, so that unchanged nets keep their extracted wires and
+# changed ones are estimated again.
+if {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE)} {
+  estimate_parasitics -placement
+}
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
@@ -261,7 +271,7 @@ if {[info exists ::env(ECO_NEIGHBOUR_NETS)] && $::env(ECO_NEIGHBOUR_NETS)} {
   puts "eco: [dict size $neighbours] neighbour cells add [expr {[dict size $touched] - $count}] nets"
 }
 
-if {$full_route} {
+proc route_afresh {block} {
   set count 0
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -270,10 +280,15 @@ if {$full_route} {
       incr count
     }
   }
-  puts "eco: wires removed from all $count routed signal nets ([dict size $touched] of them changed)"
+  puts "eco: wires removed from all $count routed signal nets"
   pin_access
   global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt \
     -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+}
+
+if {$full_route} {
+  puts "eco: [dict size $touched] nets changed"
+  route_afresh $block
 } else {
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -287,11 +302,20 @@ if {$full_route} {
 
 # The router can still stop on a pin of an unchanged net that it rips up
 # (DRT-1231). The pin is read from the log, the wires of its cell and of
-# that cell's neighbours are removed, and the route starts again.
+# that cell's neighbours are removed, and the route starts again. With
+# ECO_ROUTE_FALLBACK set, the second attempt instead routes every signal
+# net afresh, as ECO_FULL_ROUTE does.
+set fallback [expr {[info exists ::env(ECO_ROUTE_FALLBACK)] && $::env(ECO_ROUTE_FALLBACK)}]
 set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
     break
+  }
+  if {$fallback && !$full_route} {
+    puts "eco: route attempt $attempt stopped ($message), every signal net is routed afresh"
+    set full_route 1
+    route_afresh $block
+    continue
   }
   set pin {}
   if {$attempt < 4 && [file exists $log_file]} {

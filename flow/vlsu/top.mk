@@ -19,7 +19,7 @@ TOP_FLOW_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_NETLIST ?= build/flow/vlsu/results/asap7/vlsu/early/synth.v
 
 .PHONY: floorplan-top place-top report-top picture-top check-top-floorplan cts-top route-top final-top eco-top \
-        eco-top-final
+        eco-top-final eco-top-last
 
 floorplan-top:
 	@test -f $(TOP_NETLIST) || { echo "floorplan-top: no netlist $(TOP_NETLIST)"; exit 1; }
@@ -66,6 +66,7 @@ TOP_ECO_RESULTS    = $(TOP_PLACE_WORK)/results/asap7/vlsu/base_eco
 TOP_TIMING_RESULTS = $(TOP_PLACE_WORK)/results/asap7/vlsu/timing_eco
 TOP_GRID_RESULTS   = $(TOP_PLACE_WORK)/results/asap7/vlsu/grid_eco
 TOP_FINAL_RESULTS  = $(TOP_PLACE_WORK)/results/asap7/vlsu/final_eco
+TOP_LAST_RESULTS   = $(TOP_PLACE_WORK)/results/asap7/vlsu/last_eco
 TOP_STAMPS         = $(TOP_PLACE_WORK)/stamps
 
 eco-top: $(TOP_STAMPS)/grid_eco.done
@@ -86,7 +87,7 @@ TOP_TIMING_INPUTS = flow/lib/eco.tcl $(TOP_FLOW_DIR)/eco_edits.tcl
 # The router's result depends on its thread count, so the rounds that
 # route are pinned to the count they were run with.
 $(TOP_STAMPS)/timing_eco.done: TOP_THREADS = 8
-$(TOP_STAMPS)/final_eco.done: TOP_THREADS = 12
+$(TOP_STAMPS)/final_eco.done $(TOP_STAMPS)/last_eco.done: TOP_THREADS = 12
 
 $(TOP_STAMPS)/timing_eco.sha: FORCE
 	@scripts/stamp.sh $@ $(TOP_TIMING_INPUTS)
@@ -138,4 +139,26 @@ $(TOP_STAMPS)/final_eco.done: $(TOP_STAMPS)/grid_eco.done $(TOP_STAMPS)/final_ec
 	  ECO_SPEF_SLOW=$(abspath $(TOP_GRID_RESULTS))/6_final.spef \
 	  ECO_SPEF_FAST=$(abspath $(TOP_GRID_RESULTS))/6_final.spef RUN_LOG_NAME_STEM=6_eco
 	$(TOP_FLOW_ORFS) FLOW_VARIANT=final_eco do-6_report do-gds
+	touch $@
+
+# The last round fixes what the final round's fresh route left: slew and
+# setup with the same margins, hold, and placement estimates for every net
+# that the repair changes. Only changed nets are routed again; should the
+# router stop, every net is routed afresh.
+eco-top-last: $(TOP_STAMPS)/last_eco.done
+
+TOP_LAST_SETTINGS = ECO_ESTIMATE=1 ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=15 ECO_ROUTE_FALLBACK=1
+TOP_LAST_INPUTS   = flow/lib/eco.tcl $(BANK_LIB) $(BANK_LIB_FAST) $(TOP_LAST_SETTINGS)
+
+$(TOP_STAMPS)/last_eco.sha: FORCE
+	@scripts/stamp.sh $@ $(TOP_LAST_INPUTS)
+
+$(TOP_STAMPS)/last_eco.done: $(TOP_STAMPS)/final_eco.done $(TOP_STAMPS)/last_eco.sha
+	mkdir -p $(TOP_LAST_RESULTS)
+	cp $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.sdc $(TOP_LAST_RESULTS)/
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=last_eco run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) \
+	  $(TOP_LAST_SETTINGS) \
+	  ECO_SPEF_SLOW=$(abspath $(TOP_FINAL_RESULTS))/6_final.spef \
+	  ECO_SPEF_FAST=$(abspath $(TOP_FINAL_RESULTS))/6_final.spef RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=last_eco do-6_report do-gds
 	touch $@
