@@ -29,17 +29,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 
-# Without an estimate, nets that the repair makes or changes are timed with
+# With the SPEF alone, nets that the repair makes or changes are timed with
 # the library's wire load model, that is without their wire, and the slew
 # repair of the final round left edges of up to 602 ps behind its new
-# buffers. With ECO_ESTIMATE set, placement estimates are made first and the
-# SPEF read over them, so that unchanged nets keep their extracted wires and
-# changed ones are estimated again.
-if {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE)} {
-  estimate_parasitics -placement
+# buffers. Estimates and the SPEF cannot be mixed (EST-0104), so with
+# ECO_ESTIMATE set the repair times every net on a fresh global route, as
+# the flow's own global route step does, and takes larger margins for the
+# estimate's error.
+set estimate [expr {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE)}]
+if {!$estimate} {
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
 }
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -60,7 +61,12 @@ foreach inst [$block getInsts] {
 set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
 
 remove_fillers
-if {!$full_route} {
+if {$estimate} {
+  global_route -congestion_iterations 30 -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+} elseif {!$full_route} {
   global_route -start_incremental
 }
 
@@ -179,9 +185,23 @@ if {[info exists ::env(ECO_RAIL_MOVES)] && $::env(ECO_RAIL_MOVES)} {
 set slew_margin  [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+if {$estimate} {
+  # Timing repair sees the repeaters where the legalizer put them
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
+if {$estimate} {
+  if {!$full_route} {
+    global_route -start_incremental
+  }
+}
 
 # New and resized cells keep one site clear on either side, so that they
 # take no access point from an unchanged neighbour.

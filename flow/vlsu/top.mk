@@ -69,7 +69,7 @@ TOP_FINAL_RESULTS  = $(TOP_PLACE_WORK)/results/asap7/vlsu/final_eco
 TOP_LAST_RESULTS   = $(TOP_PLACE_WORK)/results/asap7/vlsu/last_eco
 TOP_STAMPS         = $(TOP_PLACE_WORK)/stamps
 
-eco-top: $(TOP_STAMPS)/grid_eco.done
+eco-top: $(TOP_STAMPS)/last_eco.done
 
 $(TOP_STAMPS)/base_eco.done: $(TOP_PLACED)/6_final.odb $(TOP_FLOW_DIR)/eco_trunk.tcl
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_STAMPS)
@@ -141,13 +141,14 @@ $(TOP_STAMPS)/final_eco.done: $(TOP_STAMPS)/grid_eco.done $(TOP_STAMPS)/final_ec
 	$(TOP_FLOW_ORFS) FLOW_VARIANT=final_eco do-6_report do-gds
 	touch $@
 
-# The last round fixes what the final round's fresh route left: slew and
-# setup with the same margins, hold, and placement estimates for every net
-# that the repair changes. Only changed nets are routed again; should the
-# router stop, every net is routed afresh.
+# The last round fixes what the final round's fresh route left. It times
+# every net on a fresh global route, whose estimate was 27 ps kinder than
+# extraction on the worst setup path of final_eco and 4 ps on hold, hence
+# the margins. Only changed nets are routed again; should the router stop,
+# every net is routed afresh.
 eco-top-last: $(TOP_STAMPS)/last_eco.done
 
-TOP_LAST_SETTINGS = ECO_ESTIMATE=1 ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=15 ECO_ROUTE_FALLBACK=1
+TOP_LAST_SETTINGS = ECO_ESTIMATE=1 ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_ROUTE_FALLBACK=1
 TOP_LAST_INPUTS   = flow/lib/eco.tcl $(BANK_LIB) $(BANK_LIB_FAST) $(TOP_LAST_SETTINGS)
 
 $(TOP_STAMPS)/last_eco.sha: FORCE
