@@ -67,9 +67,10 @@ TOP_TIMING_RESULTS = $(TOP_PLACE_WORK)/results/asap7/vlsu/timing_eco
 TOP_GRID_RESULTS   = $(TOP_PLACE_WORK)/results/asap7/vlsu/grid_eco
 TOP_FINAL_RESULTS  = $(TOP_PLACE_WORK)/results/asap7/vlsu/final_eco
 TOP_LAST_RESULTS   = $(TOP_PLACE_WORK)/results/asap7/vlsu/last_eco
+TOP_SUPPLY_RESULTS = $(TOP_PLACE_WORK)/results/asap7/vlsu/supply_eco
 TOP_STAMPS         = $(TOP_PLACE_WORK)/stamps
 
-eco-top: $(TOP_STAMPS)/last_eco.done
+eco-top: $(TOP_STAMPS)/supply_eco.done
 
 $(TOP_STAMPS)/base_eco.done: $(TOP_PLACED)/6_final.odb $(TOP_FLOW_DIR)/eco_trunk.tcl
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_STAMPS)
@@ -162,4 +163,17 @@ $(TOP_STAMPS)/last_eco.done: $(TOP_STAMPS)/final_eco.done $(TOP_STAMPS)/last_eco
 	  ECO_SPEF_SLOW=$(abspath $(TOP_FINAL_RESULTS))/6_final.spef \
 	  ECO_SPEF_FAST=$(abspath $(TOP_FINAL_RESULTS))/6_final.spef RUN_LOG_NAME_STEM=6_eco
 	$(TOP_FLOW_ORFS) FLOW_VARIANT=last_eco do-6_report do-gds
+	touch $@
+
+# Supply pins of the cells that the rounds above added as dont_touch, which
+# global_connect leaves alone. No shape changes.
+$(TOP_STAMPS)/supply_eco.sha: FORCE
+	@scripts/stamp.sh $@ $(TOP_FLOW_DIR)/eco_supply.tcl
+
+$(TOP_STAMPS)/supply_eco.done: $(TOP_STAMPS)/last_eco.done $(TOP_STAMPS)/supply_eco.sha
+	mkdir -p $(TOP_SUPPLY_RESULTS)
+	cp $(TOP_LAST_RESULTS)/6_final.odb $(TOP_LAST_RESULTS)/6_final.sdc $(TOP_SUPPLY_RESULTS)/
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=supply_eco run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR)/eco_supply.tcl) \
+	  RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=supply_eco do-6_report do-gds
 	touch $@
