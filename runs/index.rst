@@ -41,6 +41,8 @@ stage does not give.
 23 bank, eco     routed    20,869 +12   0      +5.5 0        0   3,038 / 9,896   bank_route
 24 bank, eco2    routed    20,869 +11   0      +6.0 0        0   3,038 / 9,896   bank_eco_rails
 25 top, eco      routed    50,597 -2.2  -2.2   +5.3 0        0   7,014 / 138,170 top_eco
+26 top, final    routed    52,601 -32   -226   -17  0        0   7,167 / 138,170 top_final_eco
+27 top, last     routed    53,156 -52   -1,688 -3.1 0        0   7,250 / 138,170 top_final_eco
 == ============= ========= ====== ===== ====== ==== ======== === =============== ===============
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -68,6 +70,9 @@ the top before its timing ECO, row 23 the bank after its ECO. Row 24 is the
 bank's second ECO round, which moved twelve clock cells onto supply straps
 for its IR drop. Row 25 is the top after its timing ECO and the redrawn
 supply grid, with sign-off's slack.
-The top's final round (``final_eco``, runs/top_final_eco.rst) has no row:
-its detailed route stopped three times on ``DRT-1231``, and the fourth
-route was stopped by hand.
+Rows 26 and 27 are the top's clock rebalance and slew round
+(``final_eco``) and the round after it (``last_eco``), each routed afresh
+after incremental routes stopped on ``DRT-1231``; their figures are the
+flow's final report on its own extraction (runs/top_final_eco.rst).
+Sign-off's figures for ``last_eco`` and for ``supply_eco``, which only
+ties four supply pins, are in that record.

@@ -63,8 +63,8 @@ and 3. With placement parasitics the large gates' latest register moved by
 -51 ps, the small gates' by -31 ps, the plain registers' by -14 ps and the
 two columns' pins by +17 ps.
 
-4. Run
-======
+4. Incremental routes
+=====================
 
 ``make eco-top-final`` runs ``flow/lib/eco.tcl`` on ``grid_eco`` in the
 variant ``final_eco`` with the clock edit, a slew and capacitance margin of 20%,
@@ -102,7 +102,125 @@ Both pins belong to flip-flops of one column (x = 52.434 um) under an M5
 strap pair, and in each attempt the stop came as the third pass began,
 never during pin access. The cause was not found.
 
-5. Sign-off with the new views
+5. Fresh route (``final_eco``)
+==============================
+
+The fifth attempt (``ECO_FULL_ROUTE``, 12 threads) made the same edit and
+repair, then removed the wires of all 51,352 signal nets and routed them
+again from a fresh global route, as the flow's own route step does. The
+global route had no overflow, and the detailed route ended after 66
+minutes with no violation and no antenna violation. The flow's final
+report, on its own extraction (SS for setup, FF for hold):
+
+=========================== ===================================
+setup                       -31.9 ps, TNS -225.6 ps, 33 endpoints
+hold                        -17.3 ps, 104 endpoints
+slew over 320 ps            55 pins, worst 602 ps
+cells (taps excluded), area 52,601, 7,167 um2
+=========================== ===================================
+
+Flat timing of both levels (``scripts/flat_timing.tcl``, func mode):
+
+=========== ============ =========== ========= ======
+Corner      Setup        Hold        Insertion Skew
+=========== ============ =========== ========= ======
+SS          -30.7 ps     +1.9 ps     578.7 ps  90.2 ps
+FF          +330.2 ps    -22.8 ps    435.7 ps  98.0 ps
+=========== ============ =========== ========= ======
+
+The clock edit did what the estimate said: flat insertion fell from 619.2
+to 578.7 ps and skew from 162.1 to 90.2 ps at SS. The worst setup path
+runs from bank 3's ``rsp_valid`` into the return crossbar, whose column
+now clocks 22 ps later. The worst slews sit on repeaters of the scan-in
+nets: the repair placed them over the partitions, and legalization moved
+them up to 56 um into the spine, 214 um from their drivers. The repair
+timed every net it made with the library's wire load model, that is
+without wire, because the session held only the SPEF.
+
+6. Last round (``last_eco``)
+============================
+
+``make eco-top-last`` repairs ``final_eco`` again with every net timed on a
+fresh global route (``ECO_ESTIMATE``), since estimates and the SPEF cannot
+be mixed in one session (EST-0104 on the first try), with margins of 20%
+on slew, 30 ps on setup and 10 ps on hold. The global route's estimate had
+been 27 ps kinder than the extraction on ``final_eco``'s worst setup path.
+The repair put 215 buffers on 146 nets for slew, resized 22 cells and
+added 15 buffers for setup on 62 endpoints, and added 325 hold buffers.
+
+The incremental route stopped at once, in its first pass, with
+``DRT-1231`` on ``u_apb/apb_prdata[29]``, pin ``SE``; the round's fallback
+(``ECO_ROUTE_FALLBACK``) then routed every signal net afresh: no overflow,
+no violation after 70 minutes, no antenna violation. The flow's final
+report:
+
+=========================== ======================================
+setup                       -52.0 ps, TNS -1,688 ps, 120 endpoints
+hold                        -3.1 ps, 1 endpoint
+slew over 320 ps            60 pins, worst 474 ps
+cells (taps excluded), area 53,156, 7,250 um2
+=========================== ======================================
+
+Flat timing (``make flat-timing``) on ``last_eco``:
+
+=========== ============ =========== ========= ========
+Corner      Setup        Hold        Insertion Skew
+=========== ============ =========== ========= ========
+SS          -50.3 ps     +15.9 ps    575.1 ps  106.1 ps
+FF          +304.0 ps    -4.0 ps     416.3 ps  93.2 ps
+=========== ============ =========== ========= ========
+
+Hold is nearly clean, but the setup and slew repair did not hold up: the
+worst setup path is again a partition output into the return crossbar
+(bank 7 to ``g_output[10]``), and all but a few of the slew misses are
+gate inputs in the return crossbar, where the global route's estimate
+and the extraction differ by far more than the margins. Each fresh route
+also moves the clock: the skew at SS went from 90.2 to 106.1 ps with no
+change to the tree.
+
+7. Supply pins (``supply_eco``)
+===============================
+
+Sign-off's grid check on ``last_eco`` found the VDD and VSS pins of the
+two new column stages on no net: ``global_connect`` leaves dont_touch cells
+alone. ``flow/vlsu/eco_supply.tcl`` ties them (4 pins, no shape changes)
+in a stage of its own, from which the final report and GDS are written.
+
+8. Sign-off
+===========
+
+``signoff run signoff/vlsu.toml -j 12 --record`` on ``last_eco`` (35
+minutes) gave SIGNOFF FAIL with 25 checks passed, among them LVS, DRC,
+routing, equivalence, gate simulation, clocks and mutants:
+
+- slack (open): setup -52.0 ps at SS on 120 of 19,958 endpoints, worst
+  ``g_bank[7].u_bank/rsp_valid`` to ``u_return/g_output[10].lane_value[23]``;
+  hold -4.0 ps at FF on 4 endpoints, worst the shift path
+  ``u_cmd_input/g_beat[1].entry_value[242]`` to ``g_beat[0]`` (SI).
+- electrical (open): 60 pins over the 320 ps slew limit at SS, 41 at TT,
+  37 at FF, worst ``place16510/A`` at 474 ps.
+- grid (fail): the supply pins of ``clock_column_delay_233386`` and
+  ``clock_column_delay_333387`` on no net, and with them ir (error), which
+  cannot count those cells' current.
+
+Figures: cell area 7,250.9 um2, wire length 1.023e6 um, power 137.94 mW,
+die 139,910 um2.
+
+The same run on ``supply_eco`` (31 minutes, figures recorded in
+runs/signoff.csv) gave SIGNOFF OPEN: 27 checks passed, among them grid,
+IR (1.45% on VDD and 1.33% on VSS against the top's 1.8% share, fed at
+the bumps), DRC, LVS, routing and mutants; slack and electrical stay open
+with the figures above, which the supply pins do not change.
+
+The routed top of ``supply_eco`` (the flow's own picture, scaled):
+
+.. image:: top_final_route.png
+
+and its clock nets:
+
+.. image:: top_final_clocks.png
+
+9. Sign-off with the new views
 ==============================
 
 A run of ``signoff --only parasitics,slack,electrical,clocks`` on
@@ -114,10 +232,19 @@ same views found them (1,063 violations), so the sign-off command does not
 hold a hardened partition's input pins to its view's limit. Flat timing
 (``make flat-timing``) is the check that shows them.
 
-6. Not done
-===========
 
-No ``final_eco`` database exists, so its timing, skew and sign-off
-figures are not known. The flat clock figures of section 3 after the edit
-are estimates with placement parasitics only. The top stays at
-``grid_eco``.
+10. Open
+========
+
+An incremental route of this top no longer finishes: every attempt since
+the partition views gained their slew limit stopped on ``DRT-1231`` at a
+pin of an unchanged cell, and a fresh route moves timing and skew by tens
+of ps. The ECO repair's estimate (wire load model with the SPEF, or the
+global route without it) is not close enough to the extraction in the
+return crossbar to close setup and slew in one round. On the worst path of
+``last_eco`` (bank 7 to ``g_output[10]``, nine repeaters from the
+partition pin into the crossbar) the global route's estimate, made in a
+session of its own on ``supply_eco``, put the data path 54 ps shorter than
+the extraction did (1,372 against 1,426 ps from the partition clock pin),
+while the clock skew and pessimism removal together differed by 6 ps in
+the other direction (slack -3.8 against -52.0 ps).
