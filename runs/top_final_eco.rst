@@ -131,9 +131,9 @@ FF          +330.2 ps    -22.8 ps    435.7 ps  98.0 ps
 The clock edit did what the estimate said: flat insertion fell from 619.2
 to 578.7 ps and skew from 162.1 to 90.2 ps at SS. The worst setup path
 runs from bank 3's ``rsp_valid`` into the return crossbar, whose column
-now clocks 22 ps later. The worst slews sit on repeaters of the scan-in
-nets: the repair placed them over the partitions, and legalization moved
-them up to 56 um into the spine, 214 um from their drivers. The repair
+now clocks 22 ps later. The worst slews sit on the inputs of new
+repeaters of the scan-in nets in the spine, up to 214 um from their
+drivers (legalization moved cells by up to 56 um). The repair
 timed every net it made with the library's wire load model, that is
 without wire, because the session held only the SPEF.
 
