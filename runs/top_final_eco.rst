@@ -236,6 +236,12 @@ hold a hardened partition's input pins to its view's limit. Flat timing
 10. Open
 ========
 
+A probe on ``supply_eco`` (a session script outside the repository) that
+removed only the wires of ``u_apb/apb_prdata[29]``'s 5 nets and ran two
+passes of the incremental route met no ``DRT-1231``; the router still
+reworked the whole top in its first pass (672 violations after it, 632
+after the second). The stop therefore comes with the larger change sets.
+
 An incremental route of this top no longer finishes: every attempt since
 the partition views gained their slew limit stopped on ``DRT-1231`` at a
 pin of an unchanged cell, and a fresh route moves timing and skew by tens
