@@ -19,7 +19,7 @@ TOP_FLOW_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_NETLIST ?= build/flow/vlsu/results/asap7/vlsu/early/synth.v
 
 .PHONY: floorplan-top place-top report-top picture-top check-top-floorplan cts-top route-top final-top eco-top \
-        eco-top-final eco-top-last
+        eco-top-final eco-top-last eco-top-slew
 
 floorplan-top:
 	@test -f $(TOP_NETLIST) || { echo "floorplan-top: no netlist $(TOP_NETLIST)"; exit 1; }
@@ -68,9 +68,12 @@ TOP_GRID_RESULTS   = $(TOP_PLACE_WORK)/results/asap7/vlsu/grid_eco
 TOP_FINAL_RESULTS  = $(TOP_PLACE_WORK)/results/asap7/vlsu/final_eco
 TOP_LAST_RESULTS   = $(TOP_PLACE_WORK)/results/asap7/vlsu/last_eco
 TOP_SUPPLY_RESULTS = $(TOP_PLACE_WORK)/results/asap7/vlsu/supply_eco
+TOP_VT_RESULTS     = $(TOP_PLACE_WORK)/results/asap7/vlsu/vt_eco
+TOP_SLEW_RESULTS   = $(TOP_PLACE_WORK)/results/asap7/vlsu/slew_eco
+TOP_CLOSE_RESULTS  = $(TOP_PLACE_WORK)/results/asap7/vlsu/close_eco
 TOP_STAMPS         = $(TOP_PLACE_WORK)/stamps
 
-eco-top: $(TOP_STAMPS)/supply_eco.done
+eco-top: $(TOP_STAMPS)/vt_eco.done
 
 $(TOP_STAMPS)/base_eco.done: $(TOP_PLACED)/6_final.odb $(TOP_FLOW_DIR)/eco_trunk.tcl
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_STAMPS)
@@ -88,7 +91,7 @@ TOP_TIMING_INPUTS = flow/lib/eco.tcl $(TOP_FLOW_DIR)/eco_edits.tcl
 # The router's result depends on its thread count, so the rounds that
 # route are pinned to the count they were run with.
 $(TOP_STAMPS)/timing_eco.done: TOP_THREADS = 8
-$(TOP_STAMPS)/final_eco.done $(TOP_STAMPS)/last_eco.done: TOP_THREADS = 12
+$(TOP_STAMPS)/final_eco.done $(TOP_STAMPS)/last_eco.done $(TOP_STAMPS)/slew_eco.done: TOP_THREADS = 12
 
 $(TOP_STAMPS)/timing_eco.sha: FORCE
 	@scripts/stamp.sh $@ $(TOP_TIMING_INPUTS)
@@ -176,4 +179,69 @@ $(TOP_STAMPS)/supply_eco.done: $(TOP_STAMPS)/last_eco.done $(TOP_STAMPS)/supply_
 	$(TOP_FLOW_ORFS) FLOW_VARIANT=supply_eco run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR)/eco_supply.tcl) \
 	  RUN_LOG_NAME_STEM=6_eco
 	$(TOP_FLOW_ORFS) FLOW_VARIANT=supply_eco do-6_report do-gds
+	touch $@
+
+# Threshold-voltage swaps on the routed top (flow/vlsu/eco_vt.tcl): no cell
+# moves and no wire changes, so the extraction of supply_eco times every
+# swap. Columns 0 and 1 drive the partitions whose SRAM clock pins are the
+# earliest sinks of the flat tree (500 ps at SS against 617 ps for the
+# latest register, in partition column 2); their column buffers go from SL
+# to R to clock those partitions later and bring the flat skew under its
+# limit. The four column buffers are otherwise alike.
+TOP_VT_SETTINGS = VT_SETUP_MARGIN=5 VT_PASSES=12 VT_CLOCK_SWAPS="clock_column_0:R clock_column_1:R"
+TOP_VT_INPUTS   = $(TOP_FLOW_DIR)/eco_vt.tcl $(BANK_LIB) $(BANK_LIB_FAST) $(TOP_VT_SETTINGS)
+
+$(TOP_STAMPS)/vt_eco.done: TOP_THREADS = 4
+
+$(TOP_STAMPS)/vt_eco.sha: FORCE
+	@scripts/stamp.sh $@ $(TOP_VT_INPUTS)
+
+$(TOP_STAMPS)/vt_eco.done: $(TOP_STAMPS)/supply_eco.done $(TOP_STAMPS)/vt_eco.sha
+	mkdir -p $(TOP_VT_RESULTS)
+	cp $(TOP_SUPPLY_RESULTS)/6_final.odb $(TOP_SUPPLY_RESULTS)/6_final.sdc $(TOP_VT_RESULTS)/
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=vt_eco run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR)/eco_vt.tcl) \
+	  $(TOP_VT_SETTINGS) ECO_SPEF=$(abspath $(TOP_SUPPLY_RESULTS))/6_final.spef RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=vt_eco do-6_report do-gds
+	touch $@
+
+# A slew round on vt_eco: the nets that the extraction finds over the slew
+# limit (49 pins, most of them the loads of three 16-fanout nets of the
+# return crossbar, the rest single wires of 170 to 220 um) take repeaters
+# with a 30% margin, since the nets that the repair makes are timed without
+# wire, and every signal net is routed afresh as in final_eco. Setup and
+# hold are repaired with the margins of last_eco; what the fresh route
+# moves is taken by threshold-voltage swaps in close_eco.
+eco-top-slew: $(TOP_STAMPS)/close_eco.done
+
+TOP_SLEW_SETTINGS = ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 ECO_FULL_ROUTE=1
+TOP_SLEW_INPUTS   = flow/lib/eco.tcl $(BANK_LIB) $(BANK_LIB_FAST) $(TOP_SLEW_SETTINGS)
+
+$(TOP_STAMPS)/slew_eco.sha: FORCE
+	@scripts/stamp.sh $@ $(TOP_SLEW_INPUTS)
+
+$(TOP_STAMPS)/slew_eco.done: $(TOP_STAMPS)/vt_eco.done $(TOP_STAMPS)/slew_eco.sha
+	mkdir -p $(TOP_SLEW_RESULTS)
+	cp $(TOP_VT_RESULTS)/6_final.odb $(TOP_VT_RESULTS)/6_final.sdc $(TOP_SLEW_RESULTS)/
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=slew_eco run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) \
+	  $(TOP_SLEW_SETTINGS) \
+	  ECO_SPEF_SLOW=$(abspath $(TOP_VT_RESULTS))/6_final.spef \
+	  ECO_SPEF_FAST=$(abspath $(TOP_VT_RESULTS))/6_final.spef RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=slew_eco do-6_report do-gds
+	touch $@
+
+# Threshold-voltage swaps on the fresh route of slew_eco, as in vt_eco.
+TOP_CLOSE_SETTINGS = VT_SETUP_MARGIN=5 VT_PASSES=12 VT_CLOCK_SWAPS="clock_column_0:R clock_column_1:R"
+TOP_CLOSE_INPUTS   = $(TOP_FLOW_DIR)/eco_vt.tcl $(BANK_LIB) $(BANK_LIB_FAST) $(TOP_CLOSE_SETTINGS)
+
+$(TOP_STAMPS)/close_eco.done: TOP_THREADS = 4
+
+$(TOP_STAMPS)/close_eco.sha: FORCE
+	@scripts/stamp.sh $@ $(TOP_CLOSE_INPUTS)
+
+$(TOP_STAMPS)/close_eco.done: $(TOP_STAMPS)/slew_eco.done $(TOP_STAMPS)/close_eco.sha
+	mkdir -p $(TOP_CLOSE_RESULTS)
+	cp $(TOP_SLEW_RESULTS)/6_final.odb $(TOP_SLEW_RESULTS)/6_final.sdc $(TOP_CLOSE_RESULTS)/
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=close_eco run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR)/eco_vt.tcl) \
+	  $(TOP_CLOSE_SETTINGS) ECO_SPEF=$(abspath $(TOP_SLEW_RESULTS))/6_final.spef RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=close_eco do-6_report do-gds
 	touch $@
