@@ -213,7 +213,7 @@ FLAT_RUNS          = func-ss func-ff shift-ss shift-ff
 CHECK_BANK_ODB    ?= $(BANK_ECO2_RESULTS)/6_final.odb
 CHECK_TOP_ODB     ?= $(TOP_FINAL)/6_final.odb
 
-.PHONY: flat-timing check-area check-vt own-checks
+.PHONY: flat-timing check-area check-vt own-checks vt-footprint
 
 flat-timing: $(addprefix flat-,$(FLAT_RUNS))
 
@@ -334,13 +334,21 @@ signoff-function:
 model-tests:
 	python3 -m unittest tests/test_model.py
 
+# The footprint guard of the threshold-voltage swaps (flow/vlsu/eco_vt.tcl)
+# on the kit's LEFs, with two pairs that it must refuse
+vt-footprint:
+	@mkdir -p build
+	openroad -no_init -exit tests/own_checks/vt_footprint.tcl > build/vt_footprint.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|bad pair|selftest)" build/vt_footprint.log; \
+	  grep -q "^selftest: PASS" build/vt_footprint.log && exit $$status || exit 1
+
 reset-x:
 	tests/reset_x/run.sh
 	tests/reset_x/run.sh --selftest
 
 test:
 	status=0; \
-	for target in signoff-quick signoff-function model-tests reset-x sq8 ci-flow; do \
+	for target in signoff-quick signoff-function model-tests vt-footprint reset-x sq8 ci-flow; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "test: $$target FAILED"; }; \
 	done; \
 	$(MAKE) --no-print-directory BANK_WORK=$(CI_WORK) early || { status=1; echo "test: early FAILED"; }; \

@@ -3,9 +3,10 @@
 # ============================================================================
 
 # The R, L and SL versions of each standard cell of the kit have the same
-# size, pins and obstructions; only the implant layers differ (compared
-# over all 212 cells of the three LEF files). A swap between them therefore
-# keeps every wire, and the extraction of the routed database stays valid.
+# size, pins and obstructions; only the implant layers differ. Each swap is
+# checked for this (flow/lib/vt_footprint.tcl). A swap between them
+# therefore keeps every wire, and the extraction of the routed database
+# stays valid.
 # Every incremental route of this top since the partition views gained
 # their slew limit stopped on DRT-1231, and each fresh route moved timing
 # by tens of ps (runs/top_final_eco.rst), so the last setup, hold and slew
@@ -135,7 +136,15 @@ proc swappable {inst} {
 
 set swaps [dict create]
 
+# Every swap is checked against the kit: a master that differs in size,
+# pins or routing-layer shapes stops the stage.
+source [file join [file dirname [info script]] .. lib vt_footprint.tcl]
+
 proc swap {inst master} {
+  set difference [vt_footprint_difference [$inst getMaster] $master]
+  if {$difference ne ""} {
+    error "eco_vt: [[$inst getMaster] getName] and [$master getName] differ: $difference"
+  }
   if {![dict exists $::swaps $inst]} {
     dict set ::swaps $inst [[$inst getMaster] getName]
   }

@@ -55,6 +55,15 @@ else
   wrong=$((wrong + 1))
 fi
 
+# The footprint test of the threshold-voltage swaps on the kit's LEFs
+if openroad -no_init -exit tests/own_checks/vt_footprint.tcl > "$work/vt_footprint.log" 2>&1 &&
+   grep -q "^selftest: PASS" "$work/vt_footprint.log"; then
+  echo "ok    vt_footprint: $(grep '^selftest' "$work/vt_footprint.log")"
+else
+  echo "WRONG vt_footprint: $(grep '^selftest' "$work/vt_footprint.log" || tail -1 "$work/vt_footprint.log")"
+  wrong=$((wrong + 1))
+fi
+
 # Every RVT cell of the bank turned SLVT
 sed -E 's/^(\s*\\?\w+_ASAP7_75t_)R /\1SL /' "$BANK_NETLIST" > "$work/bank_slvt.v"
 must_fail vt_all_slvt python3 scripts/check_vt.py --netlist "$TOP_NETLIST" --netlist "$work/bank_slvt.v"
