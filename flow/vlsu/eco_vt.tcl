@@ -22,9 +22,11 @@
 #      any corner goes one step faster;
 #   4. hold: cells of the data paths that miss hold at FF go one step slower
 #      where their setup slack at SS allows;
+#   5. hold by the launch clock: where hold still misses, the clock buffer
+#      of the launch register goes one step slower if that helps;
 #
 # each pass re-timed on the SPEF of the routed database. Cells of the clock
-# networks are left alone outside steps 0 and 2.
+# networks are left alone outside steps 0, 2 and 5.
 #
 # Inputs: ECO_SPEF (the extraction of the routed database, read for both
 # corners), VT_SETUP_MARGIN (ps, default 5), VT_PASSES (default 12),
@@ -399,6 +401,67 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
   }
   summary "hold pass $pass, [llength $ends] endpoints, $count cells one step slower"
+  if {!$count} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# 5. Hold by the launch clock
+# ----------------------------------------------------------------------------
+
+# Where hold still misses, the clock buffer of the launch register goes one
+# step slower (or the buffer above it, as in step 2). The swap stays only if
+# the worst hold slack at FF rises, or the hold TNS improves while the
+# worst slack holds, and setup at SS gains no miss and does not fall below
+# its worst before the swap or zero.
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set ends [find_timing_paths -path_delay min -corner fast -slack_max 0.0 \
+              -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    break
+  }
+  set launches [dict create]
+  foreach path_end $ends {
+    # The path's pins run from its end back through the launch clock's
+    # network to the clock port; from the port on, the launch register's
+    # clock pin is the first pin on a cell outside the clock networks.
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set inst [$pin instance]
+      set dbinst [expr {$inst eq "NULL" ? "NULL" : [sta::sta_to_db_inst $inst]}]
+      if {$dbinst eq "NULL" || [dict exists $clock_cells [$dbinst getName]]} {
+        continue
+      }
+      set buffer [skew_candidate $pin]
+      if {$buffer ne "NULL"} {
+        dict set launches $buffer 1
+      }
+      break
+    }
+  }
+  set count 0
+  foreach buffer [dict keys $launches] {
+    set master [stepped_master $buffer $slower]
+    if {$master eq "NULL"} {
+      continue
+    }
+    set old [$buffer getMaster]
+    set hold [sta::worst_slack_cmd min]
+    set hold_tns [sta::total_negative_slack_cmd min]
+    set setup [sta::worst_slack_cmd max]
+    set setup_misses [sta::endpoint_violation_count max]
+    swap $buffer $master
+    set better [expr {[sta::worst_slack_cmd min] > $hold ||
+                      ([sta::total_negative_slack_cmd min] > $hold_tns && [sta::worst_slack_cmd min] >= $hold)}]
+    if {$better && [sta::worst_slack_cmd max] >= min($setup, 0.0) &&
+        [sta::endpoint_violation_count max] <= $setup_misses} {
+      incr count
+      puts "eco_vt: launch clock buffer [$buffer getName] one step slower"
+    } else {
+      $buffer swapMaster $old
+    }
+  }
+  summary "hold by launch clock pass $pass, [dict size $launches] buffers, $count one step slower"
   if {!$count} {
     break
   }

@@ -19,7 +19,7 @@ TOP_FLOW_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_NETLIST ?= build/flow/vlsu/results/asap7/vlsu/early/synth.v
 
 .PHONY: floorplan-top place-top report-top picture-top check-top-floorplan cts-top route-top final-top eco-top \
-        eco-top-final eco-top-last eco-top-slew
+        eco-top-final eco-top-last
 
 floorplan-top:
 	@test -f $(TOP_NETLIST) || { echo "floorplan-top: no netlist $(TOP_NETLIST)"; exit 1; }
@@ -73,7 +73,7 @@ TOP_SLEW_RESULTS   = $(TOP_PLACE_WORK)/results/asap7/vlsu/slew_eco
 TOP_CLOSE_RESULTS  = $(TOP_PLACE_WORK)/results/asap7/vlsu/close_eco
 TOP_STAMPS         = $(TOP_PLACE_WORK)/stamps
 
-eco-top: $(TOP_STAMPS)/vt_eco.done
+eco-top: $(TOP_STAMPS)/close_eco.done
 
 $(TOP_STAMPS)/base_eco.done: $(TOP_PLACED)/6_final.odb $(TOP_FLOW_DIR)/eco_trunk.tcl
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_STAMPS)
@@ -206,13 +206,11 @@ $(TOP_STAMPS)/vt_eco.done: $(TOP_STAMPS)/supply_eco.done $(TOP_STAMPS)/vt_eco.sh
 
 # A slew round on vt_eco: the nets that the extraction finds over the slew
 # limit (49 pins, most of them the loads of three 16-fanout nets of the
-# return crossbar, the rest single wires of 170 to 220 um) take repeaters
+# return crossbar, the rest single wires of 115 to 220 um) take repeaters
 # with a 30% margin, since the nets that the repair makes are timed without
 # wire, and every signal net is routed afresh as in final_eco. Setup and
 # hold are repaired with the margins of last_eco; what the fresh route
 # moves is taken by threshold-voltage swaps in close_eco.
-eco-top-slew: $(TOP_STAMPS)/close_eco.done
-
 TOP_SLEW_SETTINGS = ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10 ECO_FULL_ROUTE=1
 TOP_SLEW_INPUTS   = flow/lib/eco.tcl $(BANK_LIB) $(BANK_LIB_FAST) $(TOP_SLEW_SETTINGS)
 

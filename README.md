@@ -98,7 +98,7 @@ slew limit, which the flow's repair reads, but a sign-off run on
     make cts-bank route-bank final-bank   # bank clock tree, routing, GDS
     make eco-bank bank-handoff   # bank ECO, then its hand-off views
     make cts-top route-top final-top      # top clock tree, routing, GDS
-    make eco-top         # top ECOs: trunk nets, timing, grid, clock rebalance, repair, supply pins
+    make eco-top         # top ECOs: trunk nets, timing, grid, clock rebalance, repair, supply pins, Vt swaps
     make signoff         # both levels from a clean checkout, sign-off, own checks
     make ir              # IR drop of the eight partition instances
     make flat-timing check-area check-vt  # own checks across both levels
@@ -107,7 +107,8 @@ slew limit, which the flow's repair reads, but a sign-off run on
     make sq8             # the SQ_DEPTH 8 store-stream build
 
 `make test` runs `signoff --only lock,design,bench` on both levels,
-coverage and mutants, the reference model's checks, the four-state reset
+coverage and mutants, the reference model's checks, the footprint test of
+the threshold-voltage swaps on the kit's LEFs, the four-state reset
 simulation and its self-test, the `SQ_DEPTH` 8 build, the bank flow through
 global placement with its constraint, placement and supply checks,
 `signoff --early` on both levels, the floorplan check on a good and a
