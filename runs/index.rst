@@ -44,6 +44,8 @@ stage does not give.
 26 top, final    routed    52,601 -32   -226   -17  0        0   7,167 / 138,170 top_final_eco
 27 top, last     routed    53,156 -52   -1,688 -3.1 0        0   7,250 / 138,170 top_final_eco
 28 top, vt       routed    53,156 +0.4  0      +0.2 0        0   7,250 / 138,170 top_vt_eco
+29 top, slew     routed    54,094 -4.0  -4.0   -7.1 0        0   7,325 / 138,170 top_vt_eco
+30 top, close    routed    54,094 +12   0      +1.3 0        0   7,325 / 138,170 top_vt_eco
 == ============= ========= ====== ===== ====== ==== ======== === =============== ===============
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -78,5 +80,7 @@ flow's final report on its own extraction (runs/top_final_eco.rst).
 Sign-off's figures for ``last_eco`` and for ``supply_eco``, which only
 ties four supply pins, are in that record.
 Row 28 is the top after threshold-voltage swaps on ``supply_eco`` with no
-wire change (``vt_eco``); its figures are the flow's final report on its
-own extraction, and sign-off's are in runs/top_vt_eco.rst.
+wire change (``vt_eco``), row 29 the slew round on it, routed afresh
+(``slew_eco``), and row 30 the swaps on that route (``close_eco``), the
+top's last stage. Their figures are the flow's final report on its own
+extraction; sign-off's are in runs/top_vt_eco.rst.

@@ -8,18 +8,20 @@ identical `vlsu_bank` partitions around a spine, and a top level `vlsu`
 that holds the ports, address generation, conflict arbiter, return
 crossbar and APB-started March C- BIST.
 
-![Routed top level with its eight partitions](runs/top_final_route.png)
+![Routed top level with its eight partitions](runs/top_close_route.png)
 
 The routed bank partition is shown in `runs/bank_route.png`.
 
 The design is **not signed off**. Both levels are routed to GDS, with the
 partitions' GDS in the top's. The bank partition gives SIGNOFF PASS. The
-top's last stage (`supply_eco`, after a clock rebalance round and a repair
-round, each routed afresh) misses setup by 52.0 ps on 120 endpoints, hold
-by 4.0 ps on 4, and the slew limit on 60 pins (runs/top_final_eco.rst).
-The project's own flat checks now pass clock insertion (575.1 ps) but miss
-skew at SS (106.1 ps), flat timing, and the bank's utilization. The open
-items are listed in `signoff/pending` and below.
+top's last stage (`close_eco`) passes sign-off's slack check in both modes
+at every corner (setup +12.48 ps, hold +0.35 ps), after threshold-voltage
+swaps that change no wire
+(runs/top_vt_eco.rst); it misses the slew limit on 6 pins at SS, which
+keeps the top's sign-off open. The project's own flat checks across both
+levels pass (setup, hold, clock insertion and skew); the bank's
+utilization misses. The open items are listed in `signoff/pending` and
+below.
 
 ## Targets and results
 
@@ -43,26 +45,26 @@ measurement, with the run and the commit it came from.
 | top placed WNS at SS | no worse than -62 ps | 0 ps, worst register path +69.7 ps (estimate on bank views) | runs/index.rst, row 20 |
 | bank routed setup and hold at SS and FF, sign-off | 0 | +10.7 ps, +6.0 ps after two ECO rounds | runs/bank_eco_rails.rst |
 | bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/vlsu_bank.toml --record` at `99abbbb`, runs/signoff.csv |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass, slack and electrical open | `signoff run signoff/vlsu.toml -j 12 --record` on supply_eco at `fc18dd9`, runs/signoff.csv |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, electrical open (slew) | `signoff run signoff/vlsu.toml -j 11 --record` on close_eco, runs/signoff.csv |
 | bank utilization | 54% | 54.5% placed, 59.5% routed (miss) | `scripts/check_area.py` on sq24_eco2 |
 | bank SLVT share | at most 28% | 12.5% routed | `scripts/check_vt.py` |
 | bank IR drop (own share) | 0.6% | 0.366% VSS, 0.362% VDD | runs/bank_eco_rails.rst |
 | bank power, workload at TT | | 14.6 mW | same |
 | IR drop, eight instances under the top grid | 3% | 1.58% worst, instance 4 (routed bank) | runs/ir_instances.rst |
-| top routed setup and hold, sign-off | 0 | setup -52.0 ps at SS on 120 endpoints, hold -4.0 ps at FF on 4 (miss) | `signoff run signoff/vlsu.toml --record` on last_eco and supply_eco, runs/top_final_eco.rst |
-| top DRC, LVS, routing, equivalence | clean | pass, gate simulation too | `signoff run signoff/vlsu.toml --record` on supply_eco, runs/top_final_eco.rst |
+| top routed setup and hold, sign-off | 0 | pass in both modes at every corner: setup +12.48 ps, hold +0.35 ps | `signoff run signoff/vlsu.toml -j 11 --record` on close_eco, runs/top_vt_eco.rst |
+| top DRC, LVS, routing, equivalence | clean | pass, gate simulation and mutants too | `signoff run signoff/vlsu.toml -j 11 --record` on close_eco, runs/top_vt_eco.rst |
 | top IR drop (own share) | 1.8% | 1.45% VDD, 1.33% VSS | same |
-| flat timing, both levels | 0 | setup -50.3 ps at SS, hold -4.0 ps at FF (miss) | `make flat-timing` on last_eco, runs/top_final_eco.rst |
-| clock insertion, flat | at most 595 ps | 575.1 ps at SS, 416.3 ps at FF | same |
-| clock skew, flat | at most 100 ps | 106.1 ps at SS (miss), 93.2 ps at FF | same |
-| SLVT share, both levels | at most 28% | 13.7% | `make check-vt` on supply_eco |
+| flat timing, both levels | 0 | setup +12.2 ps at SS, hold +0.4 ps at FF, both modes | `make flat-timing` on close_eco, runs/top_vt_eco.rst |
+| clock insertion, flat | at most 595 ps | 562.7 ps at SS, 393.5 ps at FF | same |
+| clock skew, flat | at most 100 ps | 90.2 ps at SS, 72.3 ps at FF | same |
+| SLVT share, both levels | at most 28% | 13.7% | `make check-vt` on close_eco |
 | scan chains | at most 1,000 per chain | bank 4 of 796, top 15 of 490 and one of 77 | `make check-bank-chains`, `tests/scan_shift` |
 | scan shift simulation | every chain | bank 4 of 4 routed, top 48 of 48 placed | `tests/scan_shift/run.sh` |
 | top spine height, overflow | from congestion | 56.16 um, 0 overflow | runs/top_spine.rst |
 | top outline, channels | 2.2:1, at most 12 um | 2.2000:1, 2.8 to 6.5 um | `scripts/check_area.py` on the routed top |
 | four-state reset simulation | no unknown control output | 123 passed, 0 failed | `tests/reset_x/run.sh` |
 | BIST simulation on the final netlists | both runs pass | pass, self-test fails as it must | `make bist-netlist` |
-| top slew limit | 320 ps | 474 ps on 60 pins at SS (miss) | sign-off on last_eco, runs/top_final_eco.rst |
+| top slew limit | 320 ps | 532 ps on 6 pins at SS, 4 at TT and FF (miss) | sign-off on close_eco, runs/top_vt_eco.rst |
 
 Figures that rest on the macro's typical-only timing view are estimates.
 Mutants that survive the bank's sign-off run are the test-mode override of
