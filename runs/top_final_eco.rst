@@ -254,3 +254,7 @@ session of its own on ``supply_eco``, put the data path 54 ps shorter than
 the extraction did (1,372 against 1,426 ps from the partition clock pin),
 while the clock skew and pessimism removal together differed by 6 ps in
 the other direction (slack -3.8 against -52.0 ps).
+
+The rounds after ``supply_eco`` (threshold-voltage swaps, a slew round
+routed afresh, and swaps on that route) are recorded in
+runs/top_vt_eco.rst.
