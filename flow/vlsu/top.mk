@@ -71,9 +71,10 @@ TOP_SUPPLY_RESULTS = $(TOP_PLACE_WORK)/results/asap7/vlsu/supply_eco
 TOP_VT_RESULTS     = $(TOP_PLACE_WORK)/results/asap7/vlsu/vt_eco
 TOP_SLEW_RESULTS   = $(TOP_PLACE_WORK)/results/asap7/vlsu/slew_eco
 TOP_CLOSE_RESULTS  = $(TOP_PLACE_WORK)/results/asap7/vlsu/close_eco
+TOP_REPEAT_RESULTS = $(TOP_PLACE_WORK)/results/asap7/vlsu/repeater_eco
 TOP_STAMPS         = $(TOP_PLACE_WORK)/stamps
 
-eco-top: $(TOP_STAMPS)/close_eco.done
+eco-top: $(TOP_STAMPS)/repeater_eco.done
 
 $(TOP_STAMPS)/base_eco.done: $(TOP_PLACED)/6_final.odb $(TOP_FLOW_DIR)/eco_trunk.tcl
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_STAMPS)
@@ -242,4 +243,34 @@ $(TOP_STAMPS)/close_eco.done: $(TOP_STAMPS)/slew_eco.done $(TOP_STAMPS)/close_ec
 	$(TOP_FLOW_ORFS) FLOW_VARIANT=close_eco run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR)/eco_vt.tcl) \
 	  $(TOP_CLOSE_SETTINGS) ECO_SPEF=$(abspath $(TOP_SLEW_RESULTS))/6_final.spef RUN_LOG_NAME_STEM=6_eco
 	$(TOP_FLOW_ORFS) FLOW_VARIANT=close_eco do-6_report do-gds
+	touch $@
+
+# Repeaters along the long wires that close_eco still has (flow/vlsu/
+# eco_repeaters.tcl, sourced by eco.tcl): every input pin over 300 ps on the
+# extraction of close_eco, with setup and hold slack of at least 50 ps,
+# takes a chain of BUFx6f repeaters, one per 80 um at most of the path from
+# its driver. The extraction showed that a stronger driver leaves the far
+# end of a 180 um wire at 443 ps, so the wire is split instead. Repair
+# margins are zero, so that nothing else changes, and only the nets of the
+# new repeaters and of their neighbours are routed again; should the
+# router stop, every signal net is routed afresh.
+TOP_REPEAT_SETTINGS = ECO_REPEATER_TARGET=300 ECO_REPEATER_SPAN=80 ECO_REPEATER_CELL=BUFx6f_ASAP7_75t_R \
+                      ECO_REPEATER_MIN_SLACK=50 ECO_SLEW_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
+                      ECO_NEIGHBOUR_NETS=1 ECO_ROUTE_FALLBACK=1
+TOP_REPEAT_INPUTS   = flow/lib/eco.tcl $(TOP_FLOW_DIR)/eco_repeaters.tcl $(BANK_LIB) $(BANK_LIB_FAST) \
+                      $(TOP_REPEAT_SETTINGS)
+
+$(TOP_STAMPS)/repeater_eco.done: TOP_THREADS = 8
+
+$(TOP_STAMPS)/repeater_eco.sha: FORCE
+	@scripts/stamp.sh $@ $(TOP_REPEAT_INPUTS)
+
+$(TOP_STAMPS)/repeater_eco.done: $(TOP_STAMPS)/close_eco.done $(TOP_STAMPS)/repeater_eco.sha
+	mkdir -p $(TOP_REPEAT_RESULTS)
+	cp $(TOP_CLOSE_RESULTS)/6_final.odb $(TOP_CLOSE_RESULTS)/6_final.sdc $(TOP_REPEAT_RESULTS)/
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=repeater_eco run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) \
+	  ECO_EDIT_TCL=$(abspath $(TOP_FLOW_DIR)/eco_repeaters.tcl) $(TOP_REPEAT_SETTINGS) \
+	  ECO_SPEF_SLOW=$(abspath $(TOP_CLOSE_RESULTS))/6_final.spef \
+	  ECO_SPEF_FAST=$(abspath $(TOP_CLOSE_RESULTS))/6_final.spef RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=repeater_eco do-6_report do-gds
 	touch $@
