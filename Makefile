@@ -204,7 +204,7 @@ scan-shift-top:
 # Flat timing across both levels, clock insertion and skew, utilization,
 # channels, outline and SLVT share, each with its spoiled-input runs
 CHECK_DIR          = build/checks
-TOP_FINAL          = build/flow/vlsu/results/asap7/vlsu/repeater_eco
+TOP_FINAL          = build/flow/vlsu/results/asap7/vlsu/hold_eco
 FLAT_TOP_NETLIST  ?= $(TOP_FINAL)/6_final.v
 FLAT_TOP_SPEF     ?= $(TOP_FINAL)/6_final.spef
 FLAT_BANK_NETLIST ?= $(BANK_VIEW_DIR)/vlsu_bank.v

@@ -2,19 +2,19 @@ name,figure,value
 vlsu,bench_gather_excess_cycles,0
 vlsu,bench_load_latency_cycles,7
 vlsu,bench_unit_stride_per_kcycle,1000
-vlsu,cell_area_um2,7325.12
+vlsu,cell_area_um2,7332.56
 vlsu,core_area_um2,138170
 vlsu,die_area_um2,139908
 vlsu,excepted_endpoints,383
 vlsu,exceptions,17
-vlsu,hold_slack_ns,0.00035
+vlsu,hold_slack_ns,-2.8e-05
 vlsu,max_delays_ns,11.25
 vlsu,period_ns,1.25
-vlsu,power_mw,138.072
-vlsu,setup_slack_ns,0.012478
+vlsu,power_mw,138.052
+vlsu,setup_slack_ns,0.012726
 vlsu,synth_cells,32810
 vlsu,timed_endpoints,48671
-vlsu,wire_length_um,1.02603e+06
+vlsu,wire_length_um,1.0254e+06
 vlsu_bank,bench_gather_excess_cycles,0
 vlsu_bank,bench_load_latency_cycles,7
 vlsu_bank,bench_unit_stride_per_kcycle,1000

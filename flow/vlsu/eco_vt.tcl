@@ -20,23 +20,28 @@
 #      buffer of the capture register goes one step slower if that helps;
 #   3. slew: the driver of every net whose loads exceed the slew limit at
 #      any corner goes one step faster;
-#   4. hold: cells of the data paths that miss hold at FF go one step slower
-#      where their setup slack at SS allows;
-#   5. hold by the launch clock: where hold still misses, the clock buffer
-#      of the launch register goes one step slower if that helps;
+#   4. hold: cells of the data paths under the hold margin at FF go one
+#      step slower where their setup slack at SS allows (and, with the
+#      guard, no other hold path loses);
+#   5. hold by the launch clock: where hold is still under the margin, the
+#      clock buffer of the launch register goes one step slower if that
+#      helps;
 #
 # each pass re-timed on the SPEF of the routed database. Cells of the clock
 # networks are left alone outside steps 0, 2 and 5.
 #
 # Inputs: ECO_SPEF (the extraction of the routed database, read for both
-# corners), VT_SETUP_MARGIN (ps, default 5), VT_PASSES (default 12),
-# VT_CLOCK_SWAPS (optional).
+# corners), VT_SETUP_MARGIN (ps, default 5), VT_HOLD_MARGIN (ps, default
+# 0), VT_HOLD_GUARD (default off), VT_PASSES (default 12), VT_CLOCK_SWAPS
+# (optional).
 
 if {![info exists ::env(ECO_SPEF)] || ![file exists $::env(ECO_SPEF)]} {
   error "eco_vt: no ECO_SPEF"
 }
 # Margins in the library's time unit, ps.
 set setup_margin [expr {[info exists ::env(VT_SETUP_MARGIN)] ? $::env(VT_SETUP_MARGIN) : 5}]
+set hold_margin  [expr {[info exists ::env(VT_HOLD_MARGIN)] ? $::env(VT_HOLD_MARGIN) : 0}]
+set hold_guard   [expr {[info exists ::env(VT_HOLD_GUARD)] && $::env(VT_HOLD_GUARD)}]
 set passes [expr {[info exists ::env(VT_PASSES)] ? $::env(VT_PASSES) : 12}]
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -380,8 +385,23 @@ proc setup_slack_through {inst} {
 # 4. Hold
 # ----------------------------------------------------------------------------
 
+# A slower register also needs more hold time at its own data and scan
+# inputs. With VT_HOLD_GUARD set, a swap therefore stays only if the worst
+# hold slack at FF does not fall below its value before the swap (or the
+# margin) and the summed shortfall under the margin does not grow. vt_eco
+# and close_eco ran without the guard. With no margin the shortfall is the
+# hold TNS.
+proc hold_shortfall {margin} {
+  set sum 0.0
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+                      -group_path_count 2000 -endpoint_path_count 1] {
+    set sum [expr {$sum + $margin - [sta::format_time [$path_end slack] 3]}]
+  }
+  return $sum
+}
+
 for {set pass 1} {$pass <= $passes} {incr pass} {
-  set ends [find_timing_paths -path_delay min -corner fast -slack_max 0.0 \
+  set ends [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
               -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
     break
@@ -393,8 +413,14 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
       continue
     }
     set old [$inst getMaster]
+    if {$hold_guard} {
+      set hold [sta::worst_slack_cmd min]
+      set shortfall [hold_shortfall $hold_margin]
+    }
     swap $inst $master
-    if {[setup_slack_through $inst] < $setup_margin || [llength [slew_violators]] > $slew_count} {
+    if {[setup_slack_through $inst] < $setup_margin || [llength [slew_violators]] > $slew_count ||
+        ($hold_guard && ([sta::worst_slack_cmd min] < min($hold, $hold_margin) ||
+                         [hold_shortfall $hold_margin] > $shortfall))} {
       $inst swapMaster $old
     } else {
       incr count
@@ -410,13 +436,14 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 # 5. Hold by the launch clock
 # ----------------------------------------------------------------------------
 
-# Where hold still misses, the clock buffer of the launch register goes one
-# step slower (or the buffer above it, as in step 2). The swap stays only if
-# the worst hold slack at FF rises, or the hold TNS improves while the
-# worst slack holds, and setup at SS gains no miss and does not fall below
-# its worst before the swap or zero.
+# Where hold is still under the margin, the clock buffer of the launch
+# register goes one step slower (or the buffer above it, as in step 2). The
+# swap stays only if the worst hold slack at FF rises, or the summed
+# shortfall under the margin falls while the worst slack holds, and setup
+# at SS gains no miss and does not fall below its worst before the swap or
+# zero.
 for {set pass 1} {$pass <= $passes} {incr pass} {
-  set ends [find_timing_paths -path_delay min -corner fast -slack_max 0.0 \
+  set ends [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
               -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
     break
@@ -447,12 +474,12 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     }
     set old [$buffer getMaster]
     set hold [sta::worst_slack_cmd min]
-    set hold_tns [sta::total_negative_slack_cmd min]
+    set shortfall [hold_shortfall $hold_margin]
     set setup [sta::worst_slack_cmd max]
     set setup_misses [sta::endpoint_violation_count max]
     swap $buffer $master
     set better [expr {[sta::worst_slack_cmd min] > $hold ||
-                      ([sta::total_negative_slack_cmd min] > $hold_tns && [sta::worst_slack_cmd min] >= $hold)}]
+                      ([hold_shortfall $hold_margin] < $shortfall && [sta::worst_slack_cmd min] >= $hold)}]
     if {$better && [sta::worst_slack_cmd max] >= min($setup, 0.0) &&
         [sta::endpoint_violation_count max] <= $setup_misses} {
       incr count

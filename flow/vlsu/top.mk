@@ -72,9 +72,10 @@ TOP_VT_RESULTS     = $(TOP_PLACE_WORK)/results/asap7/vlsu/vt_eco
 TOP_SLEW_RESULTS   = $(TOP_PLACE_WORK)/results/asap7/vlsu/slew_eco
 TOP_CLOSE_RESULTS  = $(TOP_PLACE_WORK)/results/asap7/vlsu/close_eco
 TOP_REPEAT_RESULTS = $(TOP_PLACE_WORK)/results/asap7/vlsu/repeater_eco
+TOP_HOLD_RESULTS   = $(TOP_PLACE_WORK)/results/asap7/vlsu/hold_eco
 TOP_STAMPS         = $(TOP_PLACE_WORK)/stamps
 
-eco-top: $(TOP_STAMPS)/repeater_eco.done
+eco-top: $(TOP_STAMPS)/hold_eco.done
 
 $(TOP_STAMPS)/base_eco.done: $(TOP_PLACED)/6_final.odb $(TOP_FLOW_DIR)/eco_trunk.tcl
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_STAMPS)
@@ -273,4 +274,28 @@ $(TOP_STAMPS)/repeater_eco.done: $(TOP_STAMPS)/close_eco.done $(TOP_STAMPS)/repe
 	  ECO_SPEF_SLOW=$(abspath $(TOP_CLOSE_RESULTS))/6_final.spef \
 	  ECO_SPEF_FAST=$(abspath $(TOP_CLOSE_RESULTS))/6_final.spef RUN_LOG_NAME_STEM=6_eco
 	$(TOP_FLOW_ORFS) FLOW_VARIANT=repeater_eco do-6_report do-gds
+	touch $@
+
+# Threshold-voltage swaps on repeater_eco with a hold margin. Its route
+# moved the clock leaves of u_cmd_input's beat registers by about 3 ps, and
+# flat timing at FF put their shift paths at 0.0 ps while the flow's report
+# gave +0.97 ps; the flat check and sign-off have read about 1 ps less hold
+# slack than the flow's report on every route so far, hence 4 ps. A first
+# try without the guard made registers of those paths slower, which raised
+# their own hold times and left -2.1 ps after step 4.
+TOP_HOLD_SETTINGS = VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=4 VT_HOLD_GUARD=1 VT_PASSES=12 \
+                    VT_CLOCK_SWAPS="clock_column_0:R clock_column_1:R"
+TOP_HOLD_INPUTS   = $(TOP_FLOW_DIR)/eco_vt.tcl $(BANK_LIB) $(BANK_LIB_FAST) $(TOP_HOLD_SETTINGS)
+
+$(TOP_STAMPS)/hold_eco.done: TOP_THREADS = 4
+
+$(TOP_STAMPS)/hold_eco.sha: FORCE
+	@scripts/stamp.sh $@ $(TOP_HOLD_INPUTS)
+
+$(TOP_STAMPS)/hold_eco.done: $(TOP_STAMPS)/repeater_eco.done $(TOP_STAMPS)/hold_eco.sha
+	mkdir -p $(TOP_HOLD_RESULTS)
+	cp $(TOP_REPEAT_RESULTS)/6_final.odb $(TOP_REPEAT_RESULTS)/6_final.sdc $(TOP_HOLD_RESULTS)/
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=hold_eco run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR)/eco_vt.tcl) \
+	  $(TOP_HOLD_SETTINGS) ECO_SPEF=$(abspath $(TOP_REPEAT_RESULTS))/6_final.spef RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=hold_eco do-6_report do-gds
 	touch $@
