@@ -13,9 +13,9 @@ the placed database. Area is standard cell area (taps included, macros
 excluded) and, after a slash, the core. A dash marks a figure that the
 stage does not give.
 
-== ============= ========= ====== ===== ====== ==== ======== === =============== ===============
+== ============= ========= ====== ===== ====== ==== ======== === =============== ================
 #  Level, run    Stage     Cells  WNS   TNS    Hold Overflow DRC Area (um2)      Record
-== ============= ========= ====== ===== ====== ==== ======== === =============== ===============
+== ============= ========= ====== ===== ====== ==== ======== === =============== ================
 1  bank, sq8     synthesis 9,311  --    --     --   --       --  1,281           bank_sq_depth
 2  bank, sq16    synthesis 13,207 --    --     --   --       --  1,851           bank_sq_depth
 3  bank, sq24    synthesis 15,968 --    --     --   --       --  2,319           bank_sq_depth
@@ -46,7 +46,9 @@ stage does not give.
 28 top, vt       routed    53,156 +0.4  0      +0.2 0        0   7,250 / 138,170 top_vt_eco
 29 top, slew     routed    54,094 -4.0  -4.0   -7.1 0        0   7,325 / 138,170 top_vt_eco
 30 top, close    routed    54,094 +12   0      +1.3 0        0   7,325 / 138,170 top_vt_eco
-== ============= ========= ====== ===== ====== ==== ======== === =============== ===============
+31 top, repeat   routed    54,172 +13   0      +1.0 0        0   7,333 / 138,170 top_repeater_eco
+32 top, hold     routed    54,172 +13   0      +2.3 0        0   7,333 / 138,170 top_repeater_eco
+== ============= ========= ====== ===== ====== ==== ======== === =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
 unmatched constraint names also caught Liberty warnings. Run 8 is the
@@ -84,3 +86,7 @@ wire change (``vt_eco``), row 29 the slew round on it, routed afresh
 (``slew_eco``), and row 30 the swaps on that route (``close_eco``), the
 top's last stage. Their figures are the flow's final report on its own
 extraction; sign-off's are in runs/top_vt_eco.rst.
+Row 31 is ``close_eco`` with repeater chains on its long wires and an
+incremental route (``repeater_eco``), and row 32 the threshold-voltage
+swaps with a hold margin on it (``hold_eco``), the top's last stage
+(runs/top_repeater_eco.rst).

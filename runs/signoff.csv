@@ -7,10 +7,10 @@ vlsu,core_area_um2,138170
 vlsu,die_area_um2,139908
 vlsu,excepted_endpoints,383
 vlsu,exceptions,17
-vlsu,hold_slack_ns,-2.8e-05
+vlsu,hold_slack_ns,0.002366
 vlsu,max_delays_ns,11.25
 vlsu,period_ns,1.25
-vlsu,power_mw,138.052
+vlsu,power_mw,138.045
 vlsu,setup_slack_ns,0.012726
 vlsu,synth_cells,32810
 vlsu,timed_endpoints,48671

@@ -220,3 +220,6 @@ check; the hold margin rests on four clock leaves of ``u_cmd_input``'s
 beat registers that step 5 made slower.
 
 The bank's utilization (59.48% against 54%) is unchanged.
+
+The repeater round that takes the six slew pins, and the hold round after
+it, are recorded in runs/top_repeater_eco.rst.

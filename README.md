@@ -8,20 +8,20 @@ identical `vlsu_bank` partitions around a spine, and a top level `vlsu`
 that holds the ports, address generation, conflict arbiter, return
 crossbar and APB-started March C- BIST.
 
-![Routed top level with its eight partitions](runs/top_close_route.png)
+![Routed top level with its eight partitions](runs/top_repeater_route.png)
 
 The routed bank partition is shown in `runs/bank_route.png`.
 
 The design is **not signed off**. Both levels are routed to GDS, with the
-partitions' GDS in the top's. The bank partition gives SIGNOFF PASS. The
-top's last stage (`close_eco`) passes sign-off's slack check in both modes
-at every corner (setup +12.48 ps, hold +0.35 ps), after threshold-voltage
-swaps that change no wire
-(runs/top_vt_eco.rst); it misses the slew limit on 6 pins at SS, which
-keeps the top's sign-off open. The project's own flat checks across both
-levels pass (setup, hold, clock insertion and skew); the bank's
-utilization misses. The open items are listed in `signoff/pending` and
-below.
+partitions' GDS in the top's, and both give SIGNOFF PASS: the bank
+partition, and the top's last stage (`hold_eco`, runs/top_repeater_eco.rst)
+with setup +12.73 ps and hold +2.37 ps in both modes at every corner and
+no pin over the slew limit. The project's own flat checks across both
+levels pass (setup, hold, clock insertion and skew). The bank's
+utilization (59.5% against 54%) misses, and so do the store-stream rates
+listed in `signoff/pending`. The sign-off figures come from the stages
+built one after another in one build folder; no single `make signoff`
+run from a clean checkout has been made.
 
 ## Targets and results
 
@@ -45,26 +45,26 @@ measurement, with the run and the commit it came from.
 | top placed WNS at SS | no worse than -62 ps | 0 ps, worst register path +69.7 ps (estimate on bank views) | runs/index.rst, row 20 |
 | bank routed setup and hold at SS and FF, sign-off | 0 | +10.7 ps, +6.0 ps after two ECO rounds | runs/bank_eco_rails.rst |
 | bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/vlsu_bank.toml --record` at `99abbbb`, runs/signoff.csv |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, electrical open (slew) | `signoff run signoff/vlsu.toml -j 11 --record` on close_eco, runs/signoff.csv |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/vlsu.toml -j 10 --record` on hold_eco at `65c4675`, runs/signoff.csv |
 | bank utilization | 54% | 54.5% placed, 59.5% routed (miss) | `scripts/check_area.py` on sq24_eco2 |
 | bank SLVT share | at most 28% | 12.5% routed | `scripts/check_vt.py` |
 | bank IR drop (own share) | 0.6% | 0.366% VSS, 0.362% VDD | runs/bank_eco_rails.rst |
 | bank power, workload at TT | | 14.6 mW | same |
 | IR drop, eight instances under the top grid | 3% | 1.58% worst, instance 4 (routed bank) | runs/ir_instances.rst |
-| top routed setup and hold, sign-off | 0 | pass in both modes at every corner: setup +12.48 ps, hold +0.35 ps | `signoff run signoff/vlsu.toml -j 11 --record` on close_eco, runs/top_vt_eco.rst |
-| top DRC, LVS, routing, equivalence | clean | pass, gate simulation and mutants too | `signoff run signoff/vlsu.toml -j 11 --record` on close_eco, runs/top_vt_eco.rst |
+| top routed setup and hold, sign-off | 0 | pass in both modes at every corner: setup +12.73 ps, hold +2.37 ps | same, runs/top_repeater_eco.rst |
+| top DRC, LVS, routing, equivalence | clean | pass, gate simulation and mutants too; the DRC deck ran on 292 of the die's 1,456 windows, as the command draws them | same |
 | top IR drop (own share) | 1.8% | 1.45% VDD, 1.33% VSS | same |
-| flat timing, both levels | 0 | setup +12.2 ps at SS, hold +0.4 ps at FF, both modes | `make flat-timing` on close_eco, runs/top_vt_eco.rst |
-| clock insertion, flat | at most 595 ps | 562.7 ps at SS, 393.5 ps at FF | same |
-| clock skew, flat | at most 100 ps | 90.2 ps at SS, 72.3 ps at FF | same |
-| SLVT share, both levels | at most 28% | 13.7% | `make check-vt` on close_eco |
+| flat timing, both levels | 0 | setup +12.2 ps at SS, hold +2.4 ps at FF, both modes | `make flat-timing` on hold_eco, runs/top_repeater_eco.rst |
+| clock insertion, flat | at most 595 ps | 562.9 ps at SS, 396.4 ps at FF | same |
+| clock skew, flat | at most 100 ps | 89.2 ps at SS, 77.9 ps at FF | same |
+| SLVT share, both levels | at most 28% | 13.7% | `make check-vt` on hold_eco |
 | scan chains | at most 1,000 per chain | bank 4 of 796, top 15 of 490 and one of 77 | `make check-bank-chains`, `tests/scan_shift` |
 | scan shift simulation | every chain | bank 4 of 4 routed, top 48 of 48 placed | `tests/scan_shift/run.sh` |
 | top spine height, overflow | from congestion | 56.16 um, 0 overflow | runs/top_spine.rst |
 | top outline, channels | 2.2:1, at most 12 um | 2.2000:1, 2.8 to 6.5 um | `scripts/check_area.py` on the routed top |
 | four-state reset simulation | no unknown control output | 123 passed, 0 failed | `tests/reset_x/run.sh` |
 | BIST simulation on the final netlists | both runs pass | pass, self-test fails as it must | `make bist-netlist` |
-| top slew limit | 320 ps | 532 ps on 6 pins at SS, 4 at TT and FF (miss) | sign-off on close_eco, runs/top_vt_eco.rst |
+| top slew limit | 320 ps | 297.7 ps worst at SS, 0 pins over | sign-off on hold_eco, runs/top_repeater_eco.rst |
 
 Figures that rest on the macro's typical-only timing view are estimates.
 Mutants that survive the bank's sign-off run are the test-mode override of
@@ -100,7 +100,7 @@ slew limit, which the flow's repair reads, but a sign-off run on
     make cts-bank route-bank final-bank   # bank clock tree, routing, GDS
     make eco-bank bank-handoff   # bank ECO, then its hand-off views
     make cts-top route-top final-top      # top clock tree, routing, GDS
-    make eco-top         # top ECOs: trunk nets, timing, grid, clock rebalance, repair, supply pins, Vt swaps
+    make eco-top         # top ECOs: trunk nets, timing, grid, clock rebalance, repair, supply pins, Vt swaps, repeaters
     make signoff         # both levels from a clean checkout, sign-off, own checks
     make ir              # IR drop of the eight partition instances
     make flat-timing check-area check-vt  # own checks across both levels
