@@ -308,6 +308,7 @@ $(TOP_SYNTH_STAMPS)/synth.sha: FORCE
 
 # Floorplan and placement of the top
 -include flow/vlsu/top.mk
+-include flow/vlsu/views.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -370,7 +371,7 @@ layouts:
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory floorplan-top
 	$(MAKE) --no-print-directory place-top
-	$(MAKE) --no-print-directory cts-top route-top final-top eco-top
+	$(MAKE) --no-print-directory cts-top route-top final-top eco-top top-handoff
 
 signoff: layouts
 	status=0; \

@@ -101,6 +101,7 @@ slew limit, which the flow's repair reads, but a sign-off run on
     make eco-bank bank-handoff   # bank ECO, then its hand-off views
     make cts-top route-top final-top      # top clock tree, routing, GDS
     make eco-top         # top ECOs: trunk nets, timing, grid, clock rebalance, repair, supply pins, Vt swaps, repeaters
+    make top-handoff     # hand-off views of the top, from hold_eco
     make signoff         # both levels from a clean checkout, sign-off, own checks
     make ir              # IR drop of the eight partition instances
     make flat-timing check-area check-vt  # own checks across both levels
@@ -116,6 +117,24 @@ global placement with its constraint, placement and supply checks,
 `signoff --early` on both levels, the floorplan check on a good and a
 spoiled database, and the scan chain check and a shift through every
 chain of the placed bank, each also on a broken chain.
+
+## Hand-off views
+
+`make top-handoff` writes the views of the routed top (`hold_eco`) to
+`build/flow/vlsu/views`. Each Liberty view is written in a session of its
+own, with the partitions' Liberty view of the same corner and the SDC of
+the functional mode without its driving cells; the same session extracts
+that corner's SPEF. The partitions' own views come from
+`make bank-handoff` in `build/flow/vlsu_bank/views`.
+
+| File | Content |
+|---|---|
+| `vlsu.gds` | layout, with the partitions' GDS |
+| `vlsu.lef` | abstract, 554.796 um by 252.18 um |
+| `vlsu_ss.lib`, `vlsu_tt.lib`, `vlsu_ff.lib` | timing models, libraries `vlsu_ss`, `vlsu_tt`, `vlsu_ff` |
+| `vlsu_ss.spef`, `vlsu_tt.spef`, `vlsu_ff.spef` | parasitics of the top's own nets |
+| `vlsu.v` | netlist, partitions as `vlsu_bank` instances |
+| `vlsu.sdc` | constraints of the flow |
 
 ## RTL freeze
 
