@@ -158,7 +158,11 @@ shift FF     +784.7 ps  +2.4 ps   --        --
 ``make check-vt``: 13.7% SLVT against 28%. ``make check-area``: outline
 and channels pass, the bank's utilization fails at 59.48%.
 ``make bist-netlist`` on the ``hold_eco`` netlist passes (19,495 and
-9,638 cycles), and its self-test fails as it must.
+9,638 cycles), and its self-test fails as it must. The scan shift
+simulation (``tests/scan_shift/run.sh --bank`` on the routed bank
+``sq24_eco2`` ``--top`` on ``hold_eco``, Verilator) shifts through all 48
+chains of the routed netlists (32 bank chains of 796 flip-flops, 15 top
+chains of 489 or 490 and one of 77) and passes.
 
 The routed top of ``repeater_eco``, the flow's own picture, scaled. No
 wire of ``hold_eco`` differs from it.

@@ -59,7 +59,7 @@ measurement, with the run and the commit it came from.
 | clock skew, flat | at most 100 ps | 89.2 ps at SS, 77.9 ps at FF | same |
 | SLVT share, both levels | at most 28% | 13.7% | `make check-vt` on hold_eco |
 | scan chains | at most 1,000 per chain | bank 4 of 796, top 15 of 490 and one of 77 | `make check-bank-chains`, `tests/scan_shift` |
-| scan shift simulation | every chain | bank 4 of 4 routed, top 48 of 48 placed | `tests/scan_shift/run.sh` |
+| scan shift simulation | every chain | bank 4 of 4 routed; top 48 of 48 on hold_eco with the routed bank | `tests/scan_shift/run.sh`, runs/top_repeater_eco.rst |
 | top spine height, overflow | from congestion | 56.16 um, 0 overflow | runs/top_spine.rst |
 | top outline, channels | 2.2:1, at most 12 um | 2.2000:1, 2.8 to 6.5 um | `scripts/check_area.py` on the routed top |
 | four-state reset simulation | no unknown control output | 123 passed, 0 failed | `tests/reset_x/run.sh` |
