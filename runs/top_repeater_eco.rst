@@ -143,6 +143,12 @@ equivalence, gate sim.   pass
 mutants                  pass, survivors 7, 28, 99 and 103 as before
 ======================== ==================================================
 
+The deck samples windows, so two more draws were run on ``hold_eco``
+(``signoff run signoff/vlsu.toml --only drc --seed 2`` and ``--seed 3``,
+each with its own ``--out``). Each ran on another 292 windows and passed.
+The three draws together do not cover the die, since the windows are
+drawn at random and may overlap.
+
 Flat timing of both levels (``make flat-timing CHECK_DIR=build/checks_hold``
 on ``hold_eco`` and the bank views, each copy with its SPEF):
 

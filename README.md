@@ -52,7 +52,7 @@ measurement, with the run and the commit it came from.
 | bank power, workload at TT | | 14.6 mW | same |
 | IR drop, eight instances under the top grid | 3% | 1.58% worst, instance 4 (routed bank) | runs/ir_instances.rst |
 | top routed setup and hold, sign-off | 0 | pass in both modes at every corner: setup +12.73 ps, hold +2.37 ps | same, runs/top_repeater_eco.rst |
-| top DRC, LVS, routing, equivalence | clean | pass, gate simulation and mutants too; the DRC deck ran on 292 of the die's 1,456 windows, as the command draws them | same |
+| top DRC, LVS, routing, equivalence | clean | pass, gate simulation and mutants too; the DRC deck ran on 292 of the die's 1,456 windows, as the command draws them, and two more draws (`--seed 2`, `--seed 3`) pass | same |
 | top IR drop (own share) | 1.8% | 1.45% VDD, 1.33% VSS | same |
 | flat timing, both levels | 0 | setup +12.2 ps at SS, hold +2.4 ps at FF, both modes | `make flat-timing` on hold_eco, runs/top_repeater_eco.rst |
 | clock insertion, flat | at most 595 ps | 562.9 ps at SS, 396.4 ps at FF | same |
