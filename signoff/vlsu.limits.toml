@@ -71,3 +71,9 @@ max    = 0
 [[goal]]
 figure = "bench_max_load_latency_cycles"      # longest load without conflicts
 max    = 8
+
+# Outline
+
+[[goal]]
+figure = "die_area_um2"   # 2.2:1 over two rows of 54% partitions (at most 98.3 um high), the 56.16 um spine and 2.7 um edge channels
+max    = 147000

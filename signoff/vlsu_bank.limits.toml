@@ -26,3 +26,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# Outline
+
+[[goal]]
+figure = "die_area_um2"   # 54% utilization at 1.2:1: 2,809 um2 of macros and at most 2,900 um2 of routed standard cells, 2.16 um margins
+max    = 11550
