@@ -41,7 +41,7 @@ if not entries or empty:
     sys.exit(1)
 
 width = max(len(name) for name, _, _ in entries)
-lines = [f"# {NAME} of {os.path.basename(os.path.abspath(folder))}, written by scripts/manifest.py",
+lines = [f"# {NAME} written by scripts/manifest.py",
          f"# {'file':{width - 2}s} {'bytes':>12s}  sha256"]
 lines += [f"{name:{width}s} {size:12d}  {digest}" for name, size, digest in entries]
 with open(os.path.join(folder, NAME), "w") as manifest:
