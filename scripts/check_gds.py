@@ -3,10 +3,8 @@
 # check_gds.py : read-back check of the top GDS
 # ============================================================================
 
-"""Read the top GDS back and hold it to the top database: the top cell, the
-partition layout with its own shapes, its eight placements as the database
-gives them, the SRAM macros inside it and the platform's layers. Every
-figure is printed, and a miss or a check that cannot run gives exit
+"""Read the top GDS back and hold it to the placements of the top database.
+Every figure is printed, and a miss or a check that cannot run gives exit
 status 1.
 
     $PYTHON_EXE scripts/check_gds.py --gds vlsu.gds --places PLACES.json
@@ -176,7 +174,7 @@ children = sum(1 for _ in partition.each_inst())
 ghost = partition.is_ghost_cell()
 check("partition cell", not ghost and bool(own_shapes),
       f"{arguments.partition}: {sum(own_shapes.values())} own shapes on {len(own_shapes)} layers, "
-      f"{children} instances{', ghost reference' if ghost else ''}")
+      f"{children} cell placements{', ghost reference' if ghost else ''}")
 partition_box = partition.dbbox()
 note(f"partition extent     ({partition_box.left:.3f}, {partition_box.bottom:.3f}) to "
      f"({partition_box.right:.3f}, {partition_box.top:.3f}) um")
