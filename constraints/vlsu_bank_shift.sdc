@@ -45,7 +45,7 @@ set spine [at_mean_arrival clk]
 
 set spine_inputs [get_ports {rst_n req_* bist_start scan_en test_mode scan_in[*]}]
 set_input_delay {*}$spine -max 800 $spine_inputs
-set_input_delay {*}$spine -min 0   $spine_inputs
+set_input_delay {*}$spine -min 30  $spine_inputs
 
 set spine_outputs [get_ports {rsp_* bist_done bist_fail[*] scan_out[*]}]
 set_output_delay {*}$spine -max 800 $spine_outputs

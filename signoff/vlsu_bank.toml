@@ -7,8 +7,8 @@ design  = "designs/vlsu_bank.json"
 
 [files]
 synth = "build/flow/vlsu_bank/results/asap7/vlsu_bank/sq24/1_2_yosys.v"
-odb   = "build/flow/vlsu_bank/results/asap7/vlsu_bank/sq24_eco2/6_final.odb"
-gds   = "build/flow/vlsu_bank/results/asap7/vlsu_bank/sq24_eco2/6_final.gds"
+odb   = "build/flow/vlsu_bank/results/asap7/vlsu_bank/sq24_eco/6_final.odb"
+gds   = "build/flow/vlsu_bank/results/asap7/vlsu_bank/sq24_eco/6_final.gds"
 
 [[macro]]
 name  = "fakeram_256x64"
@@ -26,7 +26,9 @@ sdc  = ["constraints/vlsu_bank_shift.sdc"]
 
 # Port budgets. Every input comes from a top register across the spine and
 # every output goes to one. The top takes 800 ps of each such path, derived
-# in the constraints from the spine length to the farthest partition.
+# in the constraints from the spine length to the farthest partition. An
+# input changes no earlier than 30 ps after the mean clock arrival, from
+# flat timing of the routed top (constraints/vlsu_bank_func.sdc).
 
 [[timing.port]]
 name    = "*"
@@ -35,7 +37,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name     = ["rst_n", "req_*", "bist_start", "scan_en", "test_mode", "scan_in*"]
-input_ns = [0.0, 0.8]
+input_ns = [0.03, 0.8]
 
 [[timing.port]]
 name      = ["rsp_*", "bist_done", "bist_fail*", "scan_out*"]
