@@ -19,14 +19,12 @@ import sys
 import odb
 
 # Utilization is standard cells and macros over the core, with fill and
-# decap cells left out. The 54% target was derived from a cell estimate that
-# already holds the clock tree and hold buffers, so it applies to the routed
-# partition. One point is about 100 um2, or 4% of the placed standard-cell
-# area. A band of four points either way allows the cell area 15% off the
-# estimate. Outside it the core needs a new size, which moves the top
-# outline as well.
+# decap cells left out. The 54% target applies to the routed partition with
+# its clock tree and hold buffers. The core is sized from a clock-tree trial
+# of the measured netlist, so the band is one point either way, or about
+# 100 um2 of cells.
 UTILIZATION_PCT = 54.0
-UTILIZATION_BAND = 4.0
+UTILIZATION_BAND = 1.0
 CHANNEL_MAX_UM = 12.0
 ASPECT = 2.2
 ASPECT_TOLERANCE = 0.01

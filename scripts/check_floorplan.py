@@ -20,8 +20,11 @@ import odb
 # Targets
 # ----------------------------------------------------------------------------
 
-UTILIZATION_PCT = 54.0
-UTILIZATION_TOLERANCE = 3.0
+# The routed partition is at 54%. The tree, hold buffers and repair add
+# about 9% to the placed cell area, so the placed partition stands between
+# 50% and 54%.
+UTILIZATION_LOW = 50.0
+UTILIZATION_HIGH = 54.0
 ASPECT = 1.2
 ASPECT_TOLERANCE = 0.02
 MACRO_MASTER = "fakeram_256x64"
@@ -33,8 +36,8 @@ SUPPLY_PIN_LAYER = "M6"
 TOP_LAYER = "M6"
 CHAIN_LIMIT = 1000
 SETTINGS = {
-    "CORE_UTILIZATION": "54",
-    "CORE_ASPECT_RATIO": "0.8333",
+    "CORE_AREA": "2.16 2.16 114.048 95.58",
+    "DIE_AREA": "0 0 116.208 97.74",
     "MIN_ROUTING_LAYER": "M2",
     "MAX_ROUTING_LAYER": "M6",
     "MACRO_ROWS_HALO_X": "1.08",
@@ -59,8 +62,8 @@ def check_settings(path):
     with open(path) as config:
         text = config.read()
     for name, value in SETTINGS.items():
-        match = re.search(rf"^export\s+{name}\s*\??=\s*(\S+)\s*$", text, re.M)
-        found = match.group(1) if match else None
+        match = re.search(rf"^export\s+{name}\s*\??=\s*(\S.*?)\s*$", text, re.M)
+        found = " ".join(match.group(1).split()) if match else None
         check(found == value, f"setting {name} is {found}, expected {value}")
 
 
@@ -90,9 +93,9 @@ def check_outline(block):
         used += microns(block, master.getWidth()) * microns(block, master.getHeight())
     core_area = width * height
     utilization = 100.0 * used / core_area
-    check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
+    check(UTILIZATION_LOW <= utilization <= UTILIZATION_HIGH,
           f"utilization {utilization:.1f}% (cells, taps and macros over the core), "
-          f"expected {UTILIZATION_PCT} +- {UTILIZATION_TOLERANCE}")
+          f"expected {UTILIZATION_LOW:.0f} to {UTILIZATION_HIGH:.0f}% before the tree")
 
 
 # ----------------------------------------------------------------------------

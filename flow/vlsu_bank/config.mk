@@ -60,9 +60,14 @@ export LAYER_PARASITICS_FILE = $(FLOW_LIB)/set_rc.tcl
 # before the floorplan is made.
 export PRE_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
 
-export CORE_UTILIZATION  = 54
-export CORE_ASPECT_RATIO = 0.8333
-export CORE_MARGIN       = 2.16
+# The routed partition is at 54% with its tree, hold buffers and repair.
+# The clock-tree trial of this netlist (runs/bank_straight.rst) gave
+# 2,820 um2 of standard cells after global route and its repair, taken as
+# 2,835 um2 routed. With 2,809 um2 of macros that is a core of 10,452 um2,
+# 346 rows (93.42 um) high and 2,072 sites (111.888 um) wide, 1.198:1. The
+# die adds 2.16 um on every side: 116.208 by 97.74 um, 11,358 um2.
+export CORE_AREA = 2.16 2.16 114.048 95.58
+export DIE_AREA  = 0 0 116.208 97.74
 
 export FOOTPRINT_TCL       = $(BANK_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/floorplan.tcl
@@ -88,6 +93,8 @@ export SCAN_CHAINS           = clk:0-3
 export PRE_CTS_TCL            = $(FLOW_LIB)/macro_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_LIB)/post_cts.tcl
+export SCAN_ORDER             = 1
+export RAIL_MOVES             = 1
 export FLOW_SDC               = $(SDC_FILE)
 export FLOW_LIB
 
