@@ -30,9 +30,11 @@ BANK_STAMPS   = $(BANK_WORK)/stamps/$(BANK_VARIANT)
 # given on the command line, since the platform overwrites the design's.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# Placement, the tree and the router give results that depend on the thread
+# count, so every stage of the bank runs on eight.
 BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(abspath $(BANK_CONFIG)) WORK_HOME=$(abspath $(BANK_WORK)) \
-            FLOW_VARIANT=$(BANK_VARIANT) SQ_DEPTH=$(SQ_DEPTH) NUM_CORES=$(THREADS) \
+            FLOW_VARIANT=$(BANK_VARIANT) SQ_DEPTH=$(SQ_DEPTH) NUM_CORES=8 \
             DONT_USE_CELLS="$(DONT_USE)"
 
 BANK_SYNTH_INPUTS = $(BANK_RTL) $(BANK_CONFIG)@Synthesis $(BANK_CONFIG)@Corners \
@@ -67,7 +69,7 @@ $(BANK_STAMPS)/place.done: $(BANK_STAMPS)/floorplan.done $(BANK_STAMPS)/place.sh
 
 # Clock tree, routing, and the final database with its GDS
 BANK_CTS_INPUTS   = $(BANK_CONFIG)@Clock_tree flow/lib/post_cts.tcl flow/lib/macro_clock_detach.tcl \
-                    flow/lib/macro_clock_attach.tcl
+                    flow/lib/macro_clock_attach.tcl flow/lib/scan_order.tcl
 BANK_ROUTE_INPUTS = $(BANK_CONFIG)@Routing
 BANK_FINAL_INPUTS = $(BANK_CONFIG)@Routing
 
@@ -134,53 +136,33 @@ check-bank-floorplan-bad: $(BANK_STAMPS)/place.done
 	    --odb $(BANK_WORK)/spoiled.odb --config $(BANK_CONFIG); then \
 	  echo "check-bank-floorplan-bad: the spoiled database passed"; exit 1; fi
 
-# ECO on the routed bank in two rounds, each in a variant of its own that
-# then takes the flow's final report and GDS steps. The first buffers the
-# scan_out ports and repairs slew, setup and hold with extracted
-# parasitics. The second moves the clock cells at row ends onto straps.
+# One ECO round on the routed bank, in a variant of its own that then takes
+# the flow's final report and GDS steps. It repairs slew, setup and hold
+# with the extracted parasitics of each corner and routes the changed nets
+# again.
 BANK_ECO_VARIANT  = $(BANK_VARIANT)_eco
 BANK_ECO_RESULTS  = $(BANK_WORK)/results/asap7/vlsu_bank/$(BANK_ECO_VARIANT)
 BANK_ECO_INPUT    = $(BANK_WORK)/eco_input
-BANK_ECO2_VARIANT = $(BANK_VARIANT)_eco2
-BANK_ECO2_RESULTS = $(BANK_WORK)/results/asap7/vlsu_bank/$(BANK_ECO2_VARIANT)
-BANK_ECO2_INPUT   = $(BANK_WORK)/eco2_input
 BANK_ECO_INPUTS   = flow/lib/eco.tcl
 
-# Parasitics of a routed database, each corner in a session of its own
-define bank_eco_parasitics
+# Parasitics of the routed database, each corner in a session of its own
+$(BANK_ECO_INPUT)/vlsu_bank_%.spef: $(BANK_STAMPS)/final.done flow/lib/write_views.tcl
 	$(BANK_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(abspath flow/lib/write_views.tcl) \
-	  LOG_DIR=$(abspath $(@D))/logs VIEW_DB=$(abspath $(1))/6_final.odb \
+	  LOG_DIR=$(abspath $(@D))/logs VIEW_DB=$(abspath $(BANK_RESULTS))/6_final.odb \
 	  VIEW_DIR=$(abspath $(@D)) VIEW_SDC=$(abspath constraints/vlsu_bank_func.sdc) \
 	  VIEW=$* RUN_LOG_NAME_STEM=eco_input_$*
-endef
-
-# One round: SOURCE RESULTS VARIANT PARASITICS SETTINGS
-define bank_eco_round
-	mkdir -p $(2)
-	cp $(1)/6_final.odb $(1)/6_final.sdc $(2)/
-	$(BANK_ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) \
-	  ECO_SPEF_SLOW=$(abspath $(4))/vlsu_bank_ss.spef \
-	  ECO_SPEF_FAST=$(abspath $(4))/vlsu_bank_ff.spef RUN_LOG_NAME_STEM=6_eco $(5)
-	$(BANK_ORFS) FLOW_VARIANT=$(3) do-6_report do-gds
-endef
-
-$(BANK_ECO_INPUT)/vlsu_bank_%.spef: $(BANK_STAMPS)/final.done flow/lib/write_views.tcl
-	$(call bank_eco_parasitics,$(BANK_RESULTS))
-
-$(BANK_ECO2_INPUT)/vlsu_bank_%.spef: $(BANK_STAMPS)/eco.done flow/lib/write_views.tcl
-	$(call bank_eco_parasitics,$(BANK_ECO_RESULTS))
 
 .PHONY: eco-bank
-eco-bank: $(BANK_STAMPS)/eco2.done
+eco-bank: $(BANK_STAMPS)/eco.done
 
 $(BANK_STAMPS)/eco.done: $(BANK_STAMPS)/final.done $(BANK_STAMPS)/eco.sha \
                          $(BANK_ECO_INPUT)/vlsu_bank_ss.spef $(BANK_ECO_INPUT)/vlsu_bank_ff.spef
-	$(call bank_eco_round,$(BANK_RESULTS),$(BANK_ECO_RESULTS),$(BANK_ECO_VARIANT),$(BANK_ECO_INPUT))
-	touch $@
-
-$(BANK_STAMPS)/eco2.done: $(BANK_STAMPS)/eco.done $(BANK_STAMPS)/eco.sha \
-                          $(BANK_ECO2_INPUT)/vlsu_bank_ss.spef $(BANK_ECO2_INPUT)/vlsu_bank_ff.spef
-	$(call bank_eco_round,$(BANK_ECO_RESULTS),$(BANK_ECO2_RESULTS),$(BANK_ECO2_VARIANT),$(BANK_ECO2_INPUT),ECO_RAIL_MOVES=1)
+	mkdir -p $(BANK_ECO_RESULTS)
+	cp $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/
+	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) \
+	  ECO_SPEF_SLOW=$(abspath $(BANK_ECO_INPUT))/vlsu_bank_ss.spef \
+	  ECO_SPEF_FAST=$(abspath $(BANK_ECO_INPUT))/vlsu_bank_ff.spef RUN_LOG_NAME_STEM=6_eco
+	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) do-6_report do-gds
 	touch $@
 
 # Hand-off views of the bank after its ECO
@@ -204,13 +186,13 @@ scan-shift-top:
 # Flat timing across both levels, clock insertion and skew, utilization,
 # channels, outline and SLVT share, each with its spoiled-input runs
 CHECK_DIR          = build/checks
-TOP_FINAL          = build/flow/vlsu/results/asap7/vlsu/hold_eco
+TOP_FINAL          = build/flow/vlsu/results/asap7/vlsu/eco
 FLAT_TOP_NETLIST  ?= $(TOP_FINAL)/6_final.v
 FLAT_TOP_SPEF     ?= $(TOP_FINAL)/6_final.spef
 FLAT_BANK_NETLIST ?= $(BANK_VIEW_DIR)/vlsu_bank.v
 FLAT_BANK_SPEF    ?= $(BANK_VIEW_DIR)/vlsu_bank_CORNER.spef
 FLAT_RUNS          = func-ss func-ff shift-ss shift-ff
-CHECK_BANK_ODB    ?= $(BANK_ECO2_RESULTS)/6_final.odb
+CHECK_BANK_ODB    ?= $(BANK_ECO_RESULTS)/6_final.odb
 CHECK_TOP_ODB     ?= $(TOP_FINAL)/6_final.odb
 
 .PHONY: flat-timing check-area check-vt own-checks vt-footprint
@@ -309,6 +291,7 @@ $(TOP_SYNTH_STAMPS)/synth.sha: FORCE
 # Floorplan and placement of the top
 -include flow/vlsu/top.mk
 -include flow/vlsu/views.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -111,3 +111,36 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name ${design}_$view -cell_name $design $folder/${design}_$view.lib
 puts "write_views: $folder/${design}_$view.lib from $stem"
+
+# ----------------------------------------------------------------------------
+# Clock latency
+# ----------------------------------------------------------------------------
+
+# The top balances its own registers against the partitions' registers, so
+# the latency from the clock port to the register clock pins goes with the
+# view. Each figure is midway between the early and the late analysis.
+if {$tree} {
+  set latencies {}
+  set late_sum 0.0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {[string is double -strict $early] && [string is double -strict $late] && abs($late) < 1e6} {
+      lappend latencies [expr {($early + $late) / 2.0}]
+      set late_sum [expr {$late_sum + $late}]
+    }
+  }
+  if {![llength $latencies]} {
+    error "write_views: no register with a clock arrival"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set stream [open $folder/${design}_${view}_clock.txt w]
+  puts $stream "# register clock latency of $design at $view from $stem, ps"
+  puts $stream [format "registers %d" [llength $latencies]]
+  puts $stream [format "mean %.1f" $mean]
+  puts $stream [format "late_mean %.1f" [expr {$late_sum / [llength $latencies]}]]
+  puts $stream [format "min %.1f" [tcl::mathfunc::min {*}$latencies]]
+  puts $stream [format "max %.1f" [tcl::mathfunc::max {*}$latencies]]
+  close $stream
+  puts "write_views: $folder/${design}_${view}_clock.txt"
+}

@@ -5,7 +5,7 @@
 # Included by the Makefile after the bank partition's variables.
 
 BANK_VIEW_SOURCE  ?= 6_final
-BANK_VIEW_RESULTS ?= $(BANK_ECO2_RESULTS)
+BANK_VIEW_RESULTS ?= $(BANK_ECO_RESULTS)
 BANK_VIEW_DB      ?= $(BANK_VIEW_RESULTS)/$(BANK_VIEW_SOURCE).odb
 BANK_VIEW_DIR     ?= $(BANK_WORK)/views
 BANK_VIEW_SDC     ?= constraints/vlsu_bank_func.sdc
@@ -28,10 +28,10 @@ BANK_VIEW_RUN = $(BANK_ORFS) NUM_CORES=$(BANK_VIEW_THREADS) run \
 # Abstract and timing views
 # ----------------------------------------------------------------------------
 
-bank-views: $(BANK_VIEW_LEF) $(BANK_VIEW_LIBS)
+bank-views: $(BANK_VIEW_LEF) $(BANK_VIEW_LIBS) $(BANK_VIEW_DIR)/vlsu_bank_ss_clock.txt
 
 $(BANK_VIEW_RESULTS)/6_final.odb $(BANK_VIEW_RESULTS)/6_final.v $(BANK_VIEW_RESULTS)/6_final.sdc \
-$(BANK_VIEW_RESULTS)/6_final.gds: $(BANK_STAMPS)/eco2.done
+$(BANK_VIEW_RESULTS)/6_final.gds: $(BANK_STAMPS)/eco.done
 
 $(BANK_VIEW_LEF): $(BANK_VIEW_DB) flow/lib/write_views.tcl
 	$(BANK_VIEW_RUN) VIEW=lef RUN_LOG_NAME_STEM=lef
@@ -43,14 +43,21 @@ $(BANK_VIEW_LEF): $(BANK_VIEW_DB) flow/lib/write_views.tcl
 # slew limit, so the top saw none of the 2 ns edges that long channel wires
 # brought to the partition pins. A limit of 250 ps keeps the first cell
 # inside the partition under the library's 320 ps and its delay close to
-# the model's.
-$(BANK_VIEW_DIR)/vlsu_bank_%.lib: $(BANK_VIEW_DB) flow/lib/write_views.tcl $(BANK_VIEW_SDC)
+# the model's. The model's area is the sum of the placed cells, so it is
+# replaced by the abstract's outline.
+$(BANK_VIEW_DIR)/vlsu_bank_%.lib: $(BANK_VIEW_DB) flow/lib/write_views.tcl $(BANK_VIEW_SDC) | $(BANK_VIEW_LEF)
 	$(BANK_VIEW_RUN) VIEW=$* RUN_LOG_NAME_STEM=lib_$*
+	scripts/liberty_area.py --lef $(BANK_VIEW_LEF) $@
 	sed -i 's/^  library_features(.*);$$/&\n  default_max_transition : 250;/' $@
 	@grep -q "^  default_max_transition : 250;" $@ || \
 	  { echo "bank-views: no slew limit in $@"; exit 1; }
 	@grep -q "library (vlsu_bank_$*)" $@ || \
 	  { echo "bank-views: $@ does not name its library vlsu_bank_$*"; exit 1; }
+
+# The session also writes the register clock latency, which the top's feed
+# balance reads.
+$(BANK_VIEW_DIR)/vlsu_bank_%_clock.txt: $(BANK_VIEW_DIR)/vlsu_bank_%.lib
+	@test -s $@ || { echo "bank-views: $@ is missing"; exit 1; }
 
 $(BANK_VIEW_DIR)/vlsu_bank_%.spef: $(BANK_VIEW_DIR)/vlsu_bank_%.lib
 	@test -s $@ || { echo "bank-handoff: $@ is missing, as $(BANK_VIEW_SOURCE) is not routed"; exit 1; }
