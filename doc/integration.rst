@@ -117,12 +117,12 @@ south  M5    1     552.720    552.720    ``clk``
 
 The west edge is split into 16 bands of 15.26 um, one per lane from lane 0
 at the south. Each band holds the lane's 36 ``lane_data`` bits on M4 at a
-0.384 um pitch and its 32 ``load_data`` bits on M6 at a 0.448 um pitch, so the core's
-register file should present lane ``i`` at the same height. The two
-handshake pins of each link follow lane 7. The north pins stand in one row
-at a 0.24 um pitch from the west corner, facing the sequencer. The pin places are
-written by ``flow/vlsu/pins.tcl``, which finds every port by query and
-fails if one is left unplaced.
+0.384 um pitch and its 32 ``load_data`` bits on M6 at a 0.448 um pitch, so
+the core's register file should present lane ``i`` at the same height. The
+two handshake pins of each link follow lane 7. The north pins stand in one
+row at a 0.24 um pitch from the west corner, facing the sequencer. The pin
+places are written by ``flow/vlsu/pins.tcl``, which finds every port by
+query and fails if one is left unplaced.
 
 Forty inputs are not read by the logic (``apb_paddr[1:0]``,
 ``apb_pwdata[31:1]`` and the reserved ``cmd_data[63:57]``). The core may
@@ -171,9 +171,15 @@ what the block adds to the core's own. The port budgets of section 3 count
 from the mean arrival at the top's own registers, which is the figure the
 core must balance its sequencer and register file against.
 
-The pin has 10.93 fF in the SS view (abstract) and is driven, like every
-input, by a ``BUFx4_ASAP7_75t_R`` in the constraints. The worst clock-pin
-slew at TT is 47.9 ps against sign-off's 60 ps (top sign-off).
+The pin is driven, like every input, by a ``BUFx4_ASAP7_75t_R`` in the
+constraints. Its load and the clock slew inside the block are given below.
+
+============================== ========== ========== ============
+Figure                         Value      Limit      Run
+============================== ========== ========== ============
+``clk`` pin capacitance, SS    10.93 fF              abstract
+worst clock-pin slew, TT       47.9 ps    60 ps      top sign-off
+============================== ========== ========== ============
 
 ``pclk`` enters on the north edge at x 22.032 um, beside the APB pins. It
 clocks only the APB slave and its side of the BIST crossing, 77 registers
@@ -240,7 +246,7 @@ of 0 ps). Hold is closed at FF with 8 ps of uncertainty and 5% early and
 late derates, and setup at SS with 40 ps of uncertainty. The core's own
 skew between its registers and this mean arrival therefore falls on the
 core's side of both checks. Sign-off also holds the registers on port paths
-near the mean arrival, and its port skew figure was 35.7 ps (top sign-off).
+near the mean arrival, and reports their spread as a port skew figure.
 
 The raw resets have no hold check. Their delay to the synchronizer of
 their domain is bounded to one period of that domain (1,250 ps for
@@ -259,8 +265,14 @@ functional mode, flat     +12.2 ps     +2.4 ps      flat timing
 shift mode, flat          +517.5 ps    +2.4 ps      flat timing
 ========================= ============ ============ ============
 
-The worst slew in the block is 297.7 ps at SS against the library's
-320 ps (top sign-off).
+The port skew and the worst slew in the block are given below.
+
+========================= ============ ============ ============
+Figure                    Value        Limit        Run
+========================= ============ ============ ============
+port skew                 35.7 ps      62.5 ps      top sign-off
+worst slew, SS            297.7 ps     320 ps       top sign-off
+========================= ============ ============ ============
 
 4. Resets
 =========
