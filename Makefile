@@ -231,10 +231,12 @@ own-checks:
 .PHONY: ir ir-selftest
 
 ir:
-	IR_BANK_ODB=$${IR_BANK_ODB:-$(CHECK_BANK_ODB)} openroad -exit -no_splash -threads 1 scripts/ir_instances.tcl
+	IR_BANK_ODB=$${IR_BANK_ODB:-$(CHECK_BANK_ODB)} IR_TOP_ODB=$${IR_TOP_ODB:-$(CHECK_TOP_ODB)} \
+	  openroad -exit -no_splash -threads 1 scripts/ir_instances.tcl
 
 ir-selftest:
-	tests/ir/selftest.sh
+	IR_BANK_ODB=$${IR_BANK_ODB:-$(CHECK_BANK_ODB)} IR_TOP_ODB=$${IR_TOP_ODB:-$(CHECK_TOP_ODB)} \
+	  tests/ir/selftest.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -292,6 +294,7 @@ $(TOP_SYNTH_STAMPS)/synth.sha: FORCE
 -include flow/vlsu/top.mk
 -include flow/vlsu/views.mk
 include flow/handoff.mk
+include flow/ir_die.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

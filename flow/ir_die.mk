@@ -6,7 +6,9 @@
 .PHONY: ir-die ir-die-selftest
 
 ir-die:
-	openroad -exit -no_splash -threads 1 scripts/ir_die.tcl
+	IR_BANK_ODB=$${IR_BANK_ODB:-$(CHECK_BANK_ODB)} IR_TOP_ODB=$${IR_TOP_ODB:-$(CHECK_TOP_ODB)} \
+	  openroad -exit -no_splash -threads 1 scripts/ir_die.tcl
 
 ir-die-selftest:
-	tests/ir/die_selftest.sh
+	IR_BANK_ODB=$${IR_BANK_ODB:-$(CHECK_BANK_ODB)} IR_TOP_ODB=$${IR_TOP_ODB:-$(CHECK_TOP_ODB)} \
+	  tests/ir/die_selftest.sh

@@ -13,8 +13,8 @@ proc setting {name default} {
 }
 
 set out       [file normalize [setting IR_DIE_OUT build/ir_die]]
-set top_odb   [file normalize [setting IR_TOP_ODB build/flow/vlsu/results/asap7/vlsu/hold_eco/6_final.odb]]
-set bank_odb  [file normalize [setting IR_BANK_ODB build/flow/vlsu_bank/results/asap7/vlsu_bank/sq24_eco2/6_final.odb]]
+set top_odb   [file normalize [setting IR_TOP_ODB build/flow/vlsu/results/asap7/vlsu/eco/6_final.odb]]
+set bank_odb  [file normalize [setting IR_BANK_ODB build/flow/vlsu_bank/results/asap7/vlsu_bank/sq24_eco/6_final.odb]]
 set threads   [setting IR_THREADS 4]
 set supply    0.7
 set limit_pct 3.0

@@ -77,13 +77,54 @@ proc order_walk {insts start} {
   return $walk
 }
 
+# The next flip-flop of a chain, past any buffers that the resizer put on
+# the scan wire. Those buffers are collected, since the new order leaves
+# them without loads.
+set ::order_buffers {}
+proc order_next {inst} {
+  set pending [list [[$inst findITerm QN] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $load
+      }
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        lappend ::order_buffers $load
+        lappend pending [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
 # ----------------------------------------------------------------------------
 # Chains as stitched
 # ----------------------------------------------------------------------------
 
+# Only the chains that scan_stitch.tcl made at this level (SCAN_CHAINS).
+# The top's other chains run through the partitions.
+set own_chains {}
+foreach item $::env(SCAN_CHAINS) {
+  if {![regexp {^\w+:([0-9]+)(?:-([0-9]+))?$} $item -> first last]} {
+    error "scan_order: cannot read '$item' in SCAN_CHAINS"
+  }
+  if {$last eq ""} {
+    set last $first
+  }
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend own_chains $chain
+  }
+}
+
 set chains {}
 foreach bterm [$::order_block getBTerms] {
-  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain] || $chain ni $own_chains} {
     continue
   }
 
@@ -144,13 +185,7 @@ foreach bterm [$::order_block getBTerms] {
     if {$inst eq $last} {
       break
     }
-    set qn [[$inst findITerm QN] getNet]
-    set following NULL
-    foreach iterm [$qn getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-        set following [$iterm getInst]
-      }
-    }
+    set following [order_next $inst]
     if {$following eq "NULL" || [llength $members] > 5000} {
       error "scan_order: chain $chain breaks after [$inst getName]"
     }
@@ -270,4 +305,32 @@ foreach record [lsort -integer -index 0 $chains] {
     $chain [llength $sequence] [llength $ranked] [expr {$wire / [$::order_block getDbUnitsPerMicron]}] \
     $worst_before $worst_after]
 }
-puts "scan_order: $moved scan inputs connected anew"
+# Buffers of the old order that now drive nothing
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [lsort -unique $::order_buffers] {
+    if {[catch {$inst getName}]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set loads 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+      incr loads [llength [$net getBTerms]]
+    }
+    if {$loads == 0} {
+      set ::order_buffers [lsearch -all -inline -not -exact $::order_buffers $inst]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+}
+puts "scan_order: $moved scan inputs connected anew, $removed buffers of the old order removed"

@@ -381,7 +381,10 @@ set names {}
 foreach net $tree_nets {
   lappend names [$net getName]
 }
+# Leaves of at most 16 sinks within 30 um. With the builder's own sizes
+# the west block's leaf buffers took 45 to 62 ps at FF, and that spread
+# alone needed hold buffers between registers of one unit.
 set ::env(CTS_ARGS) [list -clk_nets [join $names] -buf_list $clock_buffer -root_buf $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets]
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -repair_clock_nets]
 
 puts "clock_trunk: [llength $::clock_trunk_cells] buffers placed, [llength $tree_nets] nets for the tree builder"

@@ -10,4 +10,26 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/lib/post_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export FLOW_LIB               = $(PROJECT_ROOT)/flow/lib
 
-export HOLD_SLACK_MARGIN      = 10
+# Feed stages set against the routed partition's tree, from its SS view
+export POST_CTS_EDIT_TCL = $(TOP_FLOW)/clock_balance.tcl
+export BANK_CLOCK_FILE   = $(BANK_CLOCK)
+
+# Chains in falling order of clock arrival
+export SCAN_ORDER = 1
+
+# Repeater chains on wires whose far end the placement estimate puts over
+# 250 ps, one BUFx6f every 80 um. Extraction read 30 to 50% more slew than
+# the estimate on the top's channel wires.
+export REPEATER_TCL    = $(TOP_FLOW)/repeaters.tcl
+export REPEATER_TARGET = 250
+export REPEATER_LENGTH = 100000
+export REPEATER_SPAN   = 80
+export REPEATER_CELL   = BUFx6f_ASAP7_75t_R
+export REPEATER_HALO   = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+
+# Repair margins for the tree and the global route. Extraction read up to
+# 27 ps less setup slack and 30 to 50% more slew than the global route's
+# estimate on this top.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN        = 20

@@ -1,44 +1,34 @@
 # ============================================================================
-# eco_repeaters.tcl : repeaters along long routed wires, sourced by eco.tcl
+# repeaters.tcl : repeater chains on long wires of the top
 # ============================================================================
 
-# The slew repair of eco.tcl times the nets that it makes without their
-# wire, since they are absent from the extraction that the session reads;
-# on the top it left single repeaters (BUFx2) at the start of wires of
-# 180 um, whose far ends then saw up to 532 ps. A stronger driver does not
-# help there: on the extraction of close_eco a BUFx24 in place of the
-# BUFx2 still leaves 443 ps at the far end, since the wire's own resistance
-# and capacitance make the edge. This edit instead splits each such wire.
+# The resizer buffers a long net at its driver and times the new nets
+# without wire, which on the top left single BUFx2 repeaters at the start of
+# wires of 180 um whose far ends saw up to 532 ps. A stronger driver does
+# not help there: a BUFx24 still left 443 ps at the far end of such a wire,
+# since the wire's own resistance and capacitance make the edge. Such wires
+# are split instead, after the clock tree and before routing.
 #
-# Every input pin whose slew, on the extraction that eco.tcl read, exceeds
-# ECO_REPEATER_TARGET (ps) is a far load. The far loads of one net are
-# taken off it by a chain of repeaters laid out on the straight line from
-# the driver pin to the loads' centre, one every ECO_REPEATER_SPAN um at
-# most, on a Manhattan path from the driver to the loads that keeps its
-# places off the macros and their halos (the vertical leg first, else the
-# horizontal leg first, else the straight line). The legalizer of eco.tcl
-# then moves each repeater to the nearest free site.
-#
-# A repeater shortens the path that it sits on, so a far load whose setup
-# or hold slack is under ECO_REPEATER_MIN_SLACK (ps) is left alone and
-# listed; so are loads on clock nets, which belong to the clock tree.
-#
-# Inputs (environment): ECO_REPEATER_TARGET, ECO_REPEATER_SPAN,
-# ECO_REPEATER_CELL, ECO_REPEATER_MIN_SLACK. The edit stops the stage if a setting is missing, if
-# no pin is over the target (nothing to do means a wrong input), or if a
-# far load's net has no driver.
+# An input pin is a far load when its slew exceeds REPEATER_TARGET (ps) or
+# its driver lies more than REPEATER_LENGTH um away. The far loads of one
+# net are taken off it by a chain of repeaters, one every REPEATER_SPAN um
+# at most, on a Manhattan path from the driver to the loads' centre that
+# keeps its places off the partitions and their halos (the vertical leg
+# first, else the horizontal leg first, else the straight line). The
+# legalizer then moves each repeater to the nearest free site. Loads on
+# clock nets belong to the tree and are left alone.
 
-foreach name {ECO_REPEATER_TARGET ECO_REPEATER_SPAN ECO_REPEATER_CELL ECO_REPEATER_MIN_SLACK} {
+foreach name {REPEATER_TARGET REPEATER_LENGTH REPEATER_SPAN REPEATER_CELL REPEATER_HALO} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "eco_repeaters: $name is not set"
+    error "repeaters: $name is not set"
   }
 }
-set repeater_target [expr {double($::env(ECO_REPEATER_TARGET))}]
-set repeater_span   [expr {double($::env(ECO_REPEATER_SPAN))}]
-set repeater_cell   $::env(ECO_REPEATER_CELL)
-set min_slack       [expr {double($::env(ECO_REPEATER_MIN_SLACK))}]
+set repeater_target [expr {double($::env(REPEATER_TARGET))}]
+set repeater_span   [expr {double($::env(REPEATER_SPAN))}]
+set repeater_cell   $::env(REPEATER_CELL)
+set repeater_length [expr {double($::env(REPEATER_LENGTH))}]
 if {[get_lib_cells */$repeater_cell] eq ""} {
-  error "eco_repeaters: no library cell $repeater_cell"
+  error "repeaters: no library cell $repeater_cell"
 }
 
 set block [ord::get_db_block]
@@ -47,7 +37,20 @@ set dbu   [$block getDbUnitsPerMicron]
 # Slew figures are in the user time unit of the session (ps here)
 set time_unit [sta::unit_scale time]
 set target    [expr {$repeater_target * 1e-12 / $time_unit}]
-set slack_floor [expr {$min_slack * 1e-12 / $time_unit}]
+
+proc pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "repeaters: no database pin for [get_full_name $pin]"
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
 
 # ----------------------------------------------------------------------------
 # Far loads
@@ -56,35 +59,32 @@ set slack_floor [expr {$min_slack * 1e-12 / $time_unit}]
 set far [dict create]
 set pin_count 0
 foreach pin [get_pins -hierarchical * -filter "direction == input"] {
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $target} {
-    continue
-  }
-  set net [get_nets -of_objects $pin]
+  set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} {
     continue
   }
-  set ps [expr {$slew * $time_unit * 1e12}]
-  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-    puts [format "eco_repeaters: %s at %.1f ps left alone, clock net %s" \
-      [get_full_name $pin] $ps [get_full_name $net]]
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] in {CLOCK POWER GROUND}} {
     continue
   }
-  set setup [get_property $pin slack_max]
-  set hold  [get_property $pin slack_min]
-  if {$setup eq "" || $hold eq "" || $setup < $slack_floor || $hold < $slack_floor} {
-    puts [format "eco_repeaters: %s at %.1f ps left alone, slack setup %s hold %s" \
-      [get_full_name $pin] $ps $setup $hold]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq ""} {
+    set slew 0.0
+  }
+  lassign [pin_xy [lindex $driver 0]] x0 y0
+  lassign [pin_xy $pin] x1 y1
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  if {$slew <= $target && $distance <= $repeater_length} {
     continue
   }
   dict lappend far [get_full_name $net] $pin
   incr pin_count
-  puts [format "eco_repeaters: %s at %.1f ps on net %s, slack setup %.1f hold %.1f" \
-    [get_full_name $pin] $ps [get_full_name $net] \
-    [expr {$setup * $time_unit * 1e12}] [expr {$hold * $time_unit * 1e12}]]
-}
-if {$pin_count == 0} {
-  error "eco_repeaters: no input pin over [format %.0f $repeater_target] ps"
+  puts [format "repeaters: %s at %.1f ps, %.1f um from its driver, on net %s" \
+    [get_full_name $pin] [expr {$slew * $time_unit * 1e12}] $distance [get_full_name $net]]
 }
 
 # ----------------------------------------------------------------------------
@@ -92,8 +92,9 @@ if {$pin_count == 0} {
 # ----------------------------------------------------------------------------
 
 # Each outline grows by the halo in which the floorplan has no rows
-set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+lassign $::env(REPEATER_HALO) halo_x halo_y
+set halo_x [expr {round($halo_x * $dbu)}]
+set halo_y [expr {round($halo_y * $dbu)}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -135,20 +136,6 @@ proc path_point {shape x0 y0 x1 y1 f} {
   return [list $x1 [expr {$y0 + $sy * ($d - $dx)}]]
 }
 
-proc pin_xy {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || $iterm eq ""} {
-    error "eco_repeaters: no database pin for [get_full_name $pin]"
-  }
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
-}
-
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
@@ -159,7 +146,7 @@ dict for {net_name loads} $far {
   set net    [get_nets $net_name]
   set driver [get_pins -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} {
-    error "eco_repeaters: net $net_name has [llength $driver] drivers"
+    error "repeaters: net $net_name has [llength $driver] drivers"
   }
   lassign [pin_xy [lindex $driver 0]] x0 y0
   set sx 0.0
@@ -196,7 +183,7 @@ dict for {net_name loads} $far {
     }
   }
   if {!$free} {
-    error "eco_repeaters: every path of net $net_name crosses a macro"
+    error "repeaters: every path of net $net_name crosses a macro"
   }
 
   # From the far end back to the driver: each repeater drives the one
@@ -210,15 +197,15 @@ dict for {net_name loads} $far {
       -buffer_name slew_repeater_$serial -net_name slew_repeater_net_$serial]
     # The command makes the name unique by a suffix of its own
     if {$made eq "" || [catch {sta::sta_to_db_inst $made} inst] || $inst eq "NULL"} {
-      error "eco_repeaters: insert_buffer made no repeater on $net_name"
+      error "repeaters: insert_buffer made no repeater on $net_name"
     }
     set name [$inst getName]
-    puts [format "eco_repeaters: %s on %s at (%.2f, %.2f) um, %d of %d, %.1f um from driver to loads" \
+    puts [format "repeaters: %s on %s at (%.2f, %.2f) um, %d of %d, %.1f um from driver to loads" \
       $name $net_name [expr {[lindex [$inst getLocation] 0] / double($dbu)}] \
       [expr {[lindex [$inst getLocation] 1] / double($dbu)}] $k $segments $length]
-    puts "eco_repeaters: $name placed on the $shape path"
+    puts "repeaters: $name placed on the $shape path"
     set drives [get_pins -of_objects $made -filter "direction == input"]
     incr added
   }
 }
-puts "eco_repeaters: $added repeaters on [dict size $far] nets for $pin_count pins over [format %.0f $repeater_target] ps"
+puts "repeaters: $added repeaters on [dict size $far] nets for $pin_count far loads"

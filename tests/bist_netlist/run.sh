@@ -14,7 +14,7 @@ usage() {
 }
 
 selftest=0
-top_netlist=build/flow/vlsu/results/asap7/vlsu/hold_eco/6_final.v
+top_netlist=build/flow/vlsu/results/asap7/vlsu/eco/6_final.v
 bank_netlist=build/flow/vlsu_bank/views/vlsu_bank.v
 while [ $# -gt 0 ]; do
   case $1 in
