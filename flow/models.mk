@@ -25,7 +25,8 @@ define compare_model
 	  sta -no_splash -threads $(MODEL_THREADS) -exit scripts/compare_models.tcl \
 	  > $(MODEL_CHECK_DIR)/$(4).log 2>&1; \
 	  status=$$?; sed -n '/^FAIL/p;/^bar/,$$p' $(MODEL_CHECK_DIR)/$(4).log; \
-	  if [ $$status -ne 0 ]; then tail -n 2 $(MODEL_CHECK_DIR)/$(4).log; fi; exit $$status
+	  grep -q "^compare_models:" $(MODEL_CHECK_DIR)/$(4).log || tail -n 2 $(MODEL_CHECK_DIR)/$(4).log; \
+	  exit $$status
 endef
 
 # ----------------------------------------------------------------------------
