@@ -359,9 +359,6 @@ proc input_figures {port} {
   return $figures
 }
 
-# Clock to output from the arrivals at the port, latest and earliest for
-# each launching clock edge. An arrival from the default input clock is a
-# path from an input, which the model would hold as a combinational arc.
 # The partition instance that a path passes through, if any
 proc path_partition {path} {
   if {![dict size $::partitions]} {
@@ -376,6 +373,9 @@ proc path_partition {path} {
   return ""
 }
 
+# Clock to output from the arrivals at the port, latest and earliest for
+# each launching clock edge. An arrival from the default input clock is a
+# path from an input, which the model would hold as a combinational arc.
 proc output_figures {port} {
   set figures {}
   set name [get_full_name $port]
@@ -445,6 +445,8 @@ foreach port [all_inputs] {
     }
   }
 }
+# OpenSTA has no command that removes a driving cell. A null cell leaves the
+# port to its input transition.
 proc set_port_slews {ports factor} {
   foreach port $ports {
     sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
