@@ -294,6 +294,7 @@ $(TOP_SYNTH_STAMPS)/synth.sha: FORCE
 -include flow/vlsu/top.mk
 -include flow/vlsu/views.mk
 include flow/handoff.mk
+include flow/models.mk
 include flow/ir_die.mk
 
 # ----------------------------------------------------------------------------
