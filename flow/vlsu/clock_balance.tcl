@@ -141,7 +141,12 @@ foreach group {registers small_gates large_gates remote_registers} {
     }
   }
 
-  # New stages beside the last one, ahead of the tap
+  # New stages beside the last one, ahead of the tap. The estimate is made
+  # again first, since the resizer refuses to work on parasitics that the
+  # removals above left stale (EST-0104).
+  if {$change > 0} {
+    estimate_parasitics -placement
+  }
   set dbu [$block getDbUnitsPerMicron]
   lassign [[lindex $stages end] getLocation] x y
   for {set k 1} {$k <= $change} {incr k} {
