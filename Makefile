@@ -69,7 +69,7 @@ $(BANK_STAMPS)/place.done: $(BANK_STAMPS)/floorplan.done $(BANK_STAMPS)/place.sh
 
 # Clock tree, routing, and the final database with its GDS
 BANK_CTS_INPUTS   = $(BANK_CONFIG)@Clock_tree flow/lib/post_cts.tcl flow/lib/macro_clock_detach.tcl \
-                    flow/lib/macro_clock_attach.tcl flow/lib/scan_order.tcl
+                    flow/lib/macro_clock_attach.tcl flow/lib/scan_order.tcl flow/lib/rail_moves.tcl
 BANK_ROUTE_INPUTS = $(BANK_CONFIG)@Routing
 BANK_FINAL_INPUTS = $(BANK_CONFIG)@Routing
 
@@ -137,13 +137,15 @@ check-bank-floorplan-bad: $(BANK_STAMPS)/place.done
 	  echo "check-bank-floorplan-bad: the spoiled database passed"; exit 1; fi
 
 # One ECO round on the routed bank, in a variant of its own that then takes
-# the flow's final report and GDS steps. It repairs slew, setup and hold
-# with the extracted parasitics of each corner and routes the changed nets
-# again.
+# the flow's final report and GDS steps. It moves any clock cell that the
+# legalizers of the route stage left off a supply strap, repairs slew,
+# setup and hold with the extracted parasitics of each corner and routes
+# the changed nets again.
 BANK_ECO_VARIANT  = $(BANK_VARIANT)_eco
 BANK_ECO_RESULTS  = $(BANK_WORK)/results/asap7/vlsu_bank/$(BANK_ECO_VARIANT)
 BANK_ECO_INPUT    = $(BANK_WORK)/eco_input
-BANK_ECO_INPUTS   = flow/lib/eco.tcl
+BANK_ECO_SETTINGS = ECO_RAIL_MOVES=1
+BANK_ECO_INPUTS   = flow/lib/eco.tcl flow/lib/rail_moves.tcl $(BANK_ECO_SETTINGS)
 
 # Parasitics of the routed database, each corner in a session of its own
 $(BANK_ECO_INPUT)/vlsu_bank_%.spef: $(BANK_STAMPS)/final.done flow/lib/write_views.tcl
@@ -159,7 +161,7 @@ $(BANK_STAMPS)/eco.done: $(BANK_STAMPS)/final.done $(BANK_STAMPS)/eco.sha \
                          $(BANK_ECO_INPUT)/vlsu_bank_ss.spef $(BANK_ECO_INPUT)/vlsu_bank_ff.spef
 	mkdir -p $(BANK_ECO_RESULTS)
 	cp $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/
-	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) \
+	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) $(BANK_ECO_SETTINGS) \
 	  ECO_SPEF_SLOW=$(abspath $(BANK_ECO_INPUT))/vlsu_bank_ss.spef \
 	  ECO_SPEF_FAST=$(abspath $(BANK_ECO_INPUT))/vlsu_bank_ff.spef RUN_LOG_NAME_STEM=6_eco
 	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) do-6_report do-gds

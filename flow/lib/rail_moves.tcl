@@ -26,6 +26,12 @@ foreach name {VDD VSS} {
   }
 }
 
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box xMax] [$box yMin]]
+}
+
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -35,13 +41,33 @@ foreach inst [$block getInsts] {
   }
   set box    [$inst getBBox]
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set width  [expr {[$box xMax] - [$box xMin]}]
+
+  # Straps over the cell's own row only. A strap of the macro grid spans
+  # the row's height beside the macro, but a cell moved under it lands in
+  # the halo, and the legalizer put it back at the row's end.
+  set row_low  {}
+  set row_high {}
+  foreach row $rows {
+    lassign $row x_low x_high y_row
+    if {$y_row == [$box yMin] && $x_low <= [$box xMin] && [$box xMax] <= $x_high} {
+      set row_low  [expr {$x_low + $width / 2}]
+      set row_high [expr {$x_high - $width / 2}]
+    }
+  }
+  if {$row_low eq {}} {
+    puts "rail_moves: $name is in no row, left in place"
+    continue
+  }
+
   set far    0
   set target {}
   foreach net {VDD VSS} {
     set best {}
     foreach strap $straps {
       lassign $strap strap_net x y_low y_high
-      if {$strap_net ne $net || $y_low > [$box yMin] || $y_high < [$box yMax]} {
+      if {$strap_net ne $net || $y_low > [$box yMin] || $y_high < [$box yMax] ||
+          $x < $row_low || $x > $row_high} {
         continue
       }
       if {$best eq {} || abs($x - $centre) < abs($best - $centre)} {
@@ -65,7 +91,6 @@ foreach inst [$block getInsts] {
     continue
   }
   set x_old [$box xMin]
-  set width [expr {[$box xMax] - $x_old}]
   set x [expr {($target - $width / 2) / $site * $site}]
   $inst setLocation $x [$box yMin]
   $inst setPlacementStatus PLACED
