@@ -185,6 +185,11 @@ scan-shift-bank: $(BANK_STAMPS)/place.done
 scan-shift-top:
 	tests/scan_shift/run.sh --bank $(BANK_RESULTS)/3_place.odb --top $(TOP_PLACED)/3_place.odb
 
+# Every chain of the routed netlists of both levels
+.PHONY: scan-shift-routed
+scan-shift-routed:
+	tests/scan_shift/run.sh --bank $(CHECK_BANK_ODB) --top $(CHECK_TOP_ODB)
+
 # Flat timing across both levels, clock insertion and skew, utilization,
 # channels, outline and SLVT share, each with its spoiled-input runs
 CHECK_DIR          = build/checks
@@ -216,6 +221,12 @@ check-area:
 
 check-vt:
 	openroad -python -exit scripts/check_vt.py --odb $(CHECK_TOP_ODB) --odb $(CHECK_BANK_ODB)
+
+# Hold buffers of each level by class
+.PHONY: hold-buffers
+hold-buffers:
+	openroad -python -exit scripts/hold_buffers.py --odb $(CHECK_BANK_ODB)
+	openroad -python -exit scripts/hold_buffers.py --odb $(CHECK_TOP_ODB)
 
 # The testbench's BIST runs on the final netlists, and its self-test on an
 # unexpected macro fault
@@ -361,12 +372,14 @@ layouts:
 	$(MAKE) --no-print-directory floorplan-top
 	$(MAKE) --no-print-directory place-top
 	$(MAKE) --no-print-directory cts-top route-top final-top eco-top top-handoff
+	$(MAKE) --no-print-directory handoff
 
 signoff: layouts
 	status=0; \
-	signoff run signoff/vlsu_bank.toml -j $(THREADS) || status=1; \
-	signoff run signoff/vlsu.toml -j $(THREADS) || status=1; \
-	for target in flat-timing check-area check-vt ir own-checks bist-netlist scan-shift-bank scan-shift-top reset-x; do \
+	signoff run signoff/vlsu_bank.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/vlsu.toml -j $(THREADS) --record || status=1; \
+	for target in flat-timing check-area check-vt hold-buffers ir ir-die own-checks bist-netlist \
+	              scan-shift-routed reset-x compare-models; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target FAILED"; }; \
 	done; \
 	exit $$status
