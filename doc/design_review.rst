@@ -130,3 +130,64 @@ none, and the test or run that covers it. Bench runs are named by their
      - Every accepted load returns exactly one beat in command order.
        Lanes not performed read 0.
      - ``errors`` (base 0x0002 load and mask 0 load between normal loads)
+
+2. Implementation findings
+==========================
+
+The implementation was read against the specification once both levels
+had signed off through a chain of ECO stages. Each finding below gives the
+case, the fix and the run that settles it. The runs are listed in
+runs/index.rst.
+
+.. list-table:: Implementation findings
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - ID
+     - Case
+     - Fix
+     - Run
+   * - C1
+     - The top reached sign-off through eleven stages after routing, three
+       of them fresh routes of every signal net and one a hand edit of a
+       named register, so that a clean rebuild took about ten hours at the
+       top alone.
+     - Each fix sits in the stage of its cause: trunk, grid and supply ties
+       in the floorplan and clock scripts, feed stages balanced on the
+       built tree against the routed partition's clock latency
+       (``flow/vlsu/clock_balance.tcl``), planned repeaters before routing
+       (``flow/vlsu/repeaters.tcl``), margins in the repair steps. Each
+       level runs synthesis, floorplan, placement, tree, routing and one
+       ECO round, with stamped stages and pinned thread counts.
+     - runs/bank_straight.rst (bank); the top's rebuild is open
+   * - C2
+     - The bank held 4,447 hold buffers for 3,184 flip-flops and the top
+       12,489 for 7,421, because chain neighbours sat on different clock
+       branches and the partition's inputs were set to change at the mean
+       clock arrival.
+     - Chains ordered by clock arrival on the built tree
+       (``flow/lib/scan_order.tcl``); the partition's minimum input delay
+       set to 30 ps from flat timing of the routed top; hold buffers
+       counted by class (``scripts/hold_buffers.py``).
+     - runs/bank_straight.rst: 923 in the routed bank (5.3% of its cells)
+   * - C3
+     - The routed bank stood at 59.48% against 54%, and the area check
+       accepted 50% to 58%.
+     - The core is sized from a clock-tree trial of the measured netlist,
+       and the check accepts one point either way. Die-area goals of
+       11,550 um2 and 147,000 um2 were added to the locked limits.
+     - runs/bank_straight.rst: 53.87%, die 11,358 um2
+   * - C4
+     - The instance analysis showed about 28 mV in the top's own cells at
+       1.25 times peak, while the top's sign-off read 1.45% at peak.
+     - One whole-die analysis of the top's cells and all eight partitions
+       under the top grid, fed only at the bumps (``make ir-die``). The
+       instance analysis had taken the top's power from a toggle-rate
+       estimate about four times the workload's.
+     - runs/ir_die.rst: 6.61 mV VDD, 7.27 mV VSS on ``hold_eco``
+   * - C5
+     - Figures in the README did not all name the run and commit that made
+       them.
+     - Every figure names its run and commit; older figures stay in the
+       run records.
+     - README.md, runs/index.rst

@@ -48,6 +48,10 @@ stage does not give.
 30 top, close    routed    54,094 +12   0      +1.3 0        0   7,325 / 138,170 top_vt_eco
 31 top, repeat   routed    54,172 +13   0      +1.0 0        0   7,333 / 138,170 top_repeater_eco
 32 top, hold     routed    54,172 +13   0      +2.3 0        0   7,333 / 138,170 top_repeater_eco
+33 bank, trial 1 tree      18,830 --    --     +10  not run  --  2,929 / 9,896   bank_straight
+34 bank, trial 2 global rt 17,334 +15   0      +10  0        --  2,820 / 9,896   bank_straight
+35 bank, sq24    routed    17,313 -44   -542   +7.4 0        0   2,819 / 10,453  bank_straight
+36 bank, eco     routed    17,355 +8.7  0      +4.5 0        0   2,822 / 10,453  bank_straight
 == ============= ========= ====== ===== ====== ==== ======== === =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -90,3 +94,10 @@ Row 31 is ``close_eco`` with repeater chains on its long wires and an
 incremental route (``repeater_eco``), and row 32 the threshold-voltage
 swaps with a hold margin on it (``hold_eco``), the top's last stage
 (runs/top_repeater_eco.rst).
+
+Rows 33 to 36 are the bank by the straight flow (runs/bank_straight.rst):
+two trials in a scratch folder, on the old core, to the tree and to
+global route, then the routed bank on the core sized from trial 2 and its
+single ECO round. Their figures are the flow's own reports; rows 33 and 34
+give the repair's result with its 10 ps hold margin.
+

@@ -31,8 +31,8 @@ cells draw 20.89 mW, against 21.20 mW in sign-off's own workload run on the
 same database. The solver (PDNSim) ran on 4 threads in 8.9 minutes with a
 peak of 6.41 GB.
 
-The Makefile does not include ``flow/ir_die.mk`` yet, so the run was
-``make -f Makefile -f flow/ir_die.mk ir-die``.
+The run was ``make -f Makefile -f flow/ir_die.mk ir-die``, before the
+Makefile included ``flow/ir_die.mk``, with the databases named above.
 
 2. Results
 ==========

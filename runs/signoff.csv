@@ -18,15 +18,15 @@ vlsu,wire_length_um,1.0254e+06
 vlsu_bank,bench_gather_excess_cycles,0
 vlsu_bank,bench_load_latency_cycles,7
 vlsu_bank,bench_unit_stride_per_kcycle,1000
-vlsu_bank,cell_area_um2,3038.08
-vlsu_bank,core_area_um2,9895.74
-vlsu_bank,die_area_um2,10797.7
+vlsu_bank,cell_area_um2,2781.66
+vlsu_bank,core_area_um2,10452.6
+vlsu_bank,die_area_um2,11358.2
 vlsu_bank,excepted_endpoints,0
 vlsu_bank,exceptions,2
-vlsu_bank,hold_slack_ns,0.006042
+vlsu_bank,hold_slack_ns,0.005753
 vlsu_bank,period_ns,1.25
-vlsu_bank,power_mw,14.6056
-vlsu_bank,setup_slack_ns,0.010748
+vlsu_bank,power_mw,14.3151
+vlsu_bank,setup_slack_ns,0.009644
 vlsu_bank,synth_cells,15966
 vlsu_bank,timed_endpoints,16760
-vlsu_bank,wire_length_um,181633
+vlsu_bank,wire_length_um,186489
