@@ -52,6 +52,9 @@ stage does not give.
 34 bank, trial 2 global rt 17,334 +15   0      +10  0        --  2,820 / 9,896   bank_straight
 35 bank, sq24    routed    17,313 -44   -542   +7.4 0        0   2,819 / 10,453  bank_straight
 36 bank, eco     routed    17,355 +8.7  0      +4.5 0        0   2,822 / 10,453  bank_straight
+37 top, straight placement 38,699 0     0      0    0        --  6,060 / 143,581 top_straight
+38 top, straight global rt 50,501 +22   0      +10  0        --  6,853 / 143,581 top_straight
+39 top, straight routed    50,501 -37   -37    -10  0        0   6,853 / 143,581 top_straight
 == ============= ========= ====== ===== ====== ==== ======== === =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -100,4 +103,11 @@ two trials in a scratch folder, on the old core, to the tree and to
 global route, then the routed bank on the core sized from trial 2 and its
 single ECO round. Their figures are the flow's own reports; rows 33 and 34
 give the repair's result with its 10 ps hold margin.
+
+Rows 37 to 39 are the top by the straight flow on the new partition's
+views (runs/top_straight.rst): placement, global route after its repair,
+and the routed database before its ECO round, whose route did not finish.
+Row 37's timing is the flow's view with estimated wires; rows 38 and 39
+are the flow's reports. The cell counts of rows 38 and 39 hold the 4,776
+tap cells; row 37's is the count of the placement report.
 

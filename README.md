@@ -8,63 +8,71 @@ identical `vlsu_bank` partitions around a spine, and a top level `vlsu`
 that holds the ports, address generation, conflict arbiter, return
 crossbar and APB-started March C- BIST.
 
-![Routed top level with its eight partitions](runs/top_repeater_route.png)
+![Routed top level with its eight partitions](runs/top_straight_route.png)
 
-The routed bank partition is shown in `runs/bank_route.png`.
+The picture is the top level of the straight flow, routed, before its ECO
+round (runs/top_straight.rst). The routed bank partition is shown in
+`runs/bank_route.png`.
 
-The design is **not signed off**. Both levels are routed to GDS, with the
-partitions' GDS in the top's, and both give SIGNOFF PASS: the bank
-partition, and the top's last stage (`hold_eco`, runs/top_repeater_eco.rst)
-with setup +12.73 ps and hold +2.37 ps in both modes at every corner and
-no pin over the slew limit. The project's own flat checks across both
-levels pass (setup, hold, clock insertion and skew). The bank's
-utilization (59.5% against 54%) misses, and so do the store-stream rates
-listed in `signoff/pending`. The sign-off figures come from the stages
-built one after another in one build folder; no single `make signoff`
-run from a clean checkout has been made.
+The design is **not signed off**. The flow was rebuilt so that each level
+runs synthesis, floorplan, placement, clock tree, routing and one scripted
+ECO round, with no instance named by hand (runs/bank_straight.rst,
+runs/top_straight.rst). The bank partition, rebuilt this way at commit
+`974bfab`, is routed at 53.87% utilization in a die of 11,358 um2 and its
+sign-off result is given below. The top level ran this flow once on the
+new partition's views to a routed database with 0 router violations; its
+ECO round did not finish, and flat timing of that database misses clock
+insertion (617.7 ps) and skew (111.2 ps) besides the setup and hold that
+the ECO round repairs. The top's sign-off and the single `make signoff`
+run from a clean checkout are open. The last top level that signed off
+(`hold_eco`, reached through a chain of eleven ECO stages on the previous
+partition, commit `65c4675`) is kept in the run records only.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement, with the run and the commit it came from.
+measurement, with the run and the commit it came from. Rows marked
+*previous* come from the previous partition and top (`sq24_eco2`,
+`hold_eco`), which the rebuild replaces.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| unit-stride rate | 1000 per kcycle | 1000 | `signoff --only bench`, both levels |
+| unit-stride rate | 1000 per kcycle | 1000 | bank sign-off bench, `974bfab` |
 | gather excess cycles | 0 | 0 | same |
 | load latency | at most 8 cycles | 7 | same |
 | unit-stride rate, partial-word stores all on one macro of each bank | 1000 | 500 (listed miss) | `sq_full` run of the bench |
 | unit-stride rate at `SQ_DEPTH` 8, consecutive partial stores | 1000 | 1000 | `tests/run_sq8.sh`, `ef5bbfe` |
 | unit-stride rate at `SQ_DEPTH` 8, random-word partial stores | 1000 | 982 and 994 (listed misses) | `tests/run_sq8.sh`, `81e0e09` |
 | RTL line and branch coverage, top | 90% | 99.6%, 99.5% | `signoff --only bench,coverage,mutants`, `e96c092` |
-| RTL coverage and mutants, bank | 90%; 85%, 70% | 100%, 100%; 96.7%, 95.0% | `signoff run signoff/vlsu_bank.toml --record` at `99abbbb` |
-| mutants caught, top, all and control | 85%, 70% | 93.3%, 90.0% | `signoff --only bench,coverage,mutants`, `e96c092` |
+| mutants caught, top, all and control | 85%, 70% | 93.3%, 90.0% | same |
+| RTL coverage and mutants, bank | 90%; 85%, 70% | 100%, 100%; 96.7%, 95.0% | bank sign-off, `974bfab` |
 | bank cells at first synthesis | nearest 20,000 | 15,966 at `SQ_DEPTH` 24 | runs/bank_sq_depth.rst |
 | top cells at first synthesis (own logic) | 19,000 planned | 32,810 (return crossbar 15,834) | `make synth-top` |
-| bank placed WNS at SS | no worse than -62 ps | 0 ps | runs/index.rst, row 16 |
-| top placed WNS at SS | no worse than -62 ps | 0 ps, worst register path +69.7 ps (estimate on bank views) | runs/index.rst, row 20 |
-| bank routed setup and hold at SS and FF, sign-off | 0 | +10.7 ps, +6.0 ps after two ECO rounds | runs/bank_eco_rails.rst |
-| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/vlsu_bank.toml --record` at `99abbbb`, runs/signoff.csv |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/vlsu.toml -j 10 --record` on hold_eco at `65c4675`, runs/signoff.csv |
-| bank utilization | 54% | 54.5% placed, 59.5% routed (miss) | `scripts/check_area.py` on sq24_eco2 |
-| bank SLVT share | at most 28% | 12.5% routed | `scripts/check_vt.py` |
-| bank IR drop (own share) | 0.6% | 0.366% VSS, 0.362% VDD | runs/bank_eco_rails.rst |
-| bank power, workload at TT | | 14.6 mW | same |
-| IR drop, eight instances under the top grid | 3% | 1.58% worst, instance 4 (routed bank) | runs/ir_instances.rst |
-| top routed setup and hold, sign-off | 0 | pass in both modes at every corner: setup +12.73 ps, hold +2.37 ps | same, runs/top_repeater_eco.rst |
-| top DRC, LVS, routing, equivalence | clean | pass, gate simulation and mutants too; the DRC deck ran on 292 of the die's 1,456 windows, as the command draws them, and two more draws (`--seed 2`, `--seed 3`) pass | same |
-| top IR drop (own share) | 1.8% | 1.45% VDD, 1.33% VSS | same |
-| flat timing, both levels | 0 | setup +12.2 ps at SS, hold +2.4 ps at FF, both modes | `make flat-timing` on hold_eco, runs/top_repeater_eco.rst |
-| clock insertion, flat | at most 595 ps | 562.9 ps at SS, 396.4 ps at FF | same |
-| clock skew, flat | at most 100 ps | 89.2 ps at SS, 77.9 ps at FF | same |
-| SLVT share, both levels | at most 28% | 13.7% | `make check-vt` on hold_eco |
-| scan chains | at most 1,000 per chain | bank 4 of 796, top 15 of 490 and one of 77 | `make check-bank-chains`, `tests/scan_shift` |
-| scan shift simulation | every chain | bank 4 of 4 routed; top 48 of 48 on hold_eco with the routed bank | `tests/scan_shift/run.sh`, runs/top_repeater_eco.rst |
-| top spine height, overflow | from congestion | 56.16 um, 0 overflow | runs/top_spine.rst |
-| top outline, channels | 2.2:1, at most 12 um | 2.2000:1, 2.8 to 6.5 um | `scripts/check_area.py` on the routed top |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/vlsu_bank.toml -j 4 --record` on `sq24_eco` (built at `974bfab`), run at `6c59b4e` |
+| bank setup and hold, sign-off | 0 | setup +9.6 ps, hold +5.8 ps | same |
+| bank IR drop (own share) | 0.6% | 0.347% VDD, 0.359% VSS | same |
+| bank power, workload at TT | | 14.3 mW | same |
+| bank die area | at most 11,550 um2 | 11,358 um2 | same |
+| bank utilization, routed | 54% within one point | 53.87% | `scripts/check_area.py` on `sq24_eco`, `974bfab` |
+| bank hold buffers | a few percent | 923 (5.3% of 17,355 cells): 754 port, 151 scan, 18 functional | `scripts/hold_buffers.py` on `sq24_eco` |
+| bank SLVT share | at most 28% | 15.0% | `scripts/check_vt.py` on `sq24_eco` |
+| bank scan shift | every chain | 4 of 4 on the routed netlist | `tests/scan_shift/run.sh` on `sq24` before its ECO round |
+| top die area, outline, channels | at most 147,000 um2; 2.2:1; at most 12 um | 145,353 um2 (565.488 x 257.04 um); 2.2000:1; 2.7 to 6.48 um | `make place-top` on the new partition, `aa4a8c4` |
+| top global route | no overflow | 0, setup +21.6 ps, hold +10.0 ps after repair | same, runs/top_straight.rst |
+| top routed, before its ECO round | 0 | 0 router violations; setup -36.6 ps, hold -10.4 ps, 23 slew pins (flow report) | `make route-top final-top`, `aa4a8c4`, runs/top_straight.rst |
+| top after its ECO round | 0 | not reached: the incremental route stopped on DRT-1231 and the full route that followed was stopped | runs/top_straight.rst |
+| flat timing, both levels, new partition | 0 | setup -36.6 ps SS, hold -31.4 ps FF, before the top's ECO round | `make flat-timing` on the routed top `base` with `sq24_eco` |
+| clock insertion and skew, flat, new partition | 595 ps; 100 ps | 617.7 ps SS (miss); 111.2 ps SS, 104.2 ps FF (misses) | same |
+| SLVT share, both levels | at most 28% | 16.1% of 184,565 cells | `scripts/check_vt.py` on the routed top `base` and `sq24_eco` |
+| top hold buffers | a few percent | 5,410 (11.8% of 45,725 cells) routed: 2,695 port, 598 scan, 2,117 functional | `scripts/hold_buffers.py` on the routed top |
+| top sign-off | SIGNOFF PASS | previous: SIGNOFF PASS, 29 checks, setup +12.73 ps, hold +2.37 ps | `hold_eco` at `65c4675`, runs/top_repeater_eco.rst |
+| IR drop, whole die at 1.25 times peak | 3% (21 mV) | previous: 6.61 mV (0.94%) VDD, 7.27 mV (1.04%) VSS | `make ir-die` on `hold_eco` and `sq24_eco2`, runs/ir_die.rst |
+| flat timing, insertion and skew, both levels | 0; 595 ps; 100 ps | previous: setup +12.2 ps, hold +2.4 ps, 562.9 ps, 89.2 ps | `make flat-timing` on `hold_eco`, runs/top_repeater_eco.rst |
+| scan chains | at most 1,000 flip-flops | bank 4 of 796; top 15 of 489 or 490 and one of 77 | `scan_order.tcl` on `sq24` and the top's tree, runs/top_straight.rst |
+| top spine height, global-route overflow | from congestion | 56.16 um, 0 overflow | runs/top_straight.rst |
 | four-state reset simulation | no unknown control output | 123 passed, 0 failed | `tests/reset_x/run.sh` |
-| BIST simulation on the final netlists | both runs pass | pass, self-test fails as it must | `make bist-netlist` |
-| top slew limit | 320 ps | 297.7 ps worst at SS, 0 pins over | sign-off on hold_eco, runs/top_repeater_eco.rst |
+| BIST simulation on the final netlists | both runs pass | previous: pass (19,495 and 9,638 cycles), self-test fails as it must | `make bist-netlist` on `hold_eco` |
+| top scan shift | every chain | previous: 48 of 48 on the routed netlists | `tests/scan_shift/run.sh` on `hold_eco` |
 
 Figures that rest on the macro's typical-only timing view are estimates.
 Mutants that survive the bank's sign-off run are the test-mode override of
@@ -96,15 +104,14 @@ slew limit, which the flow's repair reads, but a sign-off run on
 
     make test            # the CI checks (also run by .ci/run)
     make place-bank      # bank partition through placement
-    make place-top       # top level through placement
-    make cts-bank route-bank final-bank   # bank clock tree, routing, GDS
-    make eco-bank bank-handoff   # bank ECO, then its hand-off views
-    make cts-top route-top final-top      # top clock tree, routing, GDS
-    make eco-top         # top ECOs: trunk nets, timing, grid, clock rebalance, repair, supply pins, Vt swaps, repeaters
-    make top-handoff     # hand-off views of the top, from hold_eco
+    make eco-bank bank-handoff            # bank tree, routing, its ECO round, then its views
+    make floorplan-top place-top          # top level through placement
+    make cts-top route-top final-top eco-top top-handoff   # top tree, routing, ECO round, views
+    make handoff         # every view in build/handoff, GDS read back, manifest
     make signoff         # both levels from a clean checkout, sign-off, own checks
-    make ir              # IR drop of the eight partition instances
-    make flat-timing check-area check-vt  # own checks across both levels
+    make flat-timing check-area check-vt hold-buffers      # own checks across both levels
+    make ir ir-die       # IR drop of each partition instance, and of the whole die
+    make compare-models  # timing models against flat timing of their netlists
     make model           # Murphi models of the bank protocol (outside CI)
     make bench           # the testbench's runs under Verilator
     make sq8             # the SQ_DEPTH 8 store-stream build
@@ -120,21 +127,22 @@ chain of the placed bank, each also on a broken chain.
 
 ## Hand-off views
 
-`make top-handoff` writes the views of the routed top (`hold_eco`) to
-`build/flow/vlsu/views`. Each Liberty view is written in a session of its
-own, with the partitions' Liberty view of the same corner and the SDC of
-the functional mode without its driving cells; the same session extracts
-that corner's SPEF. The partitions' own views come from
-`make bank-handoff` in `build/flow/vlsu_bank/views`.
+`make handoff` collects the views of both levels in `build/handoff`, sets
+each Liberty view's area to its outline, writes one SDC for each mode of
+each level, reads the top GDS back against the top database
+(`scripts/check_gds.py`) and writes a manifest with each file's size and
+SHA-256. The views and their checks are described in doc/handoff.rst, and
+the integration notes in doc/integration.rst.
 
 | File | Content |
 |---|---|
 | `vlsu.gds` | layout, with the partitions' GDS |
-| `vlsu.lef` | abstract, 554.796 um by 252.18 um |
-| `vlsu_ss.lib`, `vlsu_tt.lib`, `vlsu_ff.lib` | timing models, libraries `vlsu_ss`, `vlsu_tt`, `vlsu_ff` |
-| `vlsu_ss.spef`, `vlsu_tt.spef`, `vlsu_ff.spef` | parasitics of the top's own nets |
-| `vlsu.v` | netlist, partitions as `vlsu_bank` instances |
-| `vlsu.sdc` | constraints of the flow |
+| `vlsu.lef`, `vlsu_bank.lef` | abstracts of the top and of the partition |
+| `vlsu_ss.lib`, `vlsu_tt.lib`, `vlsu_ff.lib` | top timing models, each written in a session of its own |
+| `vlsu_bank_ss.lib`, `vlsu_bank_tt.lib`, `vlsu_bank_ff.lib` | partition timing models |
+| `vlsu.v`, `vlsu_bank.v` | routed netlists, partitions as `vlsu_bank` instances |
+| `vlsu_ss.spef` ... `vlsu_bank_ff.spef` | parasitics of each level at each corner |
+| `vlsu_func.sdc` ... `vlsu_bank_shift.sdc` | constraints of each mode of each level |
 
 ## RTL freeze
 
