@@ -98,7 +98,11 @@ edge, which flat timing fails by 245.5 ps. The views now carry a 250 ps
 slew limit, which the flow's repair reads, but a sign-off run on
 `grid_eco` with these views still judged none of the partition pins
 (runs/top_final_eco.rst). Flat timing over both netlists
-(`make flat-timing`) is the check for these paths.
+(`make flat-timing`) is the check for these paths. The comparison of the
+models with flat timing (`make compare-models`, runs/model_compare.rst)
+found that the models' setup and hold checks carry no OCV derate, so the
+top's sign-off reads hold at a partition input 10 to 18 ps better at FF
+than flat timing does.
 
 ## Use
 
