@@ -10,3 +10,4 @@ BANK_LIB_FAST ?= $(BANK_VIEWS)/vlsu_bank_ff.lib
 BANK_GDS      ?= $(BANK_VIEWS)/vlsu_bank.gds
 BANK_LIB_TYPICAL ?= $(BANK_VIEWS)/vlsu_bank_tt.lib
 BANK_CLOCK       ?= $(BANK_VIEWS)/vlsu_bank_ss_clock.txt
+BANK_CLOCK_FAST  ?= $(BANK_VIEWS)/vlsu_bank_ff_clock.txt

@@ -29,7 +29,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG)@Floorplan $(TOP_CONFIG)@Power_grid $(TOP_CO
 TOP_PLACE_INPUTS     = $(TOP_CONFIG)@Placement flow/lib/scan_stitch.tcl flow/lib/set_rc.tcl
 TOP_CTS_INPUTS       = $(TOP_FLOW_DIR)/cts.mk $(TOP_FLOW_DIR)/clock_trunk.tcl $(TOP_FLOW_DIR)/clock_balance.tcl \
                        $(TOP_FLOW_DIR)/repeaters.tcl flow/lib/post_cts.tcl flow/lib/scan_order.tcl \
-                       $(BANK_CLOCK)
+                       $(BANK_CLOCK) $(BANK_CLOCK_FAST)
 TOP_ROUTE_INPUTS     = $(TOP_CONFIG)@Routing
 TOP_FINAL_INPUTS     = $(TOP_CONFIG)@Reports $(TOP_FLOW_DIR)/layer_rc.tcl
 
@@ -92,12 +92,14 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sha
 # the flow's final report and GDS steps. It repairs slew, setup and hold on
 # the extraction of the final report, with margins for the estimate of the
 # nets that it makes, and routes only the changed nets and their
-# neighbours again; should the router stop, every signal net is routed
-# afresh. Both corners read the one SPEF, since the kit has a single
-# extraction model.
+# neighbours' small nets again. Should the router stop on a pin without
+# access (DRT-1231), that cell's and its neighbours' nets are routed again
+# too, twice at most, and then every signal net afresh. Both corners read
+# the one SPEF, since the kit has a single extraction model.
 TOP_ECO_RESULTS  = $(TOP_PLACE_WORK)/results/asap7/vlsu/eco
 TOP_ECO_SETTINGS = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
-                   ECO_NEIGHBOUR_NETS=1 ECO_ROUTE_FALLBACK=1
+                   ECO_NEIGHBOUR_NETS=1 ECO_NEIGHBOUR_FANOUT=16 ECO_ROUTE_ATTEMPTS=3 \
+                   ECO_ROUTE_FALLBACK=1
 TOP_ECO_INPUTS   = flow/lib/eco.tcl $(BANK_LIB) $(BANK_LIB_FAST) $(TOP_ECO_SETTINGS)
 
 eco-top: $(TOP_STAMPS)/eco.done
