@@ -363,26 +363,51 @@ test:
 # ----------------------------------------------------------------------------
 
 # Both levels to GDS with their ECOs, then the command on each level and the
-# project's own checks. This takes hours and runs outside CI.
-.PHONY: layouts signoff
+# project's own checks. This takes hours and runs outside CI. Work that does
+# not wait for the other level runs beside it: the top's synthesis (the
+# partitions are black boxes there) beside the partition's flow, the
+# partition's sign-off beside the top's flow, and the own checks beside the
+# top's sign-off. Every flow stage keeps its pinned thread count; the
+# sign-off runs take the cores that are left (SIGNOFF_BANK_THREADS beside
+# the top's twelve, SIGNOFF_TOP_THREADS beside the own checks).
+.PHONY: layouts layouts-bank layouts-top signoff signoff-bank-run signoff-top-run signoff-checks
 
-layouts:
+SIGNOFF_BANK_THREADS ?= 3
+SIGNOFF_TOP_THREADS  ?= 10
+SIGNOFF_CHECKS = flat-timing check-area check-vt hold-buffers ir ir-die own-checks bist-netlist \
+                 scan-shift-routed reset-x compare-models
+
+layouts-bank:
 	$(MAKE) --no-print-directory eco-bank bank-handoff
+
+layouts-top: layouts-bank
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory floorplan-top
 	$(MAKE) --no-print-directory place-top
 	$(MAKE) --no-print-directory cts-top route-top final-top eco-top top-handoff
+
+layouts: layouts-top
 	$(MAKE) --no-print-directory handoff
 
-signoff: layouts
+signoff-bank-run: layouts-bank
+	signoff run signoff/vlsu_bank.toml -j $(SIGNOFF_BANK_THREADS) --record
+
+signoff-top-run: layouts
+	signoff run signoff/vlsu.toml -j $(SIGNOFF_TOP_THREADS) --record
+
+# Each check runs even when an earlier one fails; the target fails if any did.
+signoff-checks: layouts
 	status=0; \
-	signoff run signoff/vlsu_bank.toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/vlsu.toml -j $(THREADS) --record || status=1; \
-	for target in flat-timing check-area check-vt hold-buffers ir ir-die own-checks bist-netlist \
-	              scan-shift-routed reset-x compare-models; do \
+	for target in $(SIGNOFF_CHECKS); do \
+	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target FAILED"; }; \
+	  echo "signoff: $$target took $$(( ($$(date +%s) - start) / 60 )) min"; \
 	done; \
 	exit $$status
+
+# The top's synthesis is started with the partition's flow.
+signoff:
+	$(MAKE) --no-print-directory -k -j4 synth-top signoff-bank-run signoff-top-run signoff-checks
 
 # ----------------------------------------------------------------------------
 # Models and benches

@@ -45,40 +45,82 @@ set stem   [file rootname $bank_odb]
 set source "$bank_odb [file mtime $bank_odb] [file size $bank_odb] $newest"
 set activity [dict create]
 set borrowed {}
-foreach index {0 1 2 3 4 5 6 7} {
-  if {$index == 0} {
-    set folder [file normalize [setting IR_ACTIVITY build/ir/activity]]
-  } else {
-    set folder [file normalize [setting IR_ACTIVITY build/ir/activity]_bank$index]
-  }
+
+proc activity_folder {index} {
+  set base [file normalize [setting IR_ACTIVITY build/ir/activity]]
+  expr {$index == 0 ? $base : "${base}_bank$index"}
+}
+
+proc activity_known {folder} {
   set known ""
   if {[file exists $folder/source.txt]} {
     set known [string trim [exec cat $folder/source.txt]]
   }
-  if {$known ne $source || ![file exists $folder/instances.tsv]} {
+  expr {$known eq $::source && [file exists $folder/instances.tsv]}
+}
+
+proc activity_command {index folder} {
+  set command [list python3 scripts/ir/bank_activity.py --odb $::bank_odb --sdc $::stem.sdc \
+    --out $folder --bank $index --threads [expr {min($::threads, 2)}]]
+  if {[file exists $::stem.spef]} {
+    lappend command --spef $::stem.spef
+  }
+  return $command
+}
+
+proc activity_done {index folder} {
+  set stream [open $folder/source.txt w]
+  puts $stream $::source
+  close $stream
+  dict set ::activity $index $folder
+}
+
+# Bank 0 first, since a bank whose replay fails takes bank 0's activity
+set folder [activity_folder 0]
+if {![activity_known $folder]} {
+  file delete $folder/source.txt
+  puts "ir_die: activity of bank 0 in the workload run"
+  if {[catch {exec {*}[activity_command 0 $folder] >@ stdout 2>@ stderr} message]} {
+    puts "ir_die: no activity of bank 0: $message"
+    puts "IR DIE FAIL"
+    exit 1
+  }
+  activity_done 0 $folder
+}
+dict set activity 0 $folder
+
+# Banks 1 to 7, IR_DIE_JOBS replays at a time, each with its own log
+set jobs [setting IR_DIE_JOBS 4]
+set waiting {}
+foreach index {1 2 3 4 5 6 7} {
+  set folder [activity_folder $index]
+  if {[activity_known $folder]} {
+    dict set activity $index $folder
+  } else {
     file delete $folder/source.txt
-    set command [list python3 scripts/ir/bank_activity.py --odb $bank_odb --sdc $stem.sdc \
-      --out $folder --bank $index --threads [expr {min($threads, 2)}]]
-    if {[file exists $stem.spef]} {
-      lappend command --spef $stem.spef
-    }
-    puts "ir_die: activity of bank $index in the workload run"
-    if {[catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
-      if {$index == 0} {
-        puts "ir_die: no activity of bank 0: $message"
-        puts "IR DIE FAIL"
-        exit 1
-      }
-      puts "ir_die: bank $index takes bank 0's activity: $message"
+    lappend waiting $index
+  }
+}
+while {[llength $waiting]} {
+  set batch [lrange $waiting 0 [expr {$jobs - 1}]]
+  set waiting [lrange $waiting $jobs end]
+  set running {}
+  foreach index $batch {
+    set folder [activity_folder $index]
+    file mkdir $folder
+    puts "ir_die: activity of bank $index in the workload run ($folder/activity.log)"
+    lappend running $index [open "|[activity_command $index $folder] >& $folder/activity.log" w]
+  }
+  foreach {index channel} $running {
+    set folder [activity_folder $index]
+    if {[catch {close $channel} message]} {
+      puts "ir_die: bank $index takes bank 0's activity: $message (see $folder/activity.log)"
       lappend borrowed $index
       dict set activity $index [dict get $activity 0]
-      continue
+    } else {
+      activity_done $index $folder
     }
-    set stream [open $folder/source.txt w]
-    puts $stream $source
-    close $stream
   }
-  dict set activity $index $folder
 }
 
 # ----------------------------------------------------------------------------
