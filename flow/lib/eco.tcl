@@ -211,16 +211,26 @@ if {[info exists ::env(ECO_NEIGHBOUR_NETS)] && $::env(ECO_NEIGHBOUR_NETS)} {
       }
     }
   }
+  # Clock nets and nets of more than ECO_NEIGHBOUR_FANOUT pins (scan
+  # enable, resets) stay: routed again, each would spread the route over
+  # a large part of the die.
+  set fanout_limit [expr {[info exists ::env(ECO_NEIGHBOUR_FANOUT)] ? $::env(ECO_NEIGHBOUR_FANOUT) : 1000000}]
   set count [dict size $touched]
+  set kept [dict create]
   dict for {name other} $neighbours {
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
+        continue
       }
+      if {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > $fanout_limit} {
+        dict set kept [$net getName] 1
+        continue
+      }
+      dict set touched [$net getName] $net
     }
   }
-  puts "eco: [dict size $neighbours] neighbour cells add [expr {[dict size $touched] - $count}] nets"
+  puts "eco: [dict size $neighbours] neighbour cells add [expr {[dict size $touched] - $count}] nets, [dict size $kept] clock or large nets of theirs stay"
 }
 
 proc route_afresh {block} {
@@ -252,35 +262,46 @@ if {$full_route} {
   global_route -end_incremental
 }
 
-# The router can still stop on a pin of an unchanged net that it rips up
-# (DRT-1231). The pin is read from the log, the wires of its cell and of
-# that cell's neighbours are removed, and the route starts again. With
-# ECO_ROUTE_FALLBACK set, the second attempt instead routes every signal
-# net afresh, as ECO_FULL_ROUTE does.
+# The router can still stop on a pin of an unchanged net (DRT-1231). The
+# pin is read from the log, the wires of its cell's nets and of its
+# neighbours' nets are removed, and the route starts again, up to
+# ECO_ROUTE_ATTEMPTS times. With ECO_ROUTE_FALLBACK set, a route that still
+# stops is made afresh for every signal net, as ECO_FULL_ROUTE does.
 set fallback [expr {[info exists ::env(ECO_ROUTE_FALLBACK)] && $::env(ECO_ROUTE_FALLBACK)}]
+set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
 set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set seen_pins {}
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
+    puts "eco: route attempt $attempt finished"
     break
   }
-  if {$fallback && !$full_route} {
-    puts "eco: route attempt $attempt stopped ($message), every signal net is routed afresh"
-    set full_route 1
-    route_afresh $block
-    continue
-  }
   set pin {}
-  if {$attempt < 4 && [file exists $log_file]} {
+  if {!$full_route && $attempt < $attempts && [file exists $log_file]} {
     set channel [open $log_file r]
     foreach line [split [read $channel] "\n"] {
       regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
     }
     close $channel
+    if {$pin in $seen_pins} {
+      set pin {}
+    }
   }
   if {$pin eq {}} {
+    if {$fallback && !$full_route} {
+      puts "eco: route attempt $attempt stopped ($message), every signal net is routed afresh"
+      set full_route 1
+      route_afresh $block
+      continue
+    }
     error $message
   }
-  set cell [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  lappend seen_pins $pin
+  set cell_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set cell [$block findInst $cell_name]
+  if {$cell eq "NULL"} {
+    set cell [$block findInst [string map {\\ {}} $cell_name]]
+  }
   if {$cell eq "NULL"} {
     error "eco: no cell for pin $pin"
   }

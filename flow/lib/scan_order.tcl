@@ -151,7 +151,12 @@ foreach bterm [$::order_block getBTerms] {
     }
   }
 
-  # Tail: the pin that leads from the last flip-flop to scan_out
+  # Tail: the pin that leads from the last flip-flop to scan_out. Buffers
+  # between them move to the new last flip-flop only while they drive
+  # nothing but the way to the port. The resizer can buffer the last
+  # flip-flop's output for its functional loads and the port together, and
+  # moving such a buffer would hand those loads to another flip-flop; the
+  # port alone is moved then.
   set port [$::order_block findBTerm "scan_out\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     error "scan_order: scan_out\[$chain\] has no net"
@@ -159,6 +164,7 @@ foreach bterm [$::order_block getBTerms] {
   set tail_port 1
   set tail $port
   set net [$port getNet]
+  set shared 0
   while 1 {
     set driver [order_driver $net]
     if {$driver eq "NULL"} {
@@ -171,11 +177,23 @@ foreach bterm [$::order_block getBTerms] {
     if {![string match BUF* $master]} {
       error "scan_order: scan_out\[$chain\] is driven by [[$driver getInst] getName] ($master)"
     }
+    set sinks [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      incr sinks [$iterm isInputSignal]
+    }
+    if {$sinks > 1} {
+      set shared 1
+    }
     set tail_port 0
     set tail [[$driver getInst] findITerm A]
     set net [$tail getNet]
   }
   set last [$driver getInst]
+  if {$shared} {
+    puts "scan_order: chain $chain shares its port's buffers with functional loads, the port alone moves"
+    set tail_port 1
+    set tail $port
+  }
 
   # The flip-flops from the first to the last
   set members {}
