@@ -159,7 +159,8 @@ runs/index.rst.
        (``flow/vlsu/repeaters.tcl``), margins in the repair steps. Each
        level runs synthesis, floorplan, placement, tree, routing and one
        ECO round, with stamped stages and pinned thread counts.
-     - runs/bank_straight.rst (bank); the top's rebuild is open
+     - runs/bank_straight.rst (bank); runs/top_window.rst (top routed,
+       its ECO round and sign-off open)
    * - C2
      - The bank held 4,447 hold buffers for 3,184 flip-flops and the top
        12,489 for 7,421, because chain neighbours sat on different clock
@@ -169,7 +170,8 @@ runs/index.rst.
        (``flow/lib/scan_order.tcl``); the partition's minimum input delay
        set to 30 ps from flat timing of the routed top; hold buffers
        counted by class (``scripts/hold_buffers.py``).
-     - runs/bank_straight.rst: 923 in the routed bank (5.3% of its cells)
+     - runs/bank_straight.rst: 923 in the routed bank (5.3% of its cells);
+       runs/top_window.rst: 5,042 in the routed top (11.1%), open
    * - C3
      - The routed bank stood at 59.48% against 54%, and the area check
        accepted 50% to 58%.
@@ -191,3 +193,13 @@ runs/index.rst.
      - Every figure names its run and commit; older figures stay in the
        run records.
      - README.md, runs/index.rst
+   * - C6
+     - The chain reorder moved a buffer that the resizer had shared between
+       a flip-flop's functional load and a ``scan_out`` port, so that
+       ``load_data[102]`` of the first routed top came from another
+       flip-flop. The netlist replay of ``make ir-die`` found it; the
+       sign-off command simulates the synthesis netlist only.
+     - ``flow/lib/scan_order.tcl`` moves buffers toward the port only while
+       they drive nothing else, and otherwise the port alone.
+     - runs/top_window.rst: chains 32 and 33 of the top; the bank's four
+       chains were not affected

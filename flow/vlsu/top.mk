@@ -91,15 +91,14 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sha
 # One ECO round on the routed top, in a variant of its own that then takes
 # the flow's final report and GDS steps. It repairs slew, setup and hold on
 # the extraction of the final report, with margins for the estimate of the
-# nets that it makes, and routes only the changed nets and their
-# neighbours' small nets again. Should the router stop on a pin without
-# access (DRT-1231), that cell's and its neighbours' nets are routed again
-# too, twice at most, and then every signal net afresh. Both corners read
-# the one SPEF, since the kit has a single extraction model.
+# nets that it makes, and routes every signal net again from a fresh global
+# route. Incremental routes of this top did not finish: on the second
+# route the crossbar's neighbourhood of the changed cells stayed at 1,864
+# violations for 60 iterations after a DRT-1231 stop (runs/top_window.rst).
+# Both corners read the one SPEF, since the kit has a single extraction
+# model.
 TOP_ECO_RESULTS  = $(TOP_PLACE_WORK)/results/asap7/vlsu/eco
-TOP_ECO_SETTINGS = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
-                   ECO_NEIGHBOUR_NETS=1 ECO_NEIGHBOUR_FANOUT=16 ECO_ROUTE_ATTEMPTS=3 \
-                   ECO_ROUTE_FALLBACK=1
+TOP_ECO_SETTINGS = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_FULL_ROUTE=1
 TOP_ECO_INPUTS   = flow/lib/eco.tcl $(BANK_LIB) $(BANK_LIB_FAST) $(TOP_ECO_SETTINGS)
 
 eco-top: $(TOP_STAMPS)/eco.done

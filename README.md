@@ -8,25 +8,38 @@ identical `vlsu_bank` partitions around a spine, and a top level `vlsu`
 that holds the ports, address generation, conflict arbiter, return
 crossbar and APB-started March C- BIST.
 
-![Routed top level with its eight partitions](runs/top_straight_route.png)
+![Routed top level with its eight partitions](runs/top_window_route.png)
 
 The picture is the top level of the straight flow, routed, before its ECO
-round (runs/top_straight.rst). The routed bank partition is shown in
+round (runs/top_window.rst). The routed bank partition is shown in
 `runs/bank_route.png`.
 
-The design is **not signed off**. The flow was rebuilt so that each level
-runs synthesis, floorplan, placement, clock tree, routing and one scripted
-ECO round, with no instance named by hand (runs/bank_straight.rst,
-runs/top_straight.rst). The bank partition, rebuilt this way at commit
-`974bfab`, is routed at 53.87% utilization in a die of 11,358 um2 and its
-sign-off result is given below. The top level ran this flow once on the
-new partition's views to a routed database with 0 router violations; its
-ECO round did not finish, and flat timing of that database misses clock
-insertion (617.7 ps) and skew (111.2 ps) besides the setup and hold that
-the ECO round repairs. The top's sign-off and the single `make signoff`
-run from a clean checkout are open. The last top level that signed off
-(`hold_eco`, reached through a chain of eleven ECO stages on the previous
-partition, commit `65c4675`) is kept in the run records only.
+The design is **not signed off**. Each level runs synthesis, floorplan,
+placement, clock tree, routing and one scripted ECO round, with no
+instance named by hand (runs/bank_straight.rst, runs/top_window.rst). The
+bank partition, rebuilt this way at commit `974bfab`, is routed at 53.87%
+utilization in a die of 11,358 um2 and gives SIGNOFF PASS (below). The
+top level was routed a second time on that partition's views, with its
+clock feeds set inside the window that the flat limits leave (commit
+`1a1d4f4`): 0 router violations, but flat clock insertion (620.0 ps) and
+skew (113.0 ps) still miss, because the routed west clock branch is 31 ps
+slower than the tree step's estimate. Its ECO round with an incremental
+route ended with 1,864 router violations; the round now routes every net
+afresh. The top's sign-off on the new partition and the single
+`make signoff` run from a clean checkout are open. The last top level that
+signed off (`hold_eco`, reached through a chain of eleven ECO stages on the
+previous partition, commit `65c4675`) is kept in the run records only.
+
+The first routed top of the straight flow (`base` at `aa4a8c4`,
+runs/top_straight.rst) had lost the function of two outputs: the chain
+reorder had moved a buffer that served both a flip-flop's functional load
+(`load_data[102]`) and a scan-out port. The netlist replay of `make ir-die`
+found it, and `flow/lib/scan_order.tcl` now moves such a port alone. The
+sign-off command's gate-level simulation runs on the synthesis netlist, so
+the replays of `make ir-die`, `make bist-netlist` and
+`make scan-shift-routed` are the only checks of the routed netlists'
+function; no formal equivalence check between the synthesis and the
+routed netlists is run.
 
 ## Targets and results
 
@@ -58,13 +71,13 @@ measurement, with the run and the commit it came from. Rows marked
 | bank SLVT share | at most 28% | 15.0% | `scripts/check_vt.py` on `sq24_eco` |
 | bank scan shift | every chain | 4 of 4 on the routed netlist | `tests/scan_shift/run.sh` on `sq24` before its ECO round |
 | top die area, outline, channels | at most 147,000 um2; 2.2:1; at most 12 um | 145,353 um2 (565.488 x 257.04 um); 2.2000:1; 2.7 to 6.48 um | `make place-top` on the new partition, `aa4a8c4` |
-| top global route | no overflow | 0, setup +21.6 ps, hold +10.0 ps after repair | same, runs/top_straight.rst |
-| top routed, before its ECO round | 0 | 0 router violations; setup -36.6 ps, hold -10.4 ps, 23 slew pins (flow report) | `make route-top final-top`, `aa4a8c4`, runs/top_straight.rst |
-| top after its ECO round | 0 | not reached: the incremental route stopped on DRT-1231 and the full route that followed was stopped | runs/top_straight.rst |
-| flat timing, both levels, new partition | 0 | setup -36.6 ps SS, hold -31.4 ps FF, before the top's ECO round | `make flat-timing` on the routed top `base` with `sq24_eco` |
-| clock insertion and skew, flat, new partition | 595 ps; 100 ps | 617.7 ps SS (miss); 111.2 ps SS, 104.2 ps FF (misses) | same |
-| SLVT share, both levels | at most 28% | 16.1% of 184,565 cells | `scripts/check_vt.py` on the routed top `base` and `sq24_eco` |
-| top hold buffers | a few percent | 5,410 (11.8% of 45,725 cells) routed: 2,695 port, 598 scan, 2,117 functional | `scripts/hold_buffers.py` on the routed top |
+| top global route | no overflow | 0, setup +21.3 ps, hold +9.5 ps after repair | `make route-top`, `1a1d4f4`, runs/top_window.rst |
+| top routed, before its ECO round | 0 | 0 router violations; setup -10.4 ps, hold -9.1 ps, 31 slew pins (flow report) | `make route-top final-top`, `1a1d4f4`, runs/top_window.rst |
+| top after its ECO round | 0 | incremental route: 1,864 router violations left (setup +10.7 ps, hold -1.1 ps on the flow's extraction) | `make eco-top`, `1a1d4f4`, runs/top_window.rst |
+| flat timing, both levels, new partition | 0 | setup -11.1 ps SS, hold +0.5 ps SS and -28.7 ps FF, before the top's ECO round | `make flat-func-ss flat-func-ff` on the routed top `base` at `1a1d4f4` with `sq24_eco` |
+| clock insertion and skew, flat, new partition | 595 ps; 100 ps | 620.0 ps SS (miss), 462.4 ps FF; 113.0 ps SS, 110.8 ps FF (misses) | same |
+| SLVT share, both levels | at most 28% | 16.1% of 184,565 cells | `scripts/check_vt.py` on the first routed top `base` (`aa4a8c4`) and `sq24_eco` |
+| top hold buffers | a few percent | 5,042 (11.1% of 45,450 cells) routed: 2,258 port, 674 scan, 2,110 functional (listed miss, causes in runs/top_window.rst) | `scripts/hold_buffers.py` on the routed top `base`, `1a1d4f4` |
 | top sign-off | SIGNOFF PASS | previous: SIGNOFF PASS, 29 checks, setup +12.73 ps, hold +2.37 ps | `hold_eco` at `65c4675`, runs/top_repeater_eco.rst |
 | IR drop, whole die at 1.25 times peak | 3% (21 mV) | previous: 6.61 mV (0.94%) VDD, 7.27 mV (1.04%) VSS | `make ir-die` on `hold_eco` and `sq24_eco2`, runs/ir_die.rst |
 | flat timing, insertion and skew, both levels | 0; 595 ps; 100 ps | previous: setup +12.2 ps, hold +2.4 ps, 562.9 ps, 89.2 ps | `make flat-timing` on `hold_eco`, runs/top_repeater_eco.rst |
@@ -112,7 +125,7 @@ than flat timing does.
     make floorplan-top place-top          # top level through placement
     make cts-top route-top final-top eco-top top-handoff   # top tree, routing, ECO round, views
     make handoff         # every view in build/handoff, GDS read back, manifest
-    make signoff         # both levels from a clean checkout, sign-off, own checks
+    make signoff         # both levels from a clean checkout, sign-off, own checks (hours)
     make flat-timing check-area check-vt hold-buffers      # own checks across both levels
     make ir ir-die       # IR drop of each partition instance, and of the whole die
     make compare-models  # timing models against flat timing of their netlists
@@ -128,6 +141,14 @@ global placement with its constraint, placement and supply checks,
 `signoff --early` on both levels, the floorplan check on a good and a
 spoiled database, and the scan chain check and a shift through every
 chain of the placed bank, each also on a broken chain.
+
+`make signoff` runs what does not wait for the other level beside it: the
+top's synthesis beside the partition's flow, the partition's sign-off
+(`SIGNOFF_BANK_THREADS`, 3 threads) beside the top's flow, and the own
+checks beside the top's sign-off (`SIGNOFF_TOP_THREADS`, 10). The flow
+stages keep their pinned thread counts (8 for the bank, 12 for the top).
+From the stage times of the latest runs it takes about six hours, over the
+five and a half that the closure plan allows; it has not been run whole.
 
 ## Hand-off views
 
