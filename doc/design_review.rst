@@ -197,8 +197,8 @@ runs/index.rst.
      - The chain reorder moved a buffer that the resizer had shared between
        a flip-flop's functional load and a ``scan_out`` port, so that
        ``load_data[102]`` of the first routed top came from another
-       flip-flop. The netlist replay of ``make ir-die`` found it; the
-       sign-off command simulates the synthesis netlist only.
+       flip-flop. The netlist replay of ``make ir-die`` found it before
+       that top reached sign-off and its equivalence check.
      - ``flow/lib/scan_order.tcl`` moves buffers toward the port only while
        they drive nothing else, and otherwise the port alone.
      - runs/top_window.rst: chains 32 and 33 of the top; the bank's four

@@ -36,9 +36,10 @@ cause that the first run (runs/top_straight.rst) showed.
   ``make ir-die`` runs found it: ``load_data[102]`` differed from the RTL on
   329 of 2,000 cycles. Chains 32 and 33 of the top had the fault; the
   bank's four chains had none, since every buffer on their way to
-  ``scan_out`` drives one load (checked on ``sq24_eco``). Neither the
-  sign-off command, whose gate-level simulation runs on the synthesis
-  netlist, nor the flow's reports can see such a change.
+  ``scan_out`` drives one load (checked on ``sq24_eco``, whose sign-off
+  proved its final netlist equal to the synthesised one). The first top
+  never reached sign-off, whose equivalence check would have judged it;
+  the flow's own reports cannot see such a change.
 * ``flow/lib/eco.tcl`` (same commit): the ECO round routes again only the
   neighbours' nets of at most 16 pins and no clock net, and on
   ``DRT-1231`` it removes the wires of that cell's and its neighbours'
@@ -115,10 +116,28 @@ branch from the root to ``clock_west`` (three buffers over about 240 um)
 31 ps later (171.5 ps against 140.0 ps). The large gates' feed was already
 down to its one stage, and below its tap the subtree of
 ``u_broadcast/u_data_gate`` reaches its registers 229 ps later, so no stage
-count of the feeds can bring the west block under 595 ps. The next run
-needs the west branch's delay down (its nets on the upper layers, estimated
-there) and the balance repeated on the global route's estimate, which sees
-the branch as routed.
+count of the feeds can bring the west block under 595 ps. The trunk's wires explain the west branch. The plan puts the trunk on M6
+and M7, but the flow gives its nets no layer range, and the router took M4
+for nearly all of it and M2 for 53 um of ``clock_west_2_clk`` (lengths
+from the routed DEF):
+
+====================== ==========================================
+Net                    Routed length by layer (um)
+====================== ==========================================
+clock_trunk_2_clk      M4 93.4, M5 10.6, M3 1.8
+clock_root_clk         M4 241.1, M5 1.9
+clock_west_1_clk       M4 85.3
+clock_west_2_clk       M2 53.1, M5 20.5, M4 14.4, M3 4.3
+clock_half_0_clk       M4 119.6
+====================== ==========================================
+
+A global route of the tree's database, timed on its own estimate, was no
+better a guide: it put ``clock_root`` 35 ps later than routed (234.7 ps
+against 199.5 ps) and the root-to-west branch 20 ps earlier. The next run
+must route the trunk on M6 and M7 as the plan has it, so that the
+estimate and the route agree, and keep a larger margin at the top of the
+window for the subtrees below the taps, which came about 17 ps later than
+estimated.
 
 A trial with the gates of port registers on a tap of their own
 (``u_cmd_input``'s three beat gates and two command gates, 1,842
@@ -143,3 +162,21 @@ functional   2,117     2,110     1,421 of them in ``u_cmd_input``, on the
                                  same beat registers' inputs
 all          5,410     5,042     11.1% of 45,450 cells (taps and fill left out)
 ============ ========= ========= ==========================================
+
+5. ECO round
+============
+
+The ECO round with an incremental route (``make eco-top`` at ``1a1d4f4``)
+repaired 56 slew nets with 69 buffers, 9 setup endpoints by threshold
+voltage (10 cells) and 30 hold endpoints with 41 buffers, padded the 120
+new or resized cells by one site, and removed the wires of 1,157 nets: the
+changed cells' nets and 884 nets of 570 neighbouring cells, leaving 355
+clock and large nets of those neighbours alone. The first route stopped in
+its third iteration on ``DRT-1231`` at the scan enable of
+``u_cmd_input/g_beat[2].entry_value[27]``; the second, with the wires of
+72 more nets removed, ran its 64 iterations and stayed at 1,864 violations
+from the eighth on (861 metal spacing, 530 end-of-line keep-out, 304
+shorts), all in the crossbar of ``u_return`` in the west block. The
+variant's final report read setup +10.7 ps, hold -1.1 ps and no slew
+violation, but the layout is not clean. The round now routes every signal
+net afresh (``ECO_FULL_ROUTE`` in ``flow/vlsu/top.mk``).

@@ -23,7 +23,8 @@ top level was routed a second time on that partition's views, with its
 clock feeds set inside the window that the flat limits leave (commit
 `1a1d4f4`): 0 router violations, but flat clock insertion (620.0 ps) and
 skew (113.0 ps) still miss, because the routed west clock branch is 31 ps
-slower than the tree step's estimate. Its ECO round with an incremental
+slower than the tree step's estimate: the flow gives the trunk no layer
+range, and the router put it on M4 and M2 instead of the plan's M6 and M7. Its ECO round with an incremental
 route ended with 1,864 router violations; the round now routes every net
 afresh. The top's sign-off on the new partition and the single
 `make signoff` run from a clean checkout are open. The last top level that
@@ -34,12 +35,9 @@ The first routed top of the straight flow (`base` at `aa4a8c4`,
 runs/top_straight.rst) had lost the function of two outputs: the chain
 reorder had moved a buffer that served both a flip-flop's functional load
 (`load_data[102]`) and a scan-out port. The netlist replay of `make ir-die`
-found it, and `flow/lib/scan_order.tcl` now moves such a port alone. The
-sign-off command's gate-level simulation runs on the synthesis netlist, so
-the replays of `make ir-die`, `make bist-netlist` and
-`make scan-shift-routed` are the only checks of the routed netlists'
-function; no formal equivalence check between the synthesis and the
-routed netlists is run.
+found it before that top reached sign-off, whose equivalence check and
+gate-level simulation of the final netlist would judge it too, and
+`flow/lib/scan_order.tcl` now moves such a port alone.
 
 ## Targets and results
 
