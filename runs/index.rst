@@ -58,6 +58,7 @@ stage does not give.
 40 top, window  global rt 50,226 +21   0      +9.5 0        --  6,842 / 143,581 top_window
 41 top, window  routed    50,226 -10   -14    -9.1 0        0   6,842 / 143,581 top_window
 42 top, eco 1   routed    50,336 +11   0      -1.1 --       1864 --              top_window
+43 top, eco 2   routed    50,336 -9.5  -10    -5.8 --       0   6,851 / 143,581 top_window
 == ============= ========= ====== ===== ====== ==== ======== === =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -114,10 +115,11 @@ Row 37's timing is the flow's view with estimated wires; rows 38 and 39
 are the flow's reports. The cell counts of rows 38 and 39 hold the 4,776
 tap cells; row 37's is the count of the placement report.
 
-Rows 40 to 42 are the top with its feeds set in the clock window and the
+Rows 40 to 43 are the top with its feeds set in the clock window and the
 chain-end fix (runs/top_window.rst), at commit ``1a1d4f4`` on the
 partition's views of ``sq24_eco``: global route after its repair, the
 routed database (flow report), and its ECO round with an incremental
-route, which ended with 1,864 router violations (its timing is the ECO
-variant's final report). Their cell counts hold the 4,776 tap cells.
+route, which ended with 1,864 router violations, and again with every
+net routed afresh (row 43). Rows 42 and 43 give the ECO variant's final
+report. Their cell counts hold the 4,776 tap cells.
 

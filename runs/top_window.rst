@@ -180,3 +180,34 @@ shorts), all in the crossbar of ``u_return`` in the west block. The
 variant's final report read setup +10.7 ps, hold -1.1 ps and no slew
 violation, but the layout is not clean. The round now routes every signal
 net afresh (``ECO_FULL_ROUTE`` in ``flow/vlsu/top.mk``).
+
+The round was run again with that setting (``make eco-top`` at ``4a3663e``,
+69 minutes with the final report and GDS): the same repair, then every
+signal net routed afresh to 0 violations. The new route moved timing as
+the top's fresh routes did before, and the variant's final report reads
+setup -9.5 ps (TNS -10.2 ps), hold -5.8 ps and 22 pins over the slew
+limit. Flat timing of this database (``CHECK_DIR=build/checks_s16eco``):
+
+=============== ======== ==================== ====================
+Check           Limit    SS                   FF
+=============== ======== ==================== ====================
+setup, func     0        -6.6 ps              +309.8 ps
+hold, func      0        +19.4 ps             -15.4 ps
+setup, shift    0        +470.9 ps            +728.4 ps
+hold, shift     0        +19.4 ps             -15.4 ps
+insertion       595 ps   596.7 ps (miss)      441.2 ps
+skew            100 ps   99.6 ps              97.9 ps
+=============== ======== ==================== ====================
+
+The fresh route alone took the latest sink 23 ps earlier (596.7 ps at
+``u_broadcast/req_data[321]``, earliest 497.1 ps at
+``u_broadcast/req_lanes[38]``), which shows how much the trunk's timing
+depends on where the router puts it. Hold buffers are 5,083 (11.2% of
+45,560 cells: 2,283 port, 679 scan, 1 macro, 2,120 functional) and SLVT
+cells 16.1% of 184,400 (``scripts/check_vt.py`` on ``eco`` and
+``sq24_eco``). Neither ECO round closes the top: the incremental route
+does not finish, and the fresh one leaves new misses. The top's sign-off
+was not run on either.
+
+The routing of ``eco`` is in runs/top_window_route.png, and the clock tree
+of ``base`` in runs/top_window_clocks.png.

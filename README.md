@@ -10,7 +10,7 @@ crossbar and APB-started March C- BIST.
 
 ![Routed top level with its eight partitions](runs/top_window_route.png)
 
-The picture is the top level of the straight flow, routed, before its ECO
+The picture is the top level of the straight flow, routed, after its ECO
 round (runs/top_window.rst). The routed bank partition is shown in
 `runs/bank_route.png`.
 
@@ -22,11 +22,14 @@ utilization in a die of 11,358 um2 and gives SIGNOFF PASS (below). The
 top level was routed a second time on that partition's views, with its
 clock feeds set inside the window that the flat limits leave (commit
 `1a1d4f4`): 0 router violations, but flat clock insertion (620.0 ps) and
-skew (113.0 ps) still miss, because the routed west clock branch is 31 ps
+skew (113.0 ps) missed, because the routed west clock branch is 31 ps
 slower than the tree step's estimate: the flow gives the trunk no layer
-range, and the router put it on M4 and M2 instead of the plan's M6 and M7. Its ECO round with an incremental
-route ended with 1,864 router violations; the round now routes every net
-afresh. The top's sign-off on the new partition and the single
+range, and the router put it on M4 and M2 instead of the plan's M6 and M7.
+Its ECO round with an incremental route ended with 1,864 router
+violations. With every net routed afresh the round finished clean, and
+the new route alone moved flat insertion to 596.7 ps (still 1.7 ps over)
+and skew to 99.6 ps, but left setup -6.6 ps and hold -15.4 ps in flat
+timing. The top's sign-off on the new partition and the single
 `make signoff` run from a clean checkout are open. The last top level that
 signed off (`hold_eco`, reached through a chain of eleven ECO stages on the
 previous partition, commit `65c4675`) is kept in the run records only.
@@ -71,11 +74,11 @@ measurement, with the run and the commit it came from. Rows marked
 | top die area, outline, channels | at most 147,000 um2; 2.2:1; at most 12 um | 145,353 um2 (565.488 x 257.04 um); 2.2000:1; 2.7 to 6.48 um | `make place-top` on the new partition, `aa4a8c4` |
 | top global route | no overflow | 0, setup +21.3 ps, hold +9.5 ps after repair | `make route-top`, `1a1d4f4`, runs/top_window.rst |
 | top routed, before its ECO round | 0 | 0 router violations; setup -10.4 ps, hold -9.1 ps, 31 slew pins (flow report) | `make route-top final-top`, `1a1d4f4`, runs/top_window.rst |
-| top after its ECO round | 0 | incremental route: 1,864 router violations left (setup +10.7 ps, hold -1.1 ps on the flow's extraction) | `make eco-top`, `1a1d4f4`, runs/top_window.rst |
-| flat timing, both levels, new partition | 0 | setup -11.1 ps SS, hold +0.5 ps SS and -28.7 ps FF, before the top's ECO round | `make flat-func-ss flat-func-ff` on the routed top `base` at `1a1d4f4` with `sq24_eco` |
-| clock insertion and skew, flat, new partition | 595 ps; 100 ps | 620.0 ps SS (miss), 462.4 ps FF; 113.0 ps SS, 110.8 ps FF (misses) | same |
-| SLVT share, both levels | at most 28% | 16.1% of 184,565 cells | `scripts/check_vt.py` on the first routed top `base` (`aa4a8c4`) and `sq24_eco` |
-| top hold buffers | a few percent | 5,042 (11.1% of 45,450 cells) routed: 2,258 port, 674 scan, 2,110 functional (listed miss, causes in runs/top_window.rst) | `scripts/hold_buffers.py` on the routed top `base`, `1a1d4f4` |
+| top after its ECO round | 0 | incremental route: 1,864 router violations left; full route: 0 router violations, setup -9.5 ps, hold -5.8 ps, 22 slew pins (flow report) | `make eco-top`, `1a1d4f4` and `4a3663e`, runs/top_window.rst |
+| flat timing, both levels, new partition | 0 | setup -6.6 ps SS, hold -15.4 ps FF (misses) | `make flat-timing` on the top's `eco` (`4a3663e`) with `sq24_eco` |
+| clock insertion and skew, flat, new partition | 595 ps; 100 ps | 596.7 ps SS (miss), 441.2 ps FF; 99.6 ps SS, 97.9 ps FF | same; before the ECO round's route 620.0 ps and 113.0 ps |
+| SLVT share, both levels | at most 28% | 16.1% of 184,400 cells | `scripts/check_vt.py` on the top's `eco` (`4a3663e`) and `sq24_eco` |
+| top hold buffers | a few percent | 5,083 (11.2% of 45,560 cells): 2,283 port, 679 scan, 1 macro, 2,120 functional (miss, causes in runs/top_window.rst) | `scripts/hold_buffers.py` on the top's `eco`, `4a3663e` |
 | top sign-off | SIGNOFF PASS | previous: SIGNOFF PASS, 29 checks, setup +12.73 ps, hold +2.37 ps | `hold_eco` at `65c4675`, runs/top_repeater_eco.rst |
 | IR drop, whole die at 1.25 times peak | 3% (21 mV) | previous: 6.61 mV (0.94%) VDD, 7.27 mV (1.04%) VSS | `make ir-die` on `hold_eco` and `sq24_eco2`, runs/ir_die.rst |
 | flat timing, insertion and skew, both levels | 0; 595 ps; 100 ps | previous: setup +12.2 ps, hold +2.4 ps, 562.9 ps, 89.2 ps | `make flat-timing` on `hold_eco`, runs/top_repeater_eco.rst |
@@ -145,8 +148,10 @@ top's synthesis beside the partition's flow, the partition's sign-off
 (`SIGNOFF_BANK_THREADS`, 3 threads) beside the top's flow, and the own
 checks beside the top's sign-off (`SIGNOFF_TOP_THREADS`, 10). The flow
 stages keep their pinned thread counts (8 for the bank, 12 for the top).
-From the stage times of the latest runs it takes about six hours, over the
-five and a half that the closure plan allows; it has not been run whole.
+From the stage times of the latest runs (the top's ECO round with its
+fresh route takes 69 minutes) it takes about six and a half hours, over
+the five and a half that the closure plan allows; it has not been run
+whole.
 
 ## Hand-off views
 
