@@ -378,13 +378,15 @@ SIGNOFF_CHECKS = flat-timing check-area check-vt hold-buffers ir ir-die own-chec
                  scan-shift-routed reset-x compare-models
 
 layouts-bank:
-	$(MAKE) --no-print-directory eco-bank bank-handoff
+	$(MAKE) --no-print-directory eco-bank
+	$(MAKE) --no-print-directory -j3 bank-handoff
 
 layouts-top: layouts-bank
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory floorplan-top
 	$(MAKE) --no-print-directory place-top
-	$(MAKE) --no-print-directory cts-top route-top final-top eco-top top-handoff
+	$(MAKE) --no-print-directory cts-top route-top final-top eco-top
+	$(MAKE) --no-print-directory -j3 top-handoff
 
 layouts: layouts-top
 	$(MAKE) --no-print-directory handoff
@@ -395,15 +397,20 @@ signoff-bank-run: layouts-bank
 signoff-top-run: layouts
 	signoff run signoff/vlsu.toml -j $(SIGNOFF_TOP_THREADS) --record
 
-# Each check runs even when an earlier one fails; the target fails if any did.
+# The checks run SIGNOFF_CHECK_JOBS at a time, each with two make jobs of
+# its own, and each writes its log to $(CHECK_DIR)/logs with its time and
+# peak memory. Every check runs even when another fails; the target fails
+# if any did.
+SIGNOFF_CHECK_JOBS ?= 3
 signoff-checks: layouts
-	status=0; \
-	for target in $(SIGNOFF_CHECKS); do \
+	@mkdir -p $(CHECK_DIR)/logs
+	@printf '%s\n' $(SIGNOFF_CHECKS) | xargs -P $(SIGNOFF_CHECK_JOBS) -I{} sh -c '\
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target FAILED"; }; \
-	  echo "signoff: $$target took $$(( ($$(date +%s) - start) / 60 )) min"; \
-	done; \
-	exit $$status
+	  /usr/bin/time -f "signoff: {} peak memory %M KB" -o $(CHECK_DIR)/logs/{}.time \
+	    $(MAKE) --no-print-directory -j2 {} > $(CHECK_DIR)/logs/{}.log 2>&1; status=$$?; \
+	  cat $(CHECK_DIR)/logs/{}.time; \
+	  echo "signoff: {} took $$(( ($$(date +%s) - start) / 60 )) min, exit $$status"; \
+	  test $$status -eq 0 || { echo "signoff: {} FAILED, log $(CHECK_DIR)/logs/{}.log"; exit 1; }'
 
 # The top's synthesis is started with the partition's flow.
 signoff:

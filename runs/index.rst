@@ -13,53 +13,56 @@ the placed database. Area is standard cell area (taps included, macros
 excluded) and, after a slash, the core. A dash marks a figure that the
 stage does not give.
 
-== ============= ========= ====== ===== ====== ==== ======== === =============== ================
-#  Level, run    Stage     Cells  WNS   TNS    Hold Overflow DRC Area (um2)      Record
-== ============= ========= ====== ===== ====== ==== ======== === =============== ================
-1  bank, sq8     synthesis 9,311  --    --     --   --       --  1,281           bank_sq_depth
-2  bank, sq16    synthesis 13,207 --    --     --   --       --  1,851           bank_sq_depth
-3  bank, sq24    synthesis 15,968 --    --     --   --       --  2,319           bank_sq_depth
-4  bank, sq16    placement 13,303 0     0      -0.1 not run  --  2,082 / 8,958   bank_sq_depth
-5  bank, sq24    placement 15,890 0     0      -0.1 0        --  2,585 / 9,896   bank_place_sq24
-6  bank, ci-flow placement 15,890 0     0      -0.1 0        --  2,585 / 9,896   bank_checks
-7  top, early    synthesis 30,980 --    --     --   --       --  4,609           bank_checks
-8  bank, ci-flow placement 15,883 0     0      -0.1 0        --  2,585 / 9,896   bank_place_sq24
-9  bank, sq24    tree      19,652 -8.5  -9.5   0    not run  --  3,000 / 9,896   bank_cts_trial
-10 top, place 1  placement 37,250 0     0      -231 0        --  5,937 / 138,170 top_spine
-11 top, place 2  placement 39,551 -1017 -1.8e6 -203 stopped  --  6,657 / 129,960 top_spine
-12 top, place 3  placement 36,761 -565  -9.7e5 -240 8,795    --  5,887 / 129,960 top_spine
-13 top, place 4  placement 37,384 -555  -4.2e5 -232 0        --  5,954 / 138,170 top_spine
-14 top, place 5  placement 37,372 -690  -1.5e5 -244 0        --  5,453 / 138,170 top_spine
-15 top, place 6  placement 37,554 -753  -1.8e6 -232 0        --  5,995 / 138,170 top_spine
-16 bank, sq24    placement 15,847 0     0      -0.1 0        --  2,580 / 9,896   bank_place_sq24
-17 bank, sq24    tree      18,871 0     0      0    not run  --  2,931 / 9,896   bank_route
-18 top, place 7  placement 37,312 0     0      -221 0        --  5,935 / 138,170 top_spine
-19 bank, sq24    routed    20,862 -22   -99    +4.4 0        0   3,037 / 9,896   bank_route
-20 top, place 8  placement 37,334 0     0      -221 0        --  5,941 / 138,170 top_clock
-21 top, tree 8   tree      48,891 -432  -4,799 0    --       --  7,030 / 138,170 top_clock
-22 top, route 8  routed    50,347 -52   -106   -14  0        0   7,143 / 138,170 top_route
-23 bank, eco     routed    20,869 +12   0      +5.5 0        0   3,038 / 9,896   bank_route
-24 bank, eco2    routed    20,869 +11   0      +6.0 0        0   3,038 / 9,896   bank_eco_rails
-25 top, eco      routed    50,597 -2.2  -2.2   +5.3 0        0   7,014 / 138,170 top_eco
-26 top, final    routed    52,601 -32   -226   -17  0        0   7,167 / 138,170 top_final_eco
-27 top, last     routed    53,156 -52   -1,688 -3.1 0        0   7,250 / 138,170 top_final_eco
-28 top, vt       routed    53,156 +0.4  0      +0.2 0        0   7,250 / 138,170 top_vt_eco
-29 top, slew     routed    54,094 -4.0  -4.0   -7.1 0        0   7,325 / 138,170 top_vt_eco
-30 top, close    routed    54,094 +12   0      +1.3 0        0   7,325 / 138,170 top_vt_eco
-31 top, repeat   routed    54,172 +13   0      +1.0 0        0   7,333 / 138,170 top_repeater_eco
-32 top, hold     routed    54,172 +13   0      +2.3 0        0   7,333 / 138,170 top_repeater_eco
-33 bank, trial 1 tree      18,830 --    --     +10  not run  --  2,929 / 9,896   bank_straight
-34 bank, trial 2 global rt 17,334 +15   0      +10  0        --  2,820 / 9,896   bank_straight
-35 bank, sq24    routed    17,313 -44   -542   +7.4 0        0   2,819 / 10,453  bank_straight
-36 bank, eco     routed    17,355 +8.7  0      +4.5 0        0   2,822 / 10,453  bank_straight
-37 top, straight placement 38,699 0     0      0    0        --  6,060 / 143,581 top_straight
-38 top, straight global rt 50,501 +22   0      +10  0        --  6,853 / 143,581 top_straight
-39 top, straight routed    50,501 -37   -37    -10  0        0   6,853 / 143,581 top_straight
-40 top, window  global rt 50,226 +21   0      +9.5 0        --  6,842 / 143,581 top_window
-41 top, window  routed    50,226 -10   -14    -9.1 0        0   6,842 / 143,581 top_window
-42 top, eco 1   routed    50,336 +11   0      -1.1 --       1864 --              top_window
-43 top, eco 2   routed    50,336 -9.5  -10    -5.8 --       0   6,851 / 143,581 top_window
-== ============= ========= ====== ===== ====== ==== ======== === =============== ================
+== ============= ========= ====== ===== ====== ==== ======== ==== =============== ================
+#  Level, run    Stage     Cells  WNS   TNS    Hold Overflow DRC  Area (um2)      Record
+== ============= ========= ====== ===== ====== ==== ======== ==== =============== ================
+1  bank, sq8     synthesis 9,311  --    --     --   --       --   1,281           bank_sq_depth
+2  bank, sq16    synthesis 13,207 --    --     --   --       --   1,851           bank_sq_depth
+3  bank, sq24    synthesis 15,968 --    --     --   --       --   2,319           bank_sq_depth
+4  bank, sq16    placement 13,303 0     0      -0.1 not run  --   2,082 / 8,958   bank_sq_depth
+5  bank, sq24    placement 15,890 0     0      -0.1 0        --   2,585 / 9,896   bank_place_sq24
+6  bank, ci-flow placement 15,890 0     0      -0.1 0        --   2,585 / 9,896   bank_checks
+7  top, early    synthesis 30,980 --    --     --   --       --   4,609           bank_checks
+8  bank, ci-flow placement 15,883 0     0      -0.1 0        --   2,585 / 9,896   bank_place_sq24
+9  bank, sq24    tree      19,652 -8.5  -9.5   0    not run  --   3,000 / 9,896   bank_cts_trial
+10 top, place 1  placement 37,250 0     0      -231 0        --   5,937 / 138,170 top_spine
+11 top, place 2  placement 39,551 -1017 -1.8e6 -203 stopped  --   6,657 / 129,960 top_spine
+12 top, place 3  placement 36,761 -565  -9.7e5 -240 8,795    --   5,887 / 129,960 top_spine
+13 top, place 4  placement 37,384 -555  -4.2e5 -232 0        --   5,954 / 138,170 top_spine
+14 top, place 5  placement 37,372 -690  -1.5e5 -244 0        --   5,453 / 138,170 top_spine
+15 top, place 6  placement 37,554 -753  -1.8e6 -232 0        --   5,995 / 138,170 top_spine
+16 bank, sq24    placement 15,847 0     0      -0.1 0        --   2,580 / 9,896   bank_place_sq24
+17 bank, sq24    tree      18,871 0     0      0    not run  --   2,931 / 9,896   bank_route
+18 top, place 7  placement 37,312 0     0      -221 0        --   5,935 / 138,170 top_spine
+19 bank, sq24    routed    20,862 -22   -99    +4.4 0        0    3,037 / 9,896   bank_route
+20 top, place 8  placement 37,334 0     0      -221 0        --   5,941 / 138,170 top_clock
+21 top, tree 8   tree      48,891 -432  -4,799 0    --       --   7,030 / 138,170 top_clock
+22 top, route 8  routed    50,347 -52   -106   -14  0        0    7,143 / 138,170 top_route
+23 bank, eco     routed    20,869 +12   0      +5.5 0        0    3,038 / 9,896   bank_route
+24 bank, eco2    routed    20,869 +11   0      +6.0 0        0    3,038 / 9,896   bank_eco_rails
+25 top, eco      routed    50,597 -2.2  -2.2   +5.3 0        0    7,014 / 138,170 top_eco
+26 top, final    routed    52,601 -32   -226   -17  0        0    7,167 / 138,170 top_final_eco
+27 top, last     routed    53,156 -52   -1,688 -3.1 0        0    7,250 / 138,170 top_final_eco
+28 top, vt       routed    53,156 +0.4  0      +0.2 0        0    7,250 / 138,170 top_vt_eco
+29 top, slew     routed    54,094 -4.0  -4.0   -7.1 0        0    7,325 / 138,170 top_vt_eco
+30 top, close    routed    54,094 +12   0      +1.3 0        0    7,325 / 138,170 top_vt_eco
+31 top, repeat   routed    54,172 +13   0      +1.0 0        0    7,333 / 138,170 top_repeater_eco
+32 top, hold     routed    54,172 +13   0      +2.3 0        0    7,333 / 138,170 top_repeater_eco
+33 bank, trial 1 tree      18,830 --    --     +10  not run  --   2,929 / 9,896   bank_straight
+34 bank, trial 2 global rt 17,334 +15   0      +10  0        --   2,820 / 9,896   bank_straight
+35 bank, sq24    routed    17,313 -44   -542   +7.4 0        0    2,819 / 10,453  bank_straight
+36 bank, eco     routed    17,355 +8.7  0      +4.5 0        0    2,822 / 10,453  bank_straight
+37 top, straight placement 38,699 0     0      0    0        --   6,060 / 143,581 top_straight
+38 top, straight global rt 50,501 +22   0      +10  0        --   6,853 / 143,581 top_straight
+39 top, straight routed    50,501 -37   -37    -10  0        0    6,853 / 143,581 top_straight
+40 top, window   global rt 50,226 +21   0      +9.5 0        --   6,842 / 143,581 top_window
+41 top, window   routed    50,226 -10   -14    -9.1 0        0    6,842 / 143,581 top_window
+42 top, eco 1    routed    50,336 +11   0      -1.1 --       1864 --              top_window
+43 top, eco 2    routed    50,336 -9.5  -10    -5.8 --       0    6,851 / 143,581 top_window
+44 top, m6       global rt --     +22   0      +10  0        --   --              top_m6
+45 top, m6       routed    49,985 -39   -73    -14  --       0    --              top_m6
+46 top, m6 eco   routed    49,985 +8.4  0      -17  --       0    --              top_m6
+== ============= ========= ====== ===== ====== ==== ======== ==== =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
 unmatched constraint names also caught Liberty warnings. Run 8 is the
@@ -123,3 +126,10 @@ route, which ended with 1,864 router violations, and again with every
 net routed afresh (row 43). Rows 42 and 43 give the ECO variant's final
 report. Their cell counts hold the 4,776 tap cells.
 
+Rows 44 to 46 are the top with its trunk on M6 and M7, the port budgets
+against the whole design's mean and the threshold-voltage ECO round
+(runs/top_m6.rst), on the partition's views of ``sq24_eco``: global route
+after its repair, the routed database (flow report) and the ECO round
+(flow report). Row 46's hold is read against the port budgets moved by
+the port margin (23.5 ps at FF); flat timing of that database read hold
+-13.3 ps at FF. The cell counts hold the tap cells.

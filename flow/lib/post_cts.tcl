@@ -34,6 +34,15 @@ if {[info exists ::env(REPEATER_TCL)] && $::env(REPEATER_TCL) ne ""} {
   detailed_placement
 }
 
+# Port budgets against the whole design's mean (the top)
+if {[info exists ::env(PORT_MARGIN)] && $::env(PORT_MARGIN)} {
+  estimate_parasitics -placement
+  if {[info exists ::env(PORT_HOLD_ALLOWANCE)]} {
+    set ::port_margin_allowance $::env(PORT_HOLD_ALLOWANCE)
+  }
+  source $::env(FLOW_LIB)/port_margin.tcl
+}
+
 # The scan chains add a short hold path at every flip-flop, so hold repair
 # needs more buffers than the resizer's default cap of a fifth of the cells.
 estimate_parasitics -placement

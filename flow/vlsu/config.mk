@@ -120,6 +120,15 @@ include $(TOP_FLOW)/cts.mk
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# The clock trunk, the root and the branches to the partitions and to the
+# west block are routed on M6 and M7, as the plan puts them
+# (flow/vlsu/route_layers.tcl, run before the global route). The platform's
+# clock range, set at the floorplan, is M4 to M7, and with it the trunk and
+# the west branch were routed on M4 and partly M2, 31 ps slower than the
+# tree step's estimate (runs/top_window.rst).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
+export CLOCK_TRUNK_LAYERS   = M6-M7
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -16,6 +16,15 @@ export POST_CTS_EDIT_TCL     = $(TOP_FLOW)/clock_balance.tcl
 export BANK_CLOCK_FILE       = $(BANK_CLOCK)
 export BANK_CLOCK_FILE_FAST  = $(BANK_CLOCK_FAST)
 
+# Port budgets against the whole design's mean clock arrival, which counts
+# the partitions' registers (flow/lib/port_margin.tcl), in the tree step
+# and the ECO round. The tree step's placement estimate put the reference
+# register 2.4 ps after that mean at FF, the extraction of the routed tree
+# 23.4 ps (runs/top_m6.rst), so the tree step's hold repair takes the
+# difference, 21 ps, in addition.
+export PORT_MARGIN         = 1
+export PORT_HOLD_ALLOWANCE = 21
+
 # Chains in falling order of clock arrival
 export SCAN_ORDER = 1
 

@@ -33,7 +33,8 @@
 # Inputs: ECO_SPEF (the extraction of the routed database, read for both
 # corners), VT_SETUP_MARGIN (ps, default 5), VT_HOLD_MARGIN (ps, default
 # 0), VT_HOLD_GUARD (default off), VT_PASSES (default 12), VT_CLOCK_SWAPS
-# (optional).
+# (optional), PORT_MARGIN (1: port budgets against the whole design's mean,
+# flow/lib/port_margin.tcl).
 
 if {![info exists ::env(ECO_SPEF)] || ![file exists $::env(ECO_SPEF)]} {
   error "eco_vt: no ECO_SPEF"
@@ -51,6 +52,11 @@ load_design 6_final.odb 6_eco_input.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
+
+# Port budgets against the whole design's mean, as in the tree step
+if {[info exists ::env(PORT_MARGIN)] && $::env(PORT_MARGIN)} {
+  source $::env(FLOW_LIB)/port_margin.tcl
+}
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -29,8 +29,9 @@ TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG)@Floorplan $(TOP_CONFIG)@Power_grid $(TOP_CO
 TOP_PLACE_INPUTS     = $(TOP_CONFIG)@Placement flow/lib/scan_stitch.tcl flow/lib/set_rc.tcl
 TOP_CTS_INPUTS       = $(TOP_FLOW_DIR)/cts.mk $(TOP_FLOW_DIR)/clock_trunk.tcl $(TOP_FLOW_DIR)/clock_balance.tcl \
                        $(TOP_FLOW_DIR)/repeaters.tcl flow/lib/post_cts.tcl flow/lib/scan_order.tcl \
-                       $(BANK_CLOCK) $(BANK_CLOCK_FAST)
-TOP_ROUTE_INPUTS     = $(TOP_CONFIG)@Routing
+                       flow/lib/port_margin.tcl $(BANK_CLOCK) $(BANK_CLOCK_FAST)
+TOP_ROUTE_INPUTS     = $(TOP_CONFIG)@Routing $(TOP_FLOW_DIR)/route_layers.tcl \
+                       TOP_ROUTE_SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN)
 TOP_FINAL_INPUTS     = $(TOP_CONFIG)@Reports $(TOP_FLOW_DIR)/layer_rc.tcl
 
 $(TOP_STAMPS)/%.sha: FORCE
@@ -79,8 +80,14 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.sha
 	$(TOP_FLOW_ORFS) do-cts
 	touch $@
 
+# The global route step's slew repair takes a margin of 30% of the limit.
+# Extraction read up to 47% more slew than that step's estimate: a BUFx5
+# net of 16 loads in u_return came out at 377.6 ps against the 320 ps
+# limit with the tree step's 20% (runs/top_m6.rst).
+TOP_ROUTE_SLEW_MARGIN = 30
+
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.sha
-	$(TOP_FLOW_ORFS) do-route
+	$(TOP_FLOW_ORFS) SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) do-route
 	touch $@
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sha
@@ -89,26 +96,26 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sha
 	touch $@
 
 # One ECO round on the routed top, in a variant of its own that then takes
-# the flow's final report and GDS steps. It repairs slew, setup and hold on
-# the extraction of the final report, with margins for the estimate of the
-# nets that it makes, and routes every signal net again from a fresh global
-# route. Incremental routes of this top did not finish: on the second
-# route the crossbar's neighbourhood of the changed cells stayed at 1,864
-# violations for 60 iterations after a DRT-1231 stop (runs/top_window.rst).
-# Both corners read the one SPEF, since the kit has a single extraction
-# model.
+# the flow's final report and GDS steps: threshold-voltage swaps between
+# the kit's R, L and SL cells, which have the same size, pins and
+# obstructions (flow/vlsu/eco_vt.tcl), so no wire changes and the routed
+# database's extraction stays valid. Setup, slew and hold are repaired
+# with the port budgets of the tree step (flow/lib/port_margin.tcl).
+# Rounds with buffers did not converge on this top: an incremental route
+# stayed at 1,864 violations in the crossbar, and a fresh route of every
+# net (69 min) moved setup and hold by as much as it repaired
+# (runs/top_window.rst).
 TOP_ECO_RESULTS  = $(TOP_PLACE_WORK)/results/asap7/vlsu/eco
-TOP_ECO_SETTINGS = ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_FULL_ROUTE=1
-TOP_ECO_INPUTS   = flow/lib/eco.tcl $(BANK_LIB) $(BANK_LIB_FAST) $(TOP_ECO_SETTINGS)
+TOP_ECO_SETTINGS = VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=4 VT_HOLD_GUARD=1 VT_PASSES=12
+TOP_ECO_INPUTS   = $(TOP_FLOW_DIR)/eco_vt.tcl flow/lib/port_margin.tcl $(BANK_LIB) $(BANK_LIB_FAST) \
+                   $(BANK_CLOCK) $(BANK_CLOCK_FAST) $(TOP_ECO_SETTINGS)
 
 eco-top: $(TOP_STAMPS)/eco.done
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.sha
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_PLACED)/6_final.odb $(TOP_PLACED)/6_final.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) \
-	  $(TOP_ECO_SETTINGS) \
-	  ECO_SPEF_SLOW=$(abspath $(TOP_PLACED))/6_final.spef \
-	  ECO_SPEF_FAST=$(abspath $(TOP_PLACED))/6_final.spef RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR)/eco_vt.tcl) \
+	  $(TOP_ECO_SETTINGS) ECO_SPEF=$(abspath $(TOP_PLACED))/6_final.spef RUN_LOG_NAME_STEM=6_eco
 	$(TOP_FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@

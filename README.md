@@ -147,10 +147,13 @@ chain of the placed bank, each also on a broken chain.
 top's synthesis beside the partition's flow, the partition's sign-off
 (`SIGNOFF_BANK_THREADS`, 3 threads) beside the top's flow, and the own
 checks beside the top's sign-off (`SIGNOFF_TOP_THREADS`, 10). The flow
-stages keep their pinned thread counts (8 for the bank, 12 for the top).
-From the stage times of the latest runs (the top's ECO round with its
-fresh route takes 69 minutes) it takes about six and a half hours, over
-the five and a half that the closure plan allows; it has not been run
+stages keep their pinned thread counts (8 for the bank, 12 for the top);
+each level's views are written three corners at a time, and the own checks
+run three at a time (`SIGNOFF_CHECK_JOBS`), each with its log, time and
+peak memory in `build/checks/logs`. The top's ECO round swaps threshold
+voltages only and routes nothing, so it takes minutes where the round with
+a fresh route took 69. From the stage times of the latest runs (listed in
+runs/top_m6.rst) the whole run takes about five hours; it has not been run
 whole.
 
 ## Hand-off views
@@ -185,7 +188,8 @@ The project needs these installed tools: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME` and its asap7 platform, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout and Python 3. `make model`
-also needs `rumur` (Debian package).
+also needs `rumur` (Debian package), and `make signoff` GNU `time`
+(`/usr/bin/time`, Debian package `time`) for the checks' peak memory.
 
 ## Layout of the repository
 
