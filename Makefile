@@ -316,21 +316,26 @@ include flow/ir_die.mk
 
 early: early-bank early-top
 
+# Runs of the sign-off command that judge part of a level write to folders
+# of their own: a run empties its folder first, and the top's check of its
+# partitions reads the partition's whole run in build/signoff/vlsu_bank.
+SIGNOFF_PART = build/signoff_part
+
 early-bank: $(BANK_STAMPS)/place.done
-	signoff run signoff/vlsu_bank.toml --early $(BANK_RESULTS)/3_place.odb
+	signoff run signoff/vlsu_bank.toml --early $(BANK_RESULTS)/3_place.odb --out $(SIGNOFF_PART)/vlsu_bank_early
 
 early-top: synth-top
-	signoff run signoff/vlsu.toml --early $(TOP_SYNTH_RESULTS)/synth.v
+	signoff run signoff/vlsu.toml --early $(TOP_SYNTH_RESULTS)/synth.v --out $(SIGNOFF_PART)/vlsu_early
 
 signoff-quick:
 	status=0; \
-	signoff run signoff/vlsu.toml --only lock,design,bench || status=1; \
-	signoff run signoff/vlsu_bank.toml --only lock,design || status=1; \
+	signoff run signoff/vlsu.toml --only lock,design,bench --out $(SIGNOFF_PART)/vlsu_quick || status=1; \
+	signoff run signoff/vlsu_bank.toml --only lock,design --out $(SIGNOFF_PART)/vlsu_bank_quick || status=1; \
 	exit $$status
 
 # Every step runs, and any failure fails the whole.
 signoff-function:
-	signoff run signoff/vlsu.toml --only coverage,mutants -j $(THREADS)
+	signoff run signoff/vlsu.toml --only coverage,mutants -j $(THREADS) --out $(SIGNOFF_PART)/vlsu_function
 
 model-tests:
 	python3 -m unittest tests/test_model.py

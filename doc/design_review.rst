@@ -171,7 +171,7 @@ runs/index.rst.
        set to 30 ps from flat timing of the routed top; hold buffers
        counted by class (``scripts/hold_buffers.py``).
      - runs/bank_straight.rst: 923 in the routed bank (5.3% of its cells);
-       runs/top_window.rst: 5,042 in the routed top (11.1%), open
+       runs/top_m6.rst: 6,131 in the routed top (13.1%; 2,914 port), open
    * - C3
      - The routed bank stood at 59.48% against 54%, and the area check
        accepted 50% to 58%.
@@ -200,6 +200,34 @@ runs/index.rst.
        flip-flop. The netlist replay of ``make ir-die`` found it before
        that top reached sign-off and its equivalence check.
      - ``flow/lib/scan_order.tcl`` moves buffers toward the port only while
-       they drive nothing else, and otherwise the port alone.
+       they drive nothing else, and otherwise the port alone. Moving the
+       port alone left its old net, which keeps the functional loads, with
+       the port's name, and the netlist written from the routed top printed
+       both nets by that name: the top's sign-off on run ``m6b`` failed its
+       equivalence, RTL, gate-simulation and structure checks on
+       ``load_data[124]`` and ``scan_out[32]``. The old net now takes a name
+       of its own, and the step stops on any net that carries a port's
+       name without the port.
      - runs/top_window.rst: chains 32 and 33 of the top; the bank's four
-       chains were not affected
+       chains were not affected. runs/top_m6.rst: the naming fault
+   * - C7
+     - The top's clock trunk, root and branches had no layer range of their
+       own; the router put the root-to-west branch on M4 and M2, 31 ps
+       slower than the tree step's estimate, and flat insertion missed by
+       1.7 to 25 ps with each route.
+     - ``flow/vlsu/route_layers.tcl`` routes the trunk, root and branch nets
+       on M6 and M7, as the plan has them; the tree builder's other clock
+       nets route as signals.
+     - runs/top_m6.rst, run ``m6b``: flat insertion 542.0 ps, skew 86.0 ps
+       at SS
+   * - C8
+     - The top's flow measured its port budgets from the mean clock arrival
+       of the top's own registers, the flat check from that of all
+       registers of both levels; on one routed database the flow read
+       input hold +2.7 ps and the flat check -22.1 ps at FF.
+     - ``flow/lib/port_margin.tcl`` moves the top's clk port budgets by the
+       difference, estimated from the partitions' clock views, in the tree
+       step (with an allowance for its placement estimate) and the ECO
+       round.
+     - runs/top_m6.rst, run ``m6b``: flat hold +5.0 ps at FF, setup +7.1 ps
+       at SS

@@ -62,6 +62,9 @@ stage does not give.
 44 top, m6       global rt --     +22   0      +10  0        --   --              top_m6
 45 top, m6       routed    49,985 -39   -73    -14  --       0    --              top_m6
 46 top, m6 eco   routed    49,985 +8.4  0      -17  --       0    --              top_m6
+47 top, m6b      global rt --     +21   0      +10  0        --   --              top_m6
+48 top, m6b      routed    51,646 -12   -19    -6.8 --       0    --              top_m6
+49 top, m6b eco  routed    51,646 +7.1  0      +4.8 --       0    --              top_m6
 == ============= ========= ====== ===== ====== ==== ======== ==== =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -133,3 +136,10 @@ after its repair, the routed database (flow report) and the ECO round
 (flow report). Row 46's hold is read against the port budgets moved by
 the port margin (23.5 ps at FF); flat timing of that database read hold
 -13.3 ps at FF. The cell counts hold the tap cells.
+
+Rows 47 to 49 are the second run of runs/top_m6.rst, with the tree step's
+hold allowance and the route step's 30% slew margin: global route after
+its repair, the routed database and the ECO round (flow reports, hold
+read against the moved port budgets). Flat timing of row 49's database
+passes: setup +7.1 ps at SS, hold +5.0 ps at FF, insertion 542.0 ps,
+skew 86.0 ps.

@@ -2,19 +2,18 @@ name,figure,value
 vlsu,bench_gather_excess_cycles,0
 vlsu,bench_load_latency_cycles,7
 vlsu,bench_unit_stride_per_kcycle,1000
-vlsu,cell_area_um2,7332.56
-vlsu,core_area_um2,138170
-vlsu,die_area_um2,139908
+vlsu,cell_area_um2,6836.59
+vlsu,core_area_um2,143581
+vlsu,die_area_um2,145353
 vlsu,excepted_endpoints,383
 vlsu,exceptions,17
-vlsu,hold_slack_ns,0.002366
+vlsu,hold_slack_ns,0.00505
 vlsu,max_delays_ns,11.25
 vlsu,period_ns,1.25
-vlsu,power_mw,138.045
-vlsu,setup_slack_ns,0.012726
+vlsu,setup_slack_ns,0.007099
 vlsu,synth_cells,32810
 vlsu,timed_endpoints,48671
-vlsu,wire_length_um,1.0254e+06
+vlsu,wire_length_um,1.07118e+06
 vlsu_bank,bench_gather_excess_cycles,0
 vlsu_bank,bench_load_latency_cycles,7
 vlsu_bank,bench_unit_stride_per_kcycle,1000

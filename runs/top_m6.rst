@@ -121,3 +121,179 @@ On the ECO round's database (``scripts/hold_buffers.py``,
 ``scripts/check_vt.py`` with ``sq24_eco``): 45,201 cells, 4,768 hold buffers
 (10.55%: port 2,134, scan 622, macro 0, functional 2,012); SLVT 16.1% of
 184,041 cells.
+
+3. Second run (``m6b``)
+=======================
+
+Two more fixes went into the second run, each from a cause that the first
+run showed.
+
+* The tree step's hold repair takes an allowance of 21 ps on the port
+  margin (``PORT_HOLD_ALLOWANCE`` in ``flow/vlsu/cts.mk``): the difference
+  between the port margin of the tree step's placement estimate (2.4 ps)
+  and that of the extraction of the routed tree (23.4 ps) in the first run.
+* The route step's slew repair takes a margin of 30% of the limit
+  (``TOP_ROUTE_SLEW_MARGIN`` in ``flow/vlsu/top.mk``), where the tree step's
+  20% had left ``u_return/net26981`` at 377.6 ps once routed.
+
+The run started at the tree step (its inputs had changed) in the main
+build folder, on ``sq24_eco``. Times and peak memory as in section 2; the
+routing stage shared the machine with the partition's rebuild of section
+4 for its first half.
+
+============ ======= =========== ===============================================
+Stage        Time    Peak memory Result
+============ ======= =========== ===============================================
+tree         3 min   2.0 GB      port margin 2.4 + 21 = 23.4 ps at FF;
+                                 5,744 hold buffers (4,464 in section 2)
+global route 14 min  --          5 extra congestion iterations, no overflow;
+                                 setup +21.0 ps, hold +10.0 ps after repair;
+                                 692 slew buffers in 449 nets, 9 setup
+                                 buffers, 387 hold buffers
+routing      40 min  29.2 GB     0 violations, 0 antenna violations
+final        6 min   4.1 GB      setup -11.7 ps (TNS -19.2 ps, 3 endpoints),
+                                 hold -6.8 ps (18 endpoints), 0 slew pins
+                                 (flow report)
+ECO round    7 min   4.1 GB      port margin 23.3 ps at FF, 10.1 ps at SS;
+                                 27 swaps: setup +7.1 ps, hold +4.8 ps, 0
+                                 slew pins (flow report, with the ECO's
+                                 report and GDS)
+============ ======= =========== ===============================================
+
+Flat timing of the ECO round's database over both levels (``make
+flat-timing CHECK_DIR=build/checks_m6b``, 2 min with four runs side by
+side) passes every check:
+
+=============== ======== =====================================
+Check           Limit    Measured
+=============== ======== =====================================
+setup, SS       0        +7.1 ps func, +476.9 ps shift
+hold, FF        0        +5.0 ps func and shift
+hold, SS        0        +22.5 ps
+insertion       595 ps   542.0 ps SS, 384.0 ps FF
+skew            100 ps   86.0 ps SS, 81.4 ps FF
+=============== ======== =====================================
+
+On the ECO round's database (``make hold-buffers check-vt check-area``):
+46,862 cells (taps and fill left out), 6,131 hold buffers (13.08%: port
+2,914, scan 626, macro 0, functional 2,591), SLVT 16.0% of 185,702 cells
+with ``sq24_eco``, channels and outline pass (14 checks). The hold buffers
+grew by 1,363 over section 2: the port class by 780 from the tree step's
+allowance and the functional class by 579. The port class stays large
+because the ``u_cmd_input`` beat registers, which take ``lane_data`` and
+``cmd_data``, are clocked about 55 ps after the whole design's mean at FF
+behind the large gates' feed, while the inputs may change at that mean.
+
+The picture of the routed database is ``runs/top_m6_route.png``, its clock
+nets ``runs/top_m6_clocks.png`` (flow report of the ECO round).
+
+4. Partition rebuilt from an empty folder
+=========================================
+
+The partition was rebuilt beside these runs from an empty work folder
+(``BANK_WORK=build/bank_rehearsal``), stage by stage, at the working tree
+of section 2, with eight threads as pinned but on three to eight cores
+shared with the top:
+
+============= =========== ==================================================
+Stage         Time        Result
+============= =========== ==================================================
+synthesis     0 min       --
+floorplan and 4 min       ``3_place.odb`` identical byte for byte to the
+placement                 main build's
+tree          1 min       ``4_cts.odb`` identical byte for byte to the main
+                          build's (the chain reorder moves no shared buffer
+                          in the partition)
+route         119 min     on three cores for most of it; the netlist has 47
+                          more ``BUFx2_ASAP7_75t_R`` (hold buffers of the
+                          global route step's repair) and a few other cells
+                          than the main build's ``sq24``
+final         1 min       --
+ECO round     54 min      its database differs from ``sq24_eco``
+views         stopped     the route step's inputs changed under it
+                          (``flow/lib/post_cts.tcl`` is an input of the
+                          partition's tree step), and the run was stopped
+============= =========== ==================================================
+
+So the partition's placement and tree repeat exactly, but its route step
+did not give the signed-off database again: the cause was not found (the
+global route step's repair is the first difference seen). The partition
+that the next ``make signoff`` builds is therefore a new one, and its
+sign-off is open until that run.
+
+5. Sign-off of the second run
+=============================
+
+``signoff run signoff/vlsu.toml -j 10 --record`` on the ECO round's
+database of run ``m6b``, at commit ``48e9957``, 31 min: SIGNOFF FAIL, 21
+checks passed. Excerpt of the verdicts::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  structure    6 of 7: drivers that can fight: scan_out[32], scan_out[33]
+    FAIL  equiv        4 of 6: outputs differ: load_data[124];
+                       registers: u_addr_gen.vector_data[132]
+    FAIL  rtl          4 of 6: the same two points against the RTL
+    FAIL  gatesim      12 of 24: workload, strided, gather, backpressure,
+                       sq_full and errors fail on the final netlist
+    ERROR power, ir    the workload fails on the final netlist
+    FAIL  clocks       14 of 16: slew/func/TT and slew/shift/TT 92.724 ps
+                       (at most 60), u_addr_gen/vector_error$_DFF_P_/CLK;
+                       2 of 7421 pins over
+    FAIL  levels       vlsu_bank: no run of its own has judged this GDS
+
+Causes, each read from the database and the netlist:
+
+* Naming. In the database, the port ``scan_out[32]`` sits on the net
+  ``scan_out_net_32`` of its buffer, and the net that the chain reorder
+  left with the two functional loads (``u_return/load_slew27414``,
+  ``wire27415``) is still named ``scan_out[32]``; the netlist writer prints
+  it by that name, which in the netlist is the port. The same holds for
+  chain 33 and ``u_cmd_input/load_slew27418``. The function of the
+  database is right; that of its netlist is not. The failing points of
+  structure, equiv and rtl are these two nets' loads, and every gate
+  simulation fails on bit 4 of byte 3 of lane 3 of a load, which is
+  ``load_data[124]``.
+  ``flow/lib/scan_order.tcl`` now renames the net
+  (``scan_out_functional_N``) and stops on any net that carries a port's
+  name without the port; on this database the latter finds exactly these
+  two nets, on ``sq24_eco`` none. On a scratch copy of the database with
+  the two nets renamed so, ``signoff run --only structure,equiv`` (a copy
+  of the configuration that points at the copy, its own ``--out``) passed
+  every item of both checks; its only failures were the pending rows of
+  section 6, under which nothing failed any more.
+* Clock slew. ``clknet_2_2_0_u_addr_gen/field_clk`` drives eight leaf
+  buffers and ``u_addr_gen/vector_error`` from one BUFx16f, over 190 um
+  (M3 100.9, M4 43.0, M2 34.6, M5 12.3 um). The run had given the signal
+  type to every clock net but the trunk's; ``flow/vlsu/route_layers.tcl``
+  now leaves nets that reach a register clock pin as they were (703 nets),
+  and turns only the 300 nets that drive none.
+* Levels. The partition's whole run (SIGNOFF PASS at ``6c59b4e``) had been
+  emptied from ``build/signoff/vlsu_bank`` by a later ``make
+  signoff-quick``, whose runs judge part of a level in the same folder.
+  Those runs now write to ``build/signoff_part``, and the partition's
+  whole run was started again.
+
+6. Open at this record
+======================
+
+* The third run (``m6c``), with both fixes of section 5, was started from
+  the tree step at the commit of this record; its figures are not here.
+  The pending rows ``vlsu:equiv``, ``vlsu:rtl``, ``vlsu:gatesim``,
+  ``vlsu:structure``, ``vlsu:power``, ``vlsu:ir``, ``vlsu:clocks`` and
+  ``vlsu:levels`` stand for run ``m6b`` until a sign-off of a new top says
+  otherwise.
+* The hold buffers of the top (13.1%) miss the aim of a few percent; the
+  port class follows from the beat registers' late clock (section 3).
+* The top's views, ``make ir-die``, the BIST and scan-shift runs on the
+  routed netlists were not run on these databases.
+* ``make signoff`` has not been run whole. From the stage times above and
+  in runs/bank_straight.rst it would take about four and a half hours:
+  the partition's flow (about 125 min with its 66 min detailed route and
+  45 to 54 min ECO round), the top's (about 90 min: floorplan 3, placement
+  12, tree 4, route 47 to 55, final 6, ECO round 7, views), then the top's
+  sign-off (31 min) with the own checks beside it.

@@ -193,6 +193,17 @@ foreach bterm [$::order_block getBTerms] {
     puts "scan_order: chain $chain shares its port's buffers with functional loads, the port alone moves"
     set tail_port 1
     set tail $port
+    # The port's net stays with the functional loads and keeps the port's
+    # name, which a netlist writer then prints for the port's new net as
+    # well: the routed top's netlist at 48e9957 tied load_data[124] and
+    # input_data[132] to the new chain end (runs/top_m6.rst). It takes a
+    # name of its own.
+    set old_net [$port getNet]
+    set new_name "scan_out_functional_$chain"
+    if {[$::order_block findNet $new_name] ne "NULL"} {
+      error "scan_order: a net $new_name exists already"
+    }
+    $old_net rename $new_name
   }
 
   # The flip-flops from the first to the last
@@ -352,3 +363,12 @@ while {$again} {
   }
 }
 puts "scan_order: $moved scan inputs connected anew, $removed buffers of the old order removed"
+
+# No net may carry a port's name without that port: a netlist writer would
+# print both nets by the one name.
+foreach bterm [$::order_block getBTerms] {
+  set named [$::order_block findNet [$bterm getName]]
+  if {$named ne "NULL" && $named ne [$bterm getNet]} {
+    error "scan_order: net [$named getName] carries the name of port [$bterm getName] but not the port"
+  }
+}

@@ -11,14 +11,17 @@
 # congestion iterations where it had run 5, and was stopped
 # (runs/top_m6.rst). So only the net of the clk port and the nets driven by
 # the trunk, root and branch cells of flow/vlsu/clock_trunk.tcl keep the
-# clock type and get the range. Every other clock net (the feeds and taps
-# of flow/vlsu/clock_balance.tcl, the tree builder's nets, the pclk tree)
-# takes the signal type and is routed on the signal range, as the tree
-# builder's leaf nets already were, and loses the tree builder's
-# non-default rule: a net of the signal type that kept it was counted with
-# a usage of about 200 tracks in single global-route cells
-# (runs/top_m6.rst). Timing does not read the net type. The range is
-# stored in the database, so the ECO round's routes keep it.
+# clock type and get the range. The other clock nets that drive no register
+# (the feeds and taps of flow/vlsu/clock_balance.tcl, the tree builder's
+# upper levels) take the signal type and the signal range, as the leaf nets
+# have, and lose the tree builder's non-default rule: a net of the signal
+# type that kept it was counted with a usage of about 200 tracks in single
+# global-route cells (runs/top_m6.rst). Leaf nets keep their type and rule
+# as in the runs before: in the run that turned them to signals too, a
+# tree-builder net that feeds a register besides eight leaf buffers came
+# out at 92.7 ps of clock slew at TT against sign-off's 60 ps
+# (runs/top_m6.rst). Timing does not read the net type. The range is stored
+# in the database, so the ECO round's routes keep it.
 if {![info exists ::env(CLOCK_TRUNK_LAYERS)] || ![regexp {^M\d-M\d$} $::env(CLOCK_TRUNK_LAYERS)]} {
   error "route_layers: CLOCK_TRUNK_LAYERS is not a range like M6-M7"
 }
@@ -28,6 +31,7 @@ set tech  [ord::get_db_tech]
 set kept {}
 set changed 0
 set rules 0
+set leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -47,6 +51,21 @@ foreach net [$block getNets] {
     lappend kept $name
     continue
   }
+  # Nets to register or partition clock pins are leaf nets to the global
+  # router, which routes them on the signal range whatever their type;
+  # they keep their type and non-default rule, as in the earlier runs.
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isBlock] || [regexp {^(SDF|DFF|fakeram)} [$master getName]])} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} {
+    incr leaves
+    continue
+  }
   $net setSigType SIGNAL
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
@@ -64,4 +83,4 @@ set high [[$tech findRoutingLayer [$block getMaxLayerForClock]] getName]
 if {"$low-$high" ne $::env(CLOCK_TRUNK_LAYERS)} {
   error "route_layers: the clock range is $low-$high after set_routing_layers, not $::env(CLOCK_TRUNK_LAYERS)"
 }
-puts "route_layers: [llength $kept] nets of the clk port, trunk, root and branches on $low-$high; $changed other clock nets routed as signals, $rules of them without their non-default rule"
+puts "route_layers: [llength $kept] nets of the clk port, trunk, root and branches on $low-$high; $leaves leaf clock nets as they were; $changed other clock nets routed as signals, $rules of them without their non-default rule"

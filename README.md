@@ -8,39 +8,53 @@ identical `vlsu_bank` partitions around a spine, and a top level `vlsu`
 that holds the ports, address generation, conflict arbiter, return
 crossbar and APB-started March C- BIST.
 
-![Routed top level with its eight partitions](runs/top_window_route.png)
+![Routed top level with its eight partitions](runs/top_m6_route.png)
 
 The picture is the top level of the straight flow, routed, after its ECO
-round (runs/top_window.rst). The routed bank partition is shown in
-`runs/bank_route.png`.
+round (run `m6b` of runs/top_m6.rst). The routed bank partition is shown
+in `runs/bank_route.png`.
 
 The design is **not signed off**. Each level runs synthesis, floorplan,
 placement, clock tree, routing and one scripted ECO round, with no
-instance named by hand (runs/bank_straight.rst, runs/top_window.rst). The
+instance named by hand (runs/bank_straight.rst, runs/top_m6.rst). The
 bank partition, rebuilt this way at commit `974bfab`, is routed at 53.87%
-utilization in a die of 11,358 um2 and gives SIGNOFF PASS (below). The
-top level was routed a second time on that partition's views, with its
-clock feeds set inside the window that the flat limits leave (commit
-`1a1d4f4`): 0 router violations, but flat clock insertion (620.0 ps) and
-skew (113.0 ps) missed, because the routed west clock branch is 31 ps
-slower than the tree step's estimate: the flow gives the trunk no layer
-range, and the router put it on M4 and M2 instead of the plan's M6 and M7.
-Its ECO round with an incremental route ended with 1,864 router
-violations. With every net routed afresh the round finished clean, and
-the new route alone moved flat insertion to 596.7 ps (still 1.7 ps over)
-and skew to 99.6 ps, but left setup -6.6 ps and hold -15.4 ps in flat
-timing. The top's sign-off on the new partition and the single
-`make signoff` run from a clean checkout are open. The last top level that
-signed off (`hold_eco`, reached through a chain of eleven ECO stages on the
-previous partition, commit `65c4675`) is kept in the run records only.
+utilization in a die of 11,358 um2 and gives SIGNOFF PASS (below).
+
+The top level was routed again at commit `48e9957` (run `m6b`): its clock
+trunk, root and branches on M6 and M7 as the plan has them, its port
+budgets in the flow measured against the mean clock arrival of all
+registers of both levels, and an ECO round of threshold-voltage swaps
+that changes no wire. Flat timing over both levels passes every check:
+setup +7.1 ps, hold +5.0 ps, clock insertion 542.0 ps and skew 86.0 ps.
+Its sign-off (`signoff run signoff/vlsu.toml -j 10 --record`) passes the
+slack, electrical, LVS, routing and mutant checks but fails two faults:
+
+* the netlist written from the routed database prints two nets by the
+  name `scan_out[32]` (and `scan_out[33]`): the chain reorder had moved
+  the port off the net that keeps two functional loads but left that net
+  the port's name. Equivalence, the RTL comparison, gate simulation and
+  the structure check fail on `load_data[124]` and the input of one
+  register. `flow/lib/scan_order.tcl` now renames the old net and stops
+  on any net that carries a port's name without the port.
+* two register clock pins reach 92.7 ps of clock slew at TT against
+  60 ps, on a tree-builder net that the run had turned into a signal net
+  for the router. `flow/vlsu/route_layers.tcl` now leaves every net that
+  reaches a register clock pin as it was.
+
+A third run with both fixes (`m6c`) was started from the tree step; its
+figures are not in this record. The top's views were not rebuilt, and the
+single `make signoff` run from a clean checkout is open. A rebuild of the
+partition from an empty folder repeated its placement and tree byte for
+byte but not its route step (47 more hold buffers), for a cause not yet
+found (runs/top_m6.rst), so the partition that `make signoff` builds will
+need its own sign-off.
 
 The first routed top of the straight flow (`base` at `aa4a8c4`,
 runs/top_straight.rst) had lost the function of two outputs: the chain
 reorder had moved a buffer that served both a flip-flop's functional load
 (`load_data[102]`) and a scan-out port. The netlist replay of `make ir-die`
-found it before that top reached sign-off, whose equivalence check and
-gate-level simulation of the final netlist would judge it too, and
-`flow/lib/scan_order.tcl` now moves such a port alone.
+found it before that top reached sign-off, and the port now moves alone;
+the naming fault above was left by that fix.
 
 ## Targets and results
 
@@ -72,14 +86,14 @@ measurement, with the run and the commit it came from. Rows marked
 | bank SLVT share | at most 28% | 15.0% | `scripts/check_vt.py` on `sq24_eco` |
 | bank scan shift | every chain | 4 of 4 on the routed netlist | `tests/scan_shift/run.sh` on `sq24` before its ECO round |
 | top die area, outline, channels | at most 147,000 um2; 2.2:1; at most 12 um | 145,353 um2 (565.488 x 257.04 um); 2.2000:1; 2.7 to 6.48 um | `make place-top` on the new partition, `aa4a8c4` |
-| top global route | no overflow | 0, setup +21.3 ps, hold +9.5 ps after repair | `make route-top`, `1a1d4f4`, runs/top_window.rst |
-| top routed, before its ECO round | 0 | 0 router violations; setup -10.4 ps, hold -9.1 ps, 31 slew pins (flow report) | `make route-top final-top`, `1a1d4f4`, runs/top_window.rst |
-| top after its ECO round | 0 | incremental route: 1,864 router violations left; full route: 0 router violations, setup -9.5 ps, hold -5.8 ps, 22 slew pins (flow report) | `make eco-top`, `1a1d4f4` and `4a3663e`, runs/top_window.rst |
-| flat timing, both levels, new partition | 0 | setup -6.6 ps SS, hold -15.4 ps FF (misses) | `make flat-timing` on the top's `eco` (`4a3663e`) with `sq24_eco` |
-| clock insertion and skew, flat, new partition | 595 ps; 100 ps | 596.7 ps SS (miss), 441.2 ps FF; 99.6 ps SS, 97.9 ps FF | same; before the ECO round's route 620.0 ps and 113.0 ps |
-| SLVT share, both levels | at most 28% | 16.1% of 184,400 cells | `scripts/check_vt.py` on the top's `eco` (`4a3663e`) and `sq24_eco` |
-| top hold buffers | a few percent | 5,083 (11.2% of 45,560 cells): 2,283 port, 679 scan, 1 macro, 2,120 functional (miss, causes in runs/top_window.rst) | `scripts/hold_buffers.py` on the top's `eco`, `4a3663e` |
-| top sign-off | SIGNOFF PASS | previous: SIGNOFF PASS, 29 checks, setup +12.73 ps, hold +2.37 ps | `hold_eco` at `65c4675`, runs/top_repeater_eco.rst |
+| top global route | no overflow | 0, setup +21.0 ps, hold +10.0 ps after repair | `make route-top`, `48e9957`, run `m6b` of runs/top_m6.rst |
+| top routed, before its ECO round | 0 | 0 router violations; setup -11.7 ps, hold -6.8 ps, 0 slew pins (flow report) | `make route-top final-top`, same |
+| top after its ECO round | 0 | 27 threshold-voltage swaps: setup +7.1 ps, hold +4.8 ps, 0 slew pins (flow report, port budgets against the whole design's mean) | `make eco-top`, same |
+| flat timing, both levels, new partition | 0 | setup +7.1 ps SS, hold +5.0 ps FF, func and shift | `make flat-timing` on the top's `eco` of `m6b` with `sq24_eco` |
+| clock insertion and skew, flat, new partition | 595 ps; 100 ps | 542.0 ps SS, 384.0 ps FF; 86.0 ps SS, 81.4 ps FF | same |
+| SLVT share, both levels | at most 28% | 16.0% of 185,702 cells | `scripts/check_vt.py` on the top's `eco` of `m6b` and `sq24_eco` |
+| top hold buffers | a few percent | 6,131 (13.1% of 46,862 cells): 2,914 port, 626 scan, 0 macro, 2,591 functional (miss; port registers clocked about 55 ps after the whole design's mean at FF, runs/top_m6.rst) | `scripts/hold_buffers.py` on the top's `eco` of `m6b` |
+| top sign-off | SIGNOFF PASS | FAIL on `m6b`: equivalence, RTL, gate simulation and structure (net naming at `scan_out[32]`, `scan_out[33]`), clocks (92.7 ps clock slew at TT on 2 pins); slack, electrical, LVS, routing, mutants pass. Previous: SIGNOFF PASS on `hold_eco` at `65c4675` | `signoff run signoff/vlsu.toml -j 10 --record` on `m6b`, run at `48e9957` |
 | IR drop, whole die at 1.25 times peak | 3% (21 mV) | previous: 6.61 mV (0.94%) VDD, 7.27 mV (1.04%) VSS | `make ir-die` on `hold_eco` and `sq24_eco2`, runs/ir_die.rst |
 | flat timing, insertion and skew, both levels | 0; 595 ps; 100 ps | previous: setup +12.2 ps, hold +2.4 ps, 562.9 ps, 89.2 ps | `make flat-timing` on `hold_eco`, runs/top_repeater_eco.rst |
 | scan chains | at most 1,000 flip-flops | bank 4 of 796; top 15 of 489 or 490 and one of 77 | `scan_order.tcl` on `sq24` and the top's tree, runs/top_straight.rst |
@@ -153,8 +167,11 @@ run three at a time (`SIGNOFF_CHECK_JOBS`), each with its log, time and
 peak memory in `build/checks/logs`. The top's ECO round swaps threshold
 voltages only and routes nothing, so it takes minutes where the round with
 a fresh route took 69. From the stage times of the latest runs (listed in
-runs/top_m6.rst) the whole run takes about five hours; it has not been run
-whole.
+runs/top_m6.rst, section 6) the whole run would take about four and a half
+hours; it has not been run whole. Runs of the sign-off command that judge
+part of a level (`make signoff-quick`, `signoff-function`, `early`) write
+to `build/signoff_part`, so that they do not empty a level's whole run,
+which the top's check of its partitions reads.
 
 ## Hand-off views
 
