@@ -275,8 +275,9 @@ Causes, each read from the database and the netlist:
 * Levels. The partition's whole run (SIGNOFF PASS at ``6c59b4e``) had been
   emptied from ``build/signoff/vlsu_bank`` by a later ``make
   signoff-quick``, whose runs judge part of a level in the same folder.
-  Those runs now write to ``build/signoff_part``, and the partition's
-  whole run was started again.
+  Those runs now write to ``build/signoff_part``. The partition's whole
+  run was repeated at ``9e858a7`` on ``sq24_eco`` (``-j 3``, 39 min, 6.0 GB
+  peak): SIGNOFF PASS, 28 passed, with the figures of its earlier run.
 
 6. Open at this record
 ======================

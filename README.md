@@ -76,7 +76,7 @@ measurement, with the run and the commit it came from. Rows marked
 | RTL coverage and mutants, bank | 90%; 85%, 70% | 100%, 100%; 96.7%, 95.0% | bank sign-off, `974bfab` |
 | bank cells at first synthesis | nearest 20,000 | 15,966 at `SQ_DEPTH` 24 | runs/bank_sq_depth.rst |
 | top cells at first synthesis (own logic) | 19,000 planned | 32,810 (return crossbar 15,834) | `make synth-top` |
-| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/vlsu_bank.toml -j 4 --record` on `sq24_eco` (built at `974bfab`), run at `6c59b4e` |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/vlsu_bank.toml -j 4 --record` on `sq24_eco` (built at `974bfab`), run at `6c59b4e`; again at `9e858a7` (`-j 3`, 39 min, 28 passed, same figures) |
 | bank setup and hold, sign-off | 0 | setup +9.6 ps, hold +5.8 ps | same |
 | bank IR drop (own share) | 0.6% | 0.347% VDD, 0.359% VSS | same |
 | bank power, workload at TT | | 14.3 mW | same |
