@@ -209,7 +209,8 @@ runs/index.rst.
        of its own, and the step stops on any net that carries a port's
        name without the port.
      - runs/top_window.rst: chains 32 and 33 of the top; the bank's four
-       chains were not affected. runs/top_m6.rst: the naming fault
+       chains were not affected. runs/top_m6.rst: the naming fault on run
+       ``m6b``; on run ``m6c`` equivalence, RTL and gate simulation pass
    * - C7
      - The top's clock trunk, root and branches had no layer range of their
        own; the router put the root-to-west branch on M4 and M2, 31 ps
@@ -218,7 +219,7 @@ runs/index.rst.
      - ``flow/vlsu/route_layers.tcl`` routes the trunk, root and branch nets
        on M6 and M7, as the plan has them; the tree builder's other clock
        nets route as signals.
-     - runs/top_m6.rst, run ``m6b``: flat insertion 542.0 ps, skew 86.0 ps
+     - runs/top_m6.rst, run ``m6c``: flat insertion 541.5 ps, skew 85.5 ps
        at SS
    * - C8
      - The top's flow measured its port budgets from the mean clock arrival
@@ -229,5 +230,5 @@ runs/index.rst.
        difference, estimated from the partitions' clock views, in the tree
        step (with an allowance for its placement estimate) and the ECO
        round.
-     - runs/top_m6.rst, run ``m6b``: flat hold +5.0 ps at FF, setup +7.1 ps
+     - runs/top_m6.rst, run ``m6c``: flat hold +5.1 ps at FF, setup +5.0 ps
        at SS

@@ -65,6 +65,8 @@ stage does not give.
 47 top, m6b      global rt --     +21   0      +10  0        --   --              top_m6
 48 top, m6b      routed    51,646 -12   -19    -6.8 --       0    --              top_m6
 49 top, m6b eco  routed    51,646 +7.1  0      +4.8 --       0    --              top_m6
+50 top, m6c      routed    51,646 -15   -24    -7.0 --       0    --              top_m6
+51 top, m6c eco  routed    51,646 +5.0  0      +3.7 --       0    --              top_m6
 == ============= ========= ====== ===== ====== ==== ======== ==== =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -143,3 +145,9 @@ its repair, the routed database and the ECO round (flow reports, hold
 read against the moved port budgets). Flat timing of row 49's database
 passes: setup +7.1 ps at SS, hold +5.0 ps at FF, insertion 542.0 ps,
 skew 86.0 ps.
+
+Rows 50 and 51 are the third run of runs/top_m6.rst, with the chain
+reorder's net renaming and leaf clock nets left as they were: the routed
+database and the ECO round (flow reports). Its global route repeated row
+47. Flat timing of row 51's database passes: setup +5.0 ps at SS, hold
++5.1 ps at FF, insertion 541.5 ps, skew 85.5 ps.

@@ -265,13 +265,14 @@ Causes, each read from the database and the netlist:
   the two nets renamed so, ``signoff run --only structure,equiv`` (a copy
   of the configuration that points at the copy, its own ``--out``) passed
   every item of both checks; its only failures were the pending rows of
-  section 6, under which nothing failed any more.
+  run ``m6b`` for these checks, under which nothing failed any more.
 * Clock slew. ``clknet_2_2_0_u_addr_gen/field_clk`` drives eight leaf
   buffers and ``u_addr_gen/vector_error`` from one BUFx16f, over 190 um
   (M3 100.9, M4 43.0, M2 34.6, M5 12.3 um). The run had given the signal
   type to every clock net but the trunk's; ``flow/vlsu/route_layers.tcl``
   now leaves nets that reach a register clock pin as they were (703 nets),
-  and turns only the 300 nets that drive none.
+  and turns only the 300 nets that drive none. That did not remove the
+  slew (section 6).
 * Levels. The partition's whole run (SIGNOFF PASS at ``6c59b4e``) had been
   emptied from ``build/signoff/vlsu_bank`` by a later ``make
   signoff-quick``, whose runs judge part of a level in the same folder.
@@ -279,15 +280,60 @@ Causes, each read from the database and the netlist:
   run was repeated at ``9e858a7`` on ``sq24_eco`` (``-j 3``, 39 min, 6.0 GB
   peak): SIGNOFF PASS, 28 passed, with the figures of its earlier run.
 
-6. Open at this record
+6. Third run (``m6c``)
 ======================
 
-* The third run (``m6c``), with both fixes of section 5, was started from
-  the tree step at the commit of this record; its figures are not here.
-  The pending rows ``vlsu:equiv``, ``vlsu:rtl``, ``vlsu:gatesim``,
-  ``vlsu:structure``, ``vlsu:power``, ``vlsu:ir``, ``vlsu:clocks`` and
-  ``vlsu:levels`` stand for run ``m6b`` until a sign-off of a new top says
-  otherwise.
+The third run started at the tree step with both fixes of section 5, at
+the code of commit ``9e858a7``, in the main build folder on ``sq24_eco``.
+The tree step's chain reorder reported chains 32 and 33 as sharing their
+port's buffers and renamed the old nets; the route step kept 703 leaf
+clock nets as they were and gave the signal type to 300.
+
+============ ======= =========== ===============================================
+Stage        Time    Peak memory Result
+============ ======= =========== ===============================================
+tree         4 min   2.0 GB      as section 3 (5,744 hold buffers)
+global route about   --          5 extra congestion iterations, no overflow;
+             15 min              692 slew buffers in 449 nets, 387 hold
+                                 buffers (as section 3)
+routing      36 min  29.6 GB     0 violations (route stage 54 min in all)
+final        6 min   4.2 GB      setup -15.0 ps (TNS -23.6 ps), hold
+                                 -7.0 ps, 0 slew pins (flow report)
+ECO round    7 min   4.1 GB      port margin 22.2 ps at FF, 8.9 ps at SS;
+                                 25 swaps: setup +5.0 ps, hold +3.7 ps, 0
+                                 slew pins (flow report)
+============ ======= =========== ===============================================
+
+Flat timing over both levels (``make flat-timing CHECK_DIR=build/checks_m6c``)
+passes every check: setup +5.0 ps SS (func), +471.7 ps (shift); hold
++5.1 ps FF and +19.4 ps SS, func and shift; insertion 541.5 ps SS, 383.6 ps
+FF; skew 85.5 ps SS, 80.9 ps FF. Cells, hold buffers and SLVT share are
+those of section 3 (46,862 cells, 6,131 hold buffers, 16.0%); area and
+channel checks pass.
+
+``signoff run signoff/vlsu.toml -j 10 --record`` on this database, at the
+code of ``9e858a7`` with the pending rows of the naming fault and of
+``levels`` taken out: structure, equiv, rtl, gatesim, power and ir now
+pass. The run took 32 min: SIGNOFF OPEN, 28 passed (slack, electrical,
+LVS, DRC, levels, mutants among them); clocks stays open::
+
+    OPEN  clocks       14 of 16 items passed
+          fail slew/func/TT: 93.264 ps (at most 60),
+          u_addr_gen/vector_error$_DFF_P_/CLK; 2 of 7421 pins over
+
+So the clock slew was not caused by the net type: the tree builder hangs
+``u_addr_gen/vector_error`` and one more register on a level-2 net of
+``u_addr_gen/field_clk`` that also drives eight leaf buffers, and the
+router takes 190 um of it on M2 and M3. The fix belongs in the tree step
+and is open.
+
+The picture of this routed database is ``runs/top_m6c_route.png``.
+
+7. Open at this record
+======================
+
+* Clock slew on two register clock pins of the top (93.3 ps at TT against
+  60 ps), section 6.
 * The hold buffers of the top (13.1%) miss the aim of a few percent; the
   port class follows from the beat registers' late clock (section 3).
 * The top's views, ``make ir-die``, the BIST and scan-shift runs on the
@@ -297,4 +343,4 @@ Causes, each read from the database and the netlist:
   the partition's flow (about 125 min with its 66 min detailed route and
   45 to 54 min ECO round), the top's (about 90 min: floorplan 3, placement
   12, tree 4, route 47 to 55, final 6, ECO round 7, views), then the top's
-  sign-off (31 min) with the own checks beside it.
+  sign-off (31 to 35 min) with the own checks beside it.

@@ -16,11 +16,10 @@
 # upper levels) take the signal type and the signal range, as the leaf nets
 # have, and lose the tree builder's non-default rule: a net of the signal
 # type that kept it was counted with a usage of about 200 tracks in single
-# global-route cells (runs/top_m6.rst). Leaf nets keep their type and rule
-# as in the runs before: in the run that turned them to signals too, a
-# tree-builder net that feeds a register besides eight leaf buffers came
-# out at 92.7 ps of clock slew at TT against sign-off's 60 ps
-# (runs/top_m6.rst). Timing does not read the net type. The range is stored
+# global-route cells (runs/top_m6.rst). Nets that reach a register or
+# partition clock pin are leaf nets to the router, which routes them on the
+# signal range whatever their type; they keep their type and rule as in
+# the runs before. Timing does not read the net type. The range is stored
 # in the database, so the ECO round's routes keep it.
 if {![info exists ::env(CLOCK_TRUNK_LAYERS)] || ![regexp {^M\d-M\d$} $::env(CLOCK_TRUNK_LAYERS)]} {
   error "route_layers: CLOCK_TRUNK_LAYERS is not a range like M6-M7"
@@ -51,9 +50,7 @@ foreach net [$block getNets] {
     lappend kept $name
     continue
   }
-  # Nets to register or partition clock pins are leaf nets to the global
-  # router, which routes them on the signal range whatever their type;
-  # they keep their type and non-default rule, as in the earlier runs.
+  # Leaf nets keep their type and non-default rule
   set leaf 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]

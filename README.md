@@ -8,10 +8,10 @@ identical `vlsu_bank` partitions around a spine, and a top level `vlsu`
 that holds the ports, address generation, conflict arbiter, return
 crossbar and APB-started March C- BIST.
 
-![Routed top level with its eight partitions](runs/top_m6_route.png)
+![Routed top level with its eight partitions](runs/top_m6c_route.png)
 
 The picture is the top level of the straight flow, routed, after its ECO
-round (run `m6b` of runs/top_m6.rst). The routed bank partition is shown
+round (run `m6c` of runs/top_m6.rst). The routed bank partition is shown
 in `runs/bank_route.png`.
 
 The design is **not signed off**. Each level runs synthesis, floorplan,
@@ -20,34 +20,34 @@ instance named by hand (runs/bank_straight.rst, runs/top_m6.rst). The
 bank partition, rebuilt this way at commit `974bfab`, is routed at 53.87%
 utilization in a die of 11,358 um2 and gives SIGNOFF PASS (below).
 
-The top level was routed again at commit `48e9957` (run `m6b`): its clock
-trunk, root and branches on M6 and M7 as the plan has them, its port
-budgets in the flow measured against the mean clock arrival of all
-registers of both levels, and an ECO round of threshold-voltage swaps
-that changes no wire. Flat timing over both levels passes every check:
-setup +7.1 ps, hold +5.0 ps, clock insertion 542.0 ps and skew 86.0 ps.
-Its sign-off (`signoff run signoff/vlsu.toml -j 10 --record`) passes the
-slack, electrical, LVS, routing and mutant checks but fails two faults:
+The top level, routed again with its clock trunk, root and branches on M6
+and M7 as the plan has them, its port budgets in the flow measured against
+the mean clock arrival of all registers of both levels, and an ECO round
+of threshold-voltage swaps that changes no wire (run `m6c`, code of commit
+`9e858a7`), passes every flat check over both levels: setup +5.0 ps, hold
++5.1 ps, clock insertion 541.5 ps and skew 85.5 ps. Its sign-off
+(`signoff run signoff/vlsu.toml -j 10 --record`) passes every check but
+one: two register clock pins reach 93.3 ps of clock slew at TT against
+60 ps, on a tree-builder net that feeds them besides eight leaf buffers
+(pending row `vlsu:clocks`, runs/top_m6.rst section 6). Its verdict is
+SIGNOFF OPEN: 28 checks pass, including slack, electrical, LVS, DRC,
+equivalence, gate simulation, IR, power, mutants and the partition's
+level check, and clocks stands on the pending list.
 
-* the netlist written from the routed database prints two nets by the
-  name `scan_out[32]` (and `scan_out[33]`): the chain reorder had moved
-  the port off the net that keeps two functional loads but left that net
-  the port's name. Equivalence, the RTL comparison, gate simulation and
-  the structure check fail on `load_data[124]` and the input of one
-  register. `flow/lib/scan_order.tcl` now renames the old net and stops
-  on any net that carries a port's name without the port.
-* two register clock pins reach 92.7 ps of clock slew at TT against
-  60 ps, on a tree-builder net that the run had turned into a signal net
-  for the router. `flow/vlsu/route_layers.tcl` now leaves every net that
-  reaches a register clock pin as it was.
+The run before it (`m6b`, commit `48e9957`) had shown a fault of the chain
+reorder: moving a `scan_out` port alone left its old net, which keeps two
+functional loads, with the port's name, and the netlist written from the
+routed top printed both nets by that name, so that equivalence, gate
+simulation and power failed on `load_data[124]`. `flow/lib/scan_order.tcl`
+now renames the old net and stops on any net that carries a port's name
+without the port; on `m6c` those checks pass.
 
-A third run with both fixes (`m6c`) was started from the tree step; its
-figures are not in this record. The top's views were not rebuilt, and the
-single `make signoff` run from a clean checkout is open. A rebuild of the
-partition from an empty folder repeated its placement and tree byte for
-byte but not its route step (47 more hold buffers), for a cause not yet
-found (runs/top_m6.rst), so the partition that `make signoff` builds will
-need its own sign-off.
+The top's views were not rebuilt on `m6c`, and the single `make signoff`
+run from a clean checkout is open. A rebuild of the partition from an
+empty folder repeated its placement and tree byte for byte but not its
+route step (47 more hold buffers), for a cause not yet found
+(runs/top_m6.rst), so the partition that `make signoff` builds will need
+its own sign-off.
 
 The first routed top of the straight flow (`base` at `aa4a8c4`,
 runs/top_straight.rst) had lost the function of two outputs: the chain
@@ -86,14 +86,14 @@ measurement, with the run and the commit it came from. Rows marked
 | bank SLVT share | at most 28% | 15.0% | `scripts/check_vt.py` on `sq24_eco` |
 | bank scan shift | every chain | 4 of 4 on the routed netlist | `tests/scan_shift/run.sh` on `sq24` before its ECO round |
 | top die area, outline, channels | at most 147,000 um2; 2.2:1; at most 12 um | 145,353 um2 (565.488 x 257.04 um); 2.2000:1; 2.7 to 6.48 um | `make place-top` on the new partition, `aa4a8c4` |
-| top global route | no overflow | 0, setup +21.0 ps, hold +10.0 ps after repair | `make route-top`, `48e9957`, run `m6b` of runs/top_m6.rst |
-| top routed, before its ECO round | 0 | 0 router violations; setup -11.7 ps, hold -6.8 ps, 0 slew pins (flow report) | `make route-top final-top`, same |
-| top after its ECO round | 0 | 27 threshold-voltage swaps: setup +7.1 ps, hold +4.8 ps, 0 slew pins (flow report, port budgets against the whole design's mean) | `make eco-top`, same |
-| flat timing, both levels, new partition | 0 | setup +7.1 ps SS, hold +5.0 ps FF, func and shift | `make flat-timing` on the top's `eco` of `m6b` with `sq24_eco` |
-| clock insertion and skew, flat, new partition | 595 ps; 100 ps | 542.0 ps SS, 384.0 ps FF; 86.0 ps SS, 81.4 ps FF | same |
-| SLVT share, both levels | at most 28% | 16.0% of 185,702 cells | `scripts/check_vt.py` on the top's `eco` of `m6b` and `sq24_eco` |
-| top hold buffers | a few percent | 6,131 (13.1% of 46,862 cells): 2,914 port, 626 scan, 0 macro, 2,591 functional (miss; port registers clocked about 55 ps after the whole design's mean at FF, runs/top_m6.rst) | `scripts/hold_buffers.py` on the top's `eco` of `m6b` |
-| top sign-off | SIGNOFF PASS | FAIL on `m6b`: equivalence, RTL, gate simulation and structure (net naming at `scan_out[32]`, `scan_out[33]`), clocks (92.7 ps clock slew at TT on 2 pins); slack, electrical, LVS, routing, mutants pass. Previous: SIGNOFF PASS on `hold_eco` at `65c4675` | `signoff run signoff/vlsu.toml -j 10 --record` on `m6b`, run at `48e9957` |
+| top global route | no overflow | 0, setup +21.0 ps, hold +10.0 ps after repair | `make route-top`, runs `m6b` and `m6c` (same result), runs/top_m6.rst |
+| top routed, before its ECO round | 0 | 0 router violations; setup -15.0 ps, hold -7.0 ps, 0 slew pins (flow report) | `make route-top final-top`, run `m6c` (code of `9e858a7`), runs/top_m6.rst |
+| top after its ECO round | 0 | 25 threshold-voltage swaps: setup +5.0 ps, hold +3.7 ps, 0 slew pins (flow report, port budgets against the whole design's mean) | `make eco-top`, same |
+| flat timing, both levels, new partition | 0 | setup +5.0 ps SS, hold +5.1 ps FF, func and shift | `make flat-timing` on the top's `eco` of `m6c` with `sq24_eco` |
+| clock insertion and skew, flat, new partition | 595 ps; 100 ps | 541.5 ps SS, 383.6 ps FF; 85.5 ps SS, 80.9 ps FF | same |
+| SLVT share, both levels | at most 28% | 16.0% of 185,702 cells | `scripts/check_vt.py` on the top's `eco` of `m6c` and `sq24_eco` |
+| top hold buffers | a few percent | 6,131 (13.1% of 46,862 cells): 2,914 port, 626 scan, 0 macro, 2,591 functional (miss; port registers clocked about 55 ps after the whole design's mean at FF, runs/top_m6.rst) | `scripts/hold_buffers.py` on the top's `eco` of `m6c` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `m6c`: 28 passed, setup +5.02 ps, hold +5.09 ps, power 135.2 mW; open: clocks (93.3 ps clock slew at TT on 2 of 7,421 pins, pending row). Previous: SIGNOFF PASS on `hold_eco` at `65c4675` | `signoff run signoff/vlsu.toml -j 10 --record` on `m6c`, code of `9e858a7` |
 | IR drop, whole die at 1.25 times peak | 3% (21 mV) | previous: 6.61 mV (0.94%) VDD, 7.27 mV (1.04%) VSS | `make ir-die` on `hold_eco` and `sq24_eco2`, runs/ir_die.rst |
 | flat timing, insertion and skew, both levels | 0; 595 ps; 100 ps | previous: setup +12.2 ps, hold +2.4 ps, 562.9 ps, 89.2 ps | `make flat-timing` on `hold_eco`, runs/top_repeater_eco.rst |
 | scan chains | at most 1,000 flip-flops | bank 4 of 796; top 15 of 489 or 490 and one of 77 | `scan_order.tcl` on `sq24` and the top's tree, runs/top_straight.rst |
