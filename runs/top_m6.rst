@@ -329,15 +329,54 @@ and is open.
 
 The picture of this routed database is ``runs/top_m6c_route.png``.
 
-7. Open at this record
+7. Views and own checks on the third run
+========================================
+
+On the ECO round's database of run ``m6c`` (main build folder, code of
+``5e1a9eb``): ``make -j3 top-handoff`` wrote the top's abstract, the three
+Liberty views with the outline's area (145,353.04 um2) and the three
+SPEF in about 4 min (1.4 GB peak). The own checks then ran through the
+runner of ``make signoff`` (``make -o layouts signoff-checks`` with the
+models' comparison left out of the list and run after the views), three
+at a time, in about 21 min; times and peak memory from the runner's
+``/usr/bin/time``:
+
+================== ======= =========== =====================================
+Check              Time    Peak memory Result
+================== ======= =========== =====================================
+flat-timing        5 min   3.5 GB      pass (as section 6)
+check-area         0 min   0.5 GB      14 passed, 0 failed
+check-vt           0 min   0.4 GB      SLVT 16.0%
+hold-buffers       0 min   0.4 GB      bank 923, top 6,131 (13.1%)
+own-checks         0 min   0.6 GB      PASS, 0 wrong (each check fails on
+                                       its spoiled input)
+ir                 16 min  4.2 GB      PASS; worst instance bank0 VDD
+                                       7.12 mV (1.02%)
+ir-die             12 min  6.9 GB      PASS; whole die at 1.25 times peak:
+                                       VDD 6.38 mV (0.91%), VSS 6.94 mV
+                                       (0.99%); top's own cells 4.68 mV;
+                                       netlist replay of 2,000 cycles with
+                                       no mismatch against the RTL
+bist-netlist       9 min   2.4 GB      PASS: 19,495 and 9,638 cycles; the
+                                       self-test fails as it must
+scan-shift-routed  5 min   2.3 GB      48 of 48 chains
+reset-x            0 min   0.1 GB      123 passed, 0 failed; self-test
+                                       PASS
+compare-models     --      --          partition at SS, TT and FF: PASS;
+                                       the top had not finished at this
+                                       record
+================== ======= =========== =====================================
+
+The whole-die maps with the bumps drawn are ``runs/ir_die_m6c_vdd.png``
+and ``runs/ir_die_m6c_vss.png``.
+
+8. Open at this record
 ======================
 
 * Clock slew on two register clock pins of the top (93.3 ps at TT against
   60 ps), section 6.
 * The hold buffers of the top (13.1%) miss the aim of a few percent; the
   port class follows from the beat registers' late clock (section 3).
-* The top's views, ``make ir-die``, the BIST and scan-shift runs on the
-  routed netlists were not run on these databases.
 * ``make signoff`` has not been run whole. From the stage times above and
   in runs/bank_straight.rst it would take about four and a half hours:
   the partition's flow (about 125 min with its 66 min detailed route and

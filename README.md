@@ -42,8 +42,11 @@ simulation and power failed on `load_data[124]`. `flow/lib/scan_order.tcl`
 now renames the old net and stops on any net that carries a port's name
 without the port; on `m6c` those checks pass.
 
-The top's views were not rebuilt on `m6c`, and the single `make signoff`
-run from a clean checkout is open. A rebuild of the partition from an
+On `m6c` the top's views were rebuilt and the own checks pass: the
+whole-die IR drop at 1.25 times peak is 6.38 mV (VDD) and 6.94 mV (VSS),
+the netlist replay of the workload matches the RTL, the BIST runs and all
+48 scan chains pass on the routed netlists. The single `make signoff` run
+from a clean checkout is open. A rebuild of the partition from an
 empty folder repeated its placement and tree byte for byte but not its
 route step (47 more hold buffers), for a cause not yet found
 (runs/top_m6.rst), so the partition that `make signoff` builds will need
@@ -94,13 +97,12 @@ measurement, with the run and the commit it came from. Rows marked
 | SLVT share, both levels | at most 28% | 16.0% of 185,702 cells | `scripts/check_vt.py` on the top's `eco` of `m6c` and `sq24_eco` |
 | top hold buffers | a few percent | 6,131 (13.1% of 46,862 cells): 2,914 port, 626 scan, 0 macro, 2,591 functional (miss; port registers clocked about 55 ps after the whole design's mean at FF, runs/top_m6.rst) | `scripts/hold_buffers.py` on the top's `eco` of `m6c` |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `m6c`: 28 passed, setup +5.02 ps, hold +5.09 ps, power 135.2 mW; open: clocks (93.3 ps clock slew at TT on 2 of 7,421 pins, pending row). Previous: SIGNOFF PASS on `hold_eco` at `65c4675` | `signoff run signoff/vlsu.toml -j 10 --record` on `m6c`, code of `9e858a7` |
-| IR drop, whole die at 1.25 times peak | 3% (21 mV) | previous: 6.61 mV (0.94%) VDD, 7.27 mV (1.04%) VSS | `make ir-die` on `hold_eco` and `sq24_eco2`, runs/ir_die.rst |
-| flat timing, insertion and skew, both levels | 0; 595 ps; 100 ps | previous: setup +12.2 ps, hold +2.4 ps, 562.9 ps, 89.2 ps | `make flat-timing` on `hold_eco`, runs/top_repeater_eco.rst |
+| IR drop, whole die at 1.25 times peak | 3% (21 mV) | 6.38 mV (0.91%) VDD, 6.94 mV (0.99%) VSS; top's own cells 4.68 mV; maps `runs/ir_die_m6c_vdd.png`, `runs/ir_die_m6c_vss.png` | `make ir-die` on the top's `eco` of `m6c` and `sq24_eco`, runs/top_m6.rst section 7 |
 | scan chains | at most 1,000 flip-flops | bank 4 of 796; top 15 of 489 or 490 and one of 77 | `scan_order.tcl` on `sq24` and the top's tree, runs/top_straight.rst |
 | top spine height, global-route overflow | from congestion | 56.16 um, 0 overflow | runs/top_straight.rst |
 | four-state reset simulation | no unknown control output | 123 passed, 0 failed | `tests/reset_x/run.sh` |
-| BIST simulation on the final netlists | both runs pass | previous: pass (19,495 and 9,638 cycles), self-test fails as it must | `make bist-netlist` on `hold_eco` |
-| top scan shift | every chain | previous: 48 of 48 on the routed netlists | `tests/scan_shift/run.sh` on `hold_eco` |
+| BIST simulation on the final netlists | both runs pass | pass (19,495 and 9,638 cycles), self-test fails as it must | `make bist-netlist` on `m6c` and `sq24_eco` |
+| top scan shift | every chain | 48 of 48 on the routed netlists | `make scan-shift-routed` on `m6c` and `sq24_eco` |
 
 Figures that rest on the macro's typical-only timing view are estimates.
 Mutants that survive the bank's sign-off run are the test-mode override of
@@ -164,7 +166,9 @@ checks beside the top's sign-off (`SIGNOFF_TOP_THREADS`, 10). The flow
 stages keep their pinned thread counts (8 for the bank, 12 for the top);
 each level's views are written three corners at a time, and the own checks
 run three at a time (`SIGNOFF_CHECK_JOBS`), each with its log, time and
-peak memory in `build/checks/logs`. The top's ECO round swaps threshold
+peak memory in `build/checks/logs` (on run `m6c` of runs/top_m6.rst the
+checks but the models' comparison took about 21 min this way, and the
+top's views about 4 min). The top's ECO round swaps threshold
 voltages only and routes nothing, so it takes minutes where the round with
 a fresh route took 69. From the stage times of the latest runs (listed in
 runs/top_m6.rst, section 6) the whole run would take about four and a half
