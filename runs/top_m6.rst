@@ -362,9 +362,11 @@ bist-netlist       9 min   2.4 GB      PASS: 19,495 and 9,638 cycles; the
 scan-shift-routed  5 min   2.3 GB      48 of 48 chains
 reset-x            0 min   0.1 GB      123 passed, 0 failed; self-test
                                        PASS
-compare-models     --      --          partition at SS, TT and FF: PASS;
-                                       the top had not finished at this
-                                       record
+compare-models     45 min  1.1 GB      PASS at SS, TT and FF for the
+                                       partition and the top (run after
+                                       the views, two at a time); every
+                                       difference over the bar is listed
+                                       with its cause
 ================== ======= =========== =====================================
 
 The whole-die maps with the bumps drawn are ``runs/ir_die_m6c_vdd.png``
@@ -382,4 +384,5 @@ and ``runs/ir_die_m6c_vss.png``.
   the partition's flow (about 125 min with its 66 min detailed route and
   45 to 54 min ECO round), the top's (about 90 min: floorplan 3, placement
   12, tree 4, route 47 to 55, final 6, ECO round 7, views), then the top's
-  sign-off (31 to 35 min) with the own checks beside it.
+  sign-off (31 to 35 min) with the own checks beside it, of which the
+  models' comparison takes the longest (45 min).

@@ -45,7 +45,8 @@ without the port; on `m6c` those checks pass.
 On `m6c` the top's views were rebuilt and the own checks pass: the
 whole-die IR drop at 1.25 times peak is 6.38 mV (VDD) and 6.94 mV (VSS),
 the netlist replay of the workload matches the RTL, the BIST runs and all
-48 scan chains pass on the routed netlists. The single `make signoff` run
+48 scan chains pass on the routed netlists, and the timing models of both
+levels agree with flat timing within the listed causes. The single `make signoff` run
 from a clean checkout is open. A rebuild of the partition from an
 empty folder repeated its placement and tree byte for byte but not its
 route step (47 more hold buffers), for a cause not yet found
@@ -167,8 +168,8 @@ stages keep their pinned thread counts (8 for the bank, 12 for the top);
 each level's views are written three corners at a time, and the own checks
 run three at a time (`SIGNOFF_CHECK_JOBS`), each with its log, time and
 peak memory in `build/checks/logs` (on run `m6c` of runs/top_m6.rst the
-checks but the models' comparison took about 21 min this way, and the
-top's views about 4 min). The top's ECO round swaps threshold
+checks but the models' comparison took about 21 min this way, the models'
+comparison 45 min, and the top's views about 4 min). The top's ECO round swaps threshold
 voltages only and routes nothing, so it takes minutes where the round with
 a fresh route took 69. From the stage times of the latest runs (listed in
 runs/top_m6.rst, section 6) the whole run would take about four and a half
