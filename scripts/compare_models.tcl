@@ -203,18 +203,10 @@ puts "model         $::env(MODEL_LIB), [dict size $model_arcs] arcs on [dict siz
 # Libraries of the corner
 # ----------------------------------------------------------------------------
 
-# The platform's lists for the three flavours, as scripts/flat_timing.tcl
-# reads them.
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set tag [dict get $corner_tags $corner]
-set libraries {}
-foreach flavour {L R SL} {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    lappend libraries $library_dir/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_$release
-  }
-}
+source $root/scripts/corner_libraries.tcl
+set libraries [corner_libraries $corner]
 if {$level eq "vlsu_bank"} {
-  lappend libraries $library_dir/fakeram_256x64.lib
+  lappend libraries [macro_library]
 } else {
   lappend libraries $bank_lib
 }

@@ -63,17 +63,9 @@ if {[llength $failures]} {
 # Libraries of the corner
 # ----------------------------------------------------------------------------
 
-# The platform's lists for the three flavours, which name each group's
-# release. The folder also holds a later SIMPLE release of RVT FF.
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set tag [dict get $corner_tags $corner]
-set libraries {}
-foreach flavour {L R SL} {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    lappend libraries $library_dir/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_$release
-  }
-}
-lappend libraries $library_dir/fakeram_256x64.lib
+source $root/scripts/corner_libraries.tcl
+set libraries [corner_libraries $corner]
+lappend libraries [macro_library]
 foreach library $libraries {
   if {![file isfile $library]} {
     fail "library $library is missing"

@@ -39,13 +39,8 @@ set blocks [expr {[info exists ::env(SDC_LIBERTY)] ? $::env(SDC_LIBERTY) : ""}]
 # SDC_LIBERTY holds the macro and partition views that the level
 # instantiates, so that a derate on a library cell is written only where
 # the level holds that cell.
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach flavour {L R SL} {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    lappend libraries $library_dir/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_$release
-  }
-}
+source $root/scripts/corner_libraries.tcl
+set libraries [corner_libraries ss]
 foreach path [concat $libraries $blocks [list $::env(SDC_NETLIST) $::env(SDC_SPEF) $source]] {
   if {![file isfile $path]} {
     fail "input '$path' is missing"
