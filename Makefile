@@ -309,6 +309,7 @@ $(TOP_SYNTH_STAMPS)/synth.sha: FORCE
 include flow/handoff.mk
 include flow/models.mk
 include flow/ir_die.mk
+include flow/integration.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
