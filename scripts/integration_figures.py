@@ -767,7 +767,8 @@ def verdicts_section(context):
         for name in ("slack", "power", "ir", "drc", "lvs"):
             for note in report.check(name).get("notes", []):
                 rows.append([literal(report.level), literal(name), escape(note)])
-    text.append(table("The sign-off reports note the following limits of their checks.",
+    text.append(table(f"The sign-off reports of runs {literal(a.run)} and {literal(a.bank_run)} note the following "
+                      f"limits of their checks.",
                       ["Level", "Check", "Note"], rows))
     return "\n".join(text)
 
@@ -1101,8 +1102,8 @@ def bist_section(context):
         rows.append([literal(name), count(cycles), "PASS" if status == 0 else f"exit {status}",
                      literal(arguments.split()[0] + " " + arguments.split()[1])])
     return table(f"The testbench's BIST runs on the routed netlists of runs {literal(a.run)} and {literal(a.bank_run)} "
-                 f"(``make bist-netlist``, verdict {bist['verdict']}) take the cycles below, from reset to the end of "
-                 f"the run.", ["Run", "Cycles", "Result", "Bench arguments"], rows)
+                 f"(``make bist-netlist``, verdict {bist['verdict']}) take the cycles below, each counted over the "
+                 f"whole run.", ["Run", "Cycles", "Result", "Bench arguments"], rows)
 
 
 def bumps_section(context):
