@@ -17,68 +17,20 @@ of the die beside the west edge. It runs at 800 MHz at the SS corner. The
 ports and registers are those of the Aldhibah VLSU interface, and these
 notes add what the core needs to place, clock, supply and test it.
 
-Every figure below names the run that made it, from the short names in the
-table below. The layout figures are those of the routed top ``hold_eco``
-and the routed bank ``sq24_eco2``, which are the databases of the hand-off
-views.
+The tables of figures are not typed in. ``make integration-figures`` writes
+them from one build into a file of their own, which is included here, and
+every table names the input it was read from. The inputs are listed below.
 
-=============== ==============================================================
-Run             Command and database
-=============== ==============================================================
-top sign-off    ``signoff run signoff/vlsu.toml -j 10 --record`` on
-                ``hold_eco`` at ``65c4675``
-bank sign-off   ``signoff run signoff/vlsu_bank.toml --record`` on
-                ``sq24_eco2`` at ``99abbbb``
-flat timing     ``make flat-timing CHECK_DIR=build/checks_hold`` on the
-                ``hold_eco`` netlist and SPEF and the ``sq24_eco2`` hand-off
-                netlist and SPEF
-clock query     an OpenSTA session at SS and one at FF that read the same
-                netlists, libraries and ``constraints/vlsu_func.sdc`` as
-                flat timing, with the ``hold_eco`` SPEF and the
-                ``sq24_eco2`` SS SPEF on every partition (the kit has one
-                RC model), and report the arrival of every ``clk`` and
-                ``pclk`` sink midway between early and late, less that of
-                the port
-pin query       ``clk`` arrival at the partition pins, in an OpenSTA session
-                with the ``hold_eco`` netlist and SPEF and the partitions'
-                Liberty view of the corner
-abstract        the abstracts and Liberty views of ``make top-handoff`` on
-                ``hold_eco`` and ``make bank-handoff`` on ``sq24_eco2``,
-                pins counted by edge and layer
-database        the ``hold_eco`` database (``6_final.odb``), read with
-                ``openroad -python``
-IR of instances ``make ir`` on ``sq24_eco2`` (``scripts/ir_instances.tcl``)
-scan shift      ``tests/scan_shift/run.sh --bank`` on ``sq24_eco2``
-                ``--top`` on ``hold_eco``
-BIST netlist    ``make bist-netlist`` on the ``hold_eco`` netlist and the
-                ``sq24_eco2`` hand-off netlist
-=============== ==============================================================
+.. include:: integration_figures.rst
+   :start-after: .. part: inputs
+   :end-before: .. part: verdicts
 
 1.1 Outline
 -----------
 
-The outline and the placement of the partitions are given below.
-
-========================== ======================================= =============
-Item                       Value                                   Run
-========================== ======================================= =============
-width                      554.796 um                              abstract
-height                     252.18 um                               abstract
-area                       139,908.455 um2                         abstract
-aspect ratio               2.2000:1                                abstract
-core inset                 1.08 um on every side                   database
-partition outline          113.401 um by 95.217 um                 abstract
-south row (R0), origin y   2.793 um                                database
-north row (MX), origin y   154.170 um                              database
-partition column 0, x      81.744 um                               database
-partition column 1, x      199.44 um                               database
-partition column 2, x      317.184 um                              database
-partition column 3, x      434.88 um                               database
-top standard cells         54,172                                  top sign-off
-top standard cell area     7,332.6 um2                             top sign-off
-cells in one partition     20,869                                  bank sign-off
-cell area of one partition 3,038.1 um2                             bank sign-off
-========================== ======================================= =============
+.. include:: integration_figures.rst
+   :start-after: .. part: outline
+   :end-before: .. part: pins
 
 Signal routing is M1 to M7 at the top and M1 to M6 inside the partitions.
 M8 and M9 carry the supply grid under the package bumps (section 7). Every
@@ -88,114 +40,63 @@ core must route nothing across the block.
 1.2 Pin map
 -----------
 
-All 1,349 signal pins lie on the west, north and south edges, 744 inputs
-and 605 outputs. The east edge has none. Pins on M4 and M5 are 0.024 um
-wide and pins on M6 are 0.032 um wide, each 0.24 um deep. Positions are
-the lower-left corner of the first and the last pin of a group, along the
-edge and from the south-west corner. The map below was counted from the
-abstract.
+Every signal pin lies on the west, north or south edge, and the east edge
+has none. The pin places are written by ``flow/vlsu/pins.tcl``, which finds
+every port by query and fails if one is left unplaced.
 
-====== ===== ===== ========== ========== =================================
-Edge   Layer Pins  First (um) Last (um)  Ports
-====== ===== ===== ========== ========== =================================
-west   M4    578   4.032      246.384    ``lane_data``, ``lane_valid``,
-                                         ``lane_ready``
-west   M6    514   4.032      246.848    ``load_data``, ``load_valid``,
-                                         ``load_ready``
-north  M5    66    4.032      19.632     ``cmd_valid``, ``cmd_ready``,
-                                         ``cmd_data``
-north  M5    8     19.872     21.552     ``cpl_valid``, ``cpl_tag``,
-                                         ``cpl_error``
-north  M5    1     21.792     21.792     ``presetn``
-north  M5    1     22.032     22.032     ``pclk``
-north  M5    81    22.272     41.472     ``apb_*``
-south  M5    2     4.032      4.272      ``scan_en``, ``test_mode``
-south  M5    96    4.512      27.312     ``scan_in``, ``scan_out``
-south  M5    1     550.800    550.800    ``rst_n``
-south  M5    1     552.720    552.720    ``clk``
-====== ===== ===== ========== ========== =================================
+.. include:: integration_figures.rst
+   :start-after: .. part: pins
+   :end-before: .. part: clock
 
-The west edge is split into 16 bands of 15.26 um, one per lane from lane 0
-at the south. Each band holds the lane's 36 ``lane_data`` bits on M4 at a
-0.384 um pitch and its 32 ``load_data`` bits on M6 at a 0.448 um pitch, so
-the core's register file should present lane ``i`` at the same height. The
-two handshake pins of each link follow lane 7. The north pins stand in one
-row at a 0.24 um pitch from the west corner, facing the sequencer. The pin
-places are written by ``flow/vlsu/pins.tcl``, which finds every port by
-query and fails if one is left unplaced.
+The west edge is split into 16 equal bands, one per lane from lane 0 at the
+south. Each band holds the lane's 36 ``lane_data`` bits on every eighth M4
+track and its 32 ``load_data`` bits on every seventh M6 track, so the
+core's register file should present lane ``i`` at the same height. The two
+handshake pins of each link follow lane 7. The north pins stand in one row
+from the west corner, facing the sequencer, and the scan pins in one row
+from the west corner of the south edge. ``rst_n`` and ``clk`` stand at the
+east end of the south edge.
 
-Forty inputs are not read by the logic (``apb_paddr[1:0]``,
-``apb_pwdata[31:1]`` and the reserved ``cmd_data[63:57]``). The core may
-tie them off.
+The inputs ``apb_paddr[1:0]``, ``apb_pwdata[31:1]`` and the reserved
+``cmd_data[63:57]`` are not read by the logic. The core may tie them off.
 
 2. Clock
 ========
 
-``clk`` enters on the south edge at the south-east corner (x 552.720 um),
-so the core's clock root should stand beside that corner. A buffered trunk
+``clk`` enters on the south edge at the south-east corner, so the core's
+clock root should stand beside that corner. A buffered trunk on M6 and M7
 carries it north in the east channel and west along the spine to a root at
-the middle of the spine. From there a balanced tree
-feeds each partition's clock pin, at the middle of its spine edge, and the
-registers of the west block. To the core's tree the block is one clock
-pin, behind which lies the flat insertion given below.
+the middle of the spine. From there a balanced tree feeds each partition's
+clock pin, at the middle of its spine edge, and the registers of the west
+block. The macro clock pins hang on the partitions' register trees. To the
+core's tree the block is one clock pin, behind which lies the insertion
+given below.
 
-The arrivals of ``clk`` are given below, measured from the pin over every
-register and macro clock pin of both levels, midway between the early and
-the late analysis. The specification's limits are at most 595 ps of
-insertion and at most 100 ps of skew.
+.. include:: integration_figures.rst
+   :start-after: .. part: clock
+   :end-before: .. part: clock-load
 
-=============================== ========= ========= ============
-Figure                          SS (ps)   FF (ps)   Run
-=============================== ========= ========= ============
-earliest sink                   473.7     318.5     flat timing
-mean of all sinks               528.0     364.0     clock query
-latest sink (insertion)         562.9     396.4     flat timing
-latest sink, 5% late derate     604.9     425.8     flat timing
-skew                            89.2      77.9      flat timing
-top registers, earliest         475.6     336.7     clock query
-top registers, mean             504.4     366.3     clock query
-top registers, latest           540.1     396.4     clock query
-partition registers, earliest   508.8     340.8     clock query
-partition registers, mean       534.8     363.4     clock query
-partition registers, latest     562.9     384.7     clock query
-macro clock pins, earliest      473.7     318.5     clock query
-macro clock pins, latest        487.6     333.0     clock query
-partition clock pins, earliest  283.3     202.3     pin query
-partition clock pins, latest    293.0     215.5     pin query
-=============================== ========= ========= ============
-
-The sinks number 32,848: 7,344 top registers, 25,472 partition registers
-and 32 macro clock pins. The earliest sinks are the macro clock pins and the
-latest are partition registers at SS and top registers at FF. The skew is
-what the block adds to the core's own. The port budgets of section 3 count
-from the mean arrival at the top's own registers, which is the figure the
-core must balance its sequencer and register file against.
+The skew over all sinks is what the block adds to the core's own, and the
+specification limits it and the insertion over both levels, measured flat.
+The port budgets of section 3 count from the mean arrival at the top's own
+registers, which is the figure against which the core must balance its
+sequencer and register file. The arrivals at the partition pins show how
+the insertion is shared between the top's tree and the partitions' own.
 
 The pin is driven, like every input, by a ``BUFx4_ASAP7_75t_R`` in the
 constraints. Its load and the clock slew inside the block are given below.
 
-============================== ========== ========== ============
-Figure                         Value      Limit      Run
-============================== ========== ========== ============
-``clk`` pin capacitance, SS    10.93 fF              abstract
-worst clock-pin slew, TT       47.9 ps    60 ps      top sign-off
-============================== ========== ========== ============
+.. include:: integration_figures.rst
+   :start-after: .. part: clock-load
+   :end-before: .. part: references
 
-``pclk`` enters on the north edge at x 22.032 um, beside the APB pins. It
-clocks only the APB slave and its side of the BIST crossing, 77 registers
-in all. Its arrival is given below.
+The top's clock slew at TT is a standing miss (section 9).
 
-========================= ========= ========= ============
-Figure                    SS (ps)   FF (ps)   Run
-========================= ========= ========= ============
-earliest register         54.0      34.2      clock query
-mean                      54.9      35.1      clock query
-latest register           55.9      36.2      clock query
-========================= ========= ========= ============
-
-``clk`` and ``pclk`` are asynchronous. Every signal between them passes a
-two-register synchronizer or is held stable by the BIST handshake, so the
-core may derive ``pclk`` from any source at 100 MHz.
+``pclk`` enters on the north edge beside the APB pins. It clocks only the
+APB slave and its side of the BIST crossing. ``clk`` and ``pclk`` are
+asynchronous. Every signal between them passes a two-register synchronizer
+or is held stable by the BIST handshake, so the core may derive ``pclk``
+from any source at 100 MHz.
 
 3. Port timing
 ==============
@@ -229,15 +130,14 @@ The ``cmd_ready`` output is held to the completion budget, and the
 ``load_ready`` input to the lane budget. Every output in the table is
 driven directly by a register.
 
-The reference of each budget is the register nearest the mean arrival at
-SS, as the hand-off constraints name it. Its arrival is given below.
+The hand-off constraints do not take the mean itself. Each names one
+register of the top as the reference of its clock's budgets, the one whose
+arrival lies nearest the mean of the top's registers at SS, so that they
+need neither the sign-off command's helper nor an environment variable.
 
-===== ======== ======== ============ ===================================================
-Clock SS (ps)  FF (ps)  Run          Reference register
-===== ======== ======== ============ ===================================================
-clk   504.2    363.2    clock query  ``u_return/g_slot[3].g_lane[10].lane_value[19]``
-pclk  54.9     35.2     clock query  ``u_apb/bist_fail_map[10]``
-===== ======== ======== ============ ===================================================
+.. include:: integration_figures.rst
+   :start-after: .. part: references
+   :end-before: .. part: slack
 
 The minimum side assumes that data from the core changes no earlier than
 the mean clock arrival (an input delay of 0 ps) and that the core's
@@ -246,33 +146,19 @@ of 0 ps). Hold is closed at FF with 8 ps of uncertainty and 5% early and
 late derates, and setup at SS with 40 ps of uncertainty. The core's own
 skew between its registers and this mean arrival therefore falls on the
 core's side of both checks. Sign-off also holds the registers on port paths
-near the mean arrival, and reports their spread as a port skew figure.
+near the mean arrival, and reports their spread as the port skew.
 
 The raw resets have no hold check. Their delay to the synchronizer of
 their domain is bounded to one period of that domain (1,250 ps for
 ``rst_n``, 10,000 ps for ``presetn``). The scan ports are timed as in
 section 6.
 
-The slack of the block against these budgets, all paths included, is given
-below.
+The slack of the block against these budgets, all paths included, the port
+skew and the worst slew and load in the block are given below.
 
-========================= ============ ============ ============
-Check                     Setup, SS    Hold, FF     Run
-========================= ============ ============ ============
-functional mode           +12.73 ps    +2.37 ps     top sign-off
-shift mode                +517.5 ps    +2.37 ps     top sign-off
-functional mode, flat     +12.2 ps     +2.4 ps      flat timing
-shift mode, flat          +517.5 ps    +2.4 ps      flat timing
-========================= ============ ============ ============
-
-The port skew and the worst slew in the block are given below.
-
-========================= ============ ============ ============
-Figure                    Value        Limit        Run
-========================= ============ ============ ============
-port skew                 35.7 ps      62.5 ps      top sign-off
-worst slew, SS            297.7 ps     320 ps       top sign-off
-========================= ============ ============ ============
+.. include:: integration_figures.rst
+   :start-after: .. part: slack
+   :end-before: .. part: scan
 
 4. Resets
 =========
@@ -345,47 +231,36 @@ A BIST runs March C- on all 32 macros at once. The steps are these:
    reopen.
 
 The sequencer must go on taking load beats and completions while the ports
-are closed. BIST leaves the memory contents undefined. The durations are
-given below.
+are closed. BIST leaves the memory contents undefined. An idle bank raises
+its done flag 2,563 cycles after its start, as the Aldhibah VLSU bank
+document derives in section 7. The testbench accepts from 2,563 to 2,595
+cycles from the START write to the reopened ports of an idle block, which
+allows the top 16 cycles on each side for its synchronizers and sequencing.
+The testbench's BIST runs on the routed netlists are given below.
 
-=============================== ======== ===================================
-Figure                          Cycles   Run
-=============================== ======== ===================================
-idle bank, start to done        2,563    derived in the Aldhibah VLSU bank
-                                         document, section 7
-START to reopened ports         2,577    top sign-off, bench run ``resets``
-                                         (seed 11) on the RTL, idle block
-least the bench accepts         2,563    ``tb/vlsu_tb.sv``
-most the bench accepts          2,595    ``tb/vlsu_tb.sv``
-``bist`` run, whole             19,495   BIST netlist
-``bist_fail`` run, whole        9,638    BIST netlist
-=============================== ======== ===================================
+.. include:: integration_figures.rst
+   :start-after: .. part: bist
+   :end-before: .. part: bumps
 
-Both netlist runs passed, with the same cycle counts as on the RTL. The
-``bist_fail`` run reads the BIST_FAIL map that the bench expects for its
-injected faults, and the self-test, which injects a fault that the bench
-does not expect, fails as it must.
+The ``bist_fail`` run injects macro faults and reads the BIST_FAIL map that
+the testbench expects for them. ``make bist-netlist`` also runs a
+self-test, in which a fault that the testbench does not expect must fail
+the run.
 
 6. Scan
 =======
 
 Every flip-flop is a scan flip-flop, and the chains are stitched after
-placement. They never mix clock domains and hold no lockup latches. The 48
-chains are given below.
+placement. They never mix clock domains and hold no lockup latches. Chain
+``4b+c`` runs through chain ``c`` of bank ``b``, chains 32 to 46 through
+the top's ``clk`` registers and chain 47 through its ``pclk`` registers,
+each from ``scan_in`` to ``scan_out`` of its own number.
 
-======== =========== ===== ======== ======= ========== ====================
-Chains   Place       Clock Shortest Longest Run        Ports
-======== =========== ===== ======== ======= ========== ====================
-0 to 31  bank ``b``  clk   796      796     scan shift ``scan_in[4b+c]``,
-         chain ``c``                                   ``scan_out[4b+c]``
-32 to 46 top         clk   489      490     scan shift ``scan_in[46:32]``,
-                                                       ``scan_out[46:32]``
-47       top         pclk  77       77      scan shift ``scan_in[47]``,
-                                                       ``scan_out[47]``
-======== =========== ===== ======== ======= ========== ====================
+.. include:: integration_figures.rst
+   :start-after: .. part: scan
+   :end-before: .. part: bist
 
-The lengths add up to 32,816 flip-flops on ``clk`` and 77 on ``pclk``. A
-chain of L flip-flops gives at ``scan_out`` the bit that entered
+A chain of L flip-flops gives at ``scan_out`` the bit that entered
 ``scan_in`` L cycles earlier, inverted when L is odd, because every ASAP7
 scan flip-flop has an inverting output.
 
@@ -405,10 +280,8 @@ mode is constrained as follows:
   bound.
 
 In the functional mode the scan ports take 125 ps, a tenth of the period,
-because the tester holds them there. This budget is the sign-off
-configuration's own. The shift simulation through all 48 chains of the
-routed netlists passed (scan shift), and the shift mode's slack is in
-section 3.
+because the tester holds them there. This budget is the constraints' own.
+The shift mode's slack is in section 3.
 
 7. Power
 ========
@@ -417,32 +290,23 @@ section 3.
 --------------------
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at
-SS. Supply enters only from the package bumps above the block, on a 50 um
-grid whose first bump is 25 um from the lower-left corner and is VDD, with
-VDD and VSS in a checkerboard. The block must therefore be placed R0, with
-its lower-left corner 25 um below and to the left of a VDD bump of the
-package grid. The bumps are given below.
+SS. Supply enters only from the package bumps above the block, on the
+package's grid with VDD and VSS in a checkerboard. The block must therefore
+be placed R0, with each of its bumps under a package bump of the same net.
+The bumps are given below.
 
-=================== =========== ===========
-Item                Value       Run
-=================== =========== ===========
-bumps               55          database
-bump columns        11          database
-bump rows           5           database
-VDD bumps           28          database
-VSS bumps           27          database
-first VDD bump      (25, 25) um database
-first VSS bump      (25, 75) um database
-pad                 16 um       flow setting
-=================== =========== ===========
+.. include:: integration_figures.rst
+   :start-after: .. part: bumps
+   :end-before: .. part: ir
 
-Each bump is a pin on both M9 straps of its own net that pass under its
+Each bump is a pin on the M9 straps of its own net that pass under its
 pad.
 
 7.2 Grid
 --------
 
-The grid layers are given below. The M8 and M9 straps stand in two
+The grid layers are given below, as ``flow/vlsu/pdn.tcl`` and
+``flow/vlsu_bank/pdn.tcl`` draw them. The M8 and M9 straps stand in two
 VDD/VSS pairs centred under every bump row and column, 2.5 um apart, with
 one more pair midway between rows and between columns.
 
@@ -456,57 +320,46 @@ M5      straps                       0.12 um  5.4 um    partitions, over the
 M6      straps                       0.288 um 5.4 um    both levels
 M7      straps over the whole die    0.544 um 5.4 um    top, landing on the
                                                         partitions' M6
-M8, M9  straps under the bumps       2 um     50 um     top
+M8, M9  straps under the bumps       2 um     as bumps  top
 ======= ============================ ======== ========= =====================
 
 7.3 IR drop and power
 ---------------------
 
 The specification allows 3% of 0.7 V (21 mV) per rail at 1.25 times the
-peak power of the workload run. At the peak itself this is shared as 1.8%
-for the top and 0.6% for a partition. The drop is given below.
+peak power of the workload run. Static drop is linear in current, so at
+the peak itself this is shared as 1.8% for the top and 0.6% for a
+partition, which sign-off judges. The drop at peak power is given below,
+then the drop at 1.25 times peak power.
 
-============== ======= ======== ======= ======== ====== ===============
-Analysis       Power   VDD (mV) VDD     VSS (mV) VSS    Limit
-============== ======= ======== ======= ======== ====== ===============
-top            peak    10.12    1.45%   9.34     1.33%  1.8%
-partition      peak    2.53     0.362%  2.56     0.366% 0.6%
-instance 4     1.25x   11.09    1.58%   10.21    1.46%  3%
-============== ======= ======== ======= ======== ====== ===============
+.. include:: integration_figures.rst
+   :start-after: .. part: ir
+   :end-before: .. part: power
 
-The top's figure is the drop from the bumps to the partition pins and the
-top's cells (top sign-off), the partition's from its pins to its cells
-(bank sign-off), and instance 4's the worst of the eight instances under
-the top grid, from the bumps to the partition's cells (IR of instances).
+The whole-die analysis (``make ir-die``) takes the routed partition at each
+instance's place and orientation with that instance's own activity in the
+workload run, and the top's cells with the activity of the workload
+replayed on the top's routed netlist, and feeds the die at its bumps
+alone. The instance analysis (``make ir``) moves the routed partition to
+each of the eight places under the top's M7 to M9 straps, with the bumps
+in a window around it as the only sources and one bank's activity for
+every instance. The top's cells in that window draw power from an
+estimated activity.
 
-The instance analysis moves the routed bank to each of the eight places
-under the top's M7 to M9 straps, with the bumps in a window around it as
-the only sources, and passes in all eight. The top's cells in that window
-are given power from an activity estimate, not a simulation, and every
-instance uses bank 0's activity.
+The power of the workload (the testbench's sustained aligned loads
+interleaved with partial-mask stores on random data) at TT is given below.
+Each macro counts 3.0 mW while accessed and 0.3 mW otherwise.
 
-The power of the workload (the testbench's 2,000 cycles of sustained
-aligned loads interleaved with partial-mask stores on random data) at TT is
-given below. Each macro counts 3.0 mW while accessed and 0.3 mW otherwise.
-The top's own cells are the sum of sign-off's internal, switching and
-leakage power.
-
-=============================== ============ ==============
-Part                            Power        Run
-=============================== ============ ==============
-whole block                     138.05 mW    top sign-off
-eight partitions                116.84 mW    top sign-off
-top's own cells                 21.20 mW     top sign-off
-top clock network               5.03 mW      top sign-off
-one partition                   14.61 mW     bank sign-off
-four macros of one partition    9.21 mW      bank sign-off
-=============================== ============ ==============
+.. include:: integration_figures.rst
+   :start-after: .. part: power
+   :end-before: .. part: views
 
 8. Views
 ========
 
 ``make handoff`` collects the views into ``build/handoff`` and checks the
-GDS against the top database. The views hold the following.
+GDS against the top database. The views hold the following. Corners are SS
+(0.63 V, 100 C), TT and FF, as the platform's libraries name them.
 
 ========================= ====================================================
 File                      Content
@@ -515,8 +368,8 @@ File                      Content
 ``vlsu.lef``              top abstract, signal pins and VDD and VSS pins on
                           M7 to M9
 ``vlsu_bank.lef``         partition abstract
-``vlsu_ss.lib`` and so on top timing models at SS (0.63 V, 100 C), TT and FF,
-                          area set to the outline
+``vlsu_ss.lib`` and so on top timing models at SS, TT and FF, functional
+                          mode, area set to the outline
 ``vlsu_bank_ss.lib`` ...  partition timing models at SS, TT and FF
 ``vlsu.v``                routed top netlist, partitions as instances
 ``vlsu_bank.v``           routed partition netlist
@@ -529,9 +382,8 @@ File                      Content
 ``MANIFEST.txt``          size and SHA-256 of every other file
 ========================= ====================================================
 
-Each SDC names the register nearest the mean clock arrival at SS as the
-reference of its port budgets, so it needs neither the sign-off command's
-helper nor an environment variable.
+Each SDC names its reference registers (section 3), so it needs neither the
+sign-off command's helper nor an environment variable.
 
 The views leave out the following, which integration must allow for:
 
@@ -547,87 +399,91 @@ The views leave out the following, which integration must allow for:
   is not seen. The top views carry no slew limit. The partition views carry
   a 250 ps limit, which the flow's repair reads but sign-off does not hold
   at the partition pins.
-* Output delays are tables of load only, over 1.44 to 92.16 fF for most
-  outputs and 11.52 to 737.28 fF for most ``scan_out`` pins.
+* Output delays are tables of load only.
 * The top views and the top's sign-off time each partition through its own
   Liberty view, not its netlist. Flat timing over both netlists is the
   check for paths that cross the partition pins.
 * The views carry no power. The figures of section 7 are sign-off's.
 * The three SPEF files of a level carry the same RC, because the kit's
   extraction rules hold a single model.
-* The clock-tree path figures of the top views do not give the flat
-  insertion, as the table below shows. The core's tree must be balanced
-  on the figures of section 2.
+* The clock-tree path figures of the top views, given below, do not give
+  the flat insertion. The core's tree must be balanced on the figures of
+  section 2.
 
-=========== ========================= ========================= ============
-View        Min clock-tree path (ps)  Max clock-tree path (ps)  Run
-=========== ========================= ========================= ============
-SS          253.9                     272.9                     abstract
-TT          211.2                     440.6                     abstract
-FF          189.2                     396.4                     abstract
-=========== ========================= ========================= ============
-
-At SS both figures lie below every register and partition pin arrival of
-section 2. At FF the maximum equals the latest flat sink. The cause was
-not analysed.
+.. include:: integration_figures.rst
+   :start-after: .. part: views
+   :end-before: .. part: end
 
 9. Misses that stand
 ====================
 
-The design is not signed off. Both levels give SIGNOFF PASS on the
-databases above, and the flat checks pass, but the figures come from
-stages built one after another in one build folder, and no single
-``make signoff`` run from a clean checkout has been made. The misses below
-stay listed.
+The figures in these notes are those of run ``m6c`` of the top and run
+``sq24_eco`` of the partition for now. The release run replaces them when
+``make integration-figures`` is run on its build. The design is not signed
+off, and no single ``make signoff`` run from a clean checkout has been
+made.
 
-==================== ====== ======== ========================== ==================================
-Pending row          Target Measured Run                        Miss
-==================== ====== ======== ========================== ==================================
-``bank_utilization`` 54%    59.5%    ``scripts/check_area.py``  routed partition utilization
-                                     on ``sq24_eco2``
-``sq_one_macro``     1000   500      ``sq_full`` run of the     unit-stride rate of partial-word
-                                     bench                      stores whose words in every bank
-                                                                fall on one macro
-``sq8_stores``       1000   982      ``tests/run_sq8.sh``,      unit-stride rate at ``SQ_DEPTH``
-                                     seed 21                    8, random-word partial stores
-``sq8_sq_full``      1000   994      ``tests/run_sq8.sh``,      the same stream in the store-queue
-                                     seed 23                    full run at ``SQ_DEPTH`` 8
-==================== ====== ======== ========================== ==================================
+.. include:: integration_figures.rst
+   :start-after: .. part: verdicts
+   :end-before: .. part: outline
 
-Rates are vectors per 1,000 cycles.
+The rows of the pending lists (``signoff/pending``) are given below. The
+first is the sign-off item above. The others are the project's own rows,
+from runs of the testbench, and rates are vectors per 1,000 cycles.
 
-The utilization miss comes from the clock tree and the hold buffers added
-after the core was sized, and does not change the outline. The rate on one
-macro is a limit of the macros, which have no write mask, so each such word
-needs a read and a write of the same macro. Integration sees it only for
-that access pattern. The ``SQ_DEPTH`` 8 misses do not apply to the
-delivered design, which is built at ``SQ_DEPTH`` 24 and gives 1000.
+================ ====== ======== ========================== ==================================
+Pending row      Target Measured Run                        Miss
+================ ====== ======== ========================== ==================================
+``vlsu:clocks``  above  above    top sign-off               clock slew at TT on two register
+                                                            clock pins of a tree-builder net
+``sq_one_macro`` 1000   500      ``sq_full`` run of the     unit-stride rate of partial-word
+                                 testbench                  stores whose words in every bank
+                                                            fall on one macro
+``sq8_stores``   1000   982      ``tests/run_sq8.sh``,      unit-stride rate at ``SQ_DEPTH``
+                                 seed 21                    8, random-word partial stores
+``sq8_sq_full``  1000   994      ``tests/run_sq8.sh``,      the same stream in the store-queue
+                                 seed 23                    full run at ``SQ_DEPTH`` 8
+================ ====== ======== ========================== ==================================
 
-The DRC deck of sign-off samples windows, and three draws of 292 of the
-top's 1,456 windows passed, which do not cover the die.
+The clock slew miss lies on a net of the top's tree that feeds two
+registers besides eight leaf buffers, and its fix belongs in the tree
+step. The rate on one macro is a limit of the macros, which have no write
+mask, so each such word needs a read and a write of the same macro.
+Integration sees it only for that access pattern. The ``SQ_DEPTH`` 8
+misses do not apply to the delivered design, which is built at
+``SQ_DEPTH`` 24 and gives 1000.
+
+A rebuild of the partition from an empty folder has repeated its placement
+and clock tree but not its route, so the partition that ``make signoff``
+builds will need its own sign-off.
 
 10. Rebuilding the views
 ========================
 
-Every view is built from the repository by make with the installed tools,
-as listed below in order. Each step reads what the one before it wrote
-into ``build/``.
+Every view is built from the repository by make with the installed tools.
+``make signoff`` runs the steps below in order, each reading what the one
+before it wrote into ``build/``, and then sign-off on both levels and the
+project's own checks. Each level runs synthesis, floorplan, placement,
+clock tree, routing and one scripted ECO stage.
 
 =============================================== ==============================
 Target                                          Builds
 =============================================== ==============================
-``make eco-bank bank-handoff``                  partition through routing and
-                                                both ECO rounds
-                                                (``sq24_eco2``), then its
-                                                views in
+``make eco-bank``                               partition synthesis,
+                                                floorplan, placement, clock
+                                                tree and routing (variant
+                                                ``sq24``), then its ECO stage
+                                                (variant ``sq24_eco``)
+``make bank-handoff``                           partition views in
                                                 ``build/flow/vlsu_bank/views``
 ``make synth-top``                              top synthesis, partitions as
                                                 black boxes
 ``make floorplan-top place-top``                top floorplan, pins, grid,
                                                 bumps and placement
 ``make cts-top route-top final-top eco-top``    top clock tree, routing, GDS
-                                                and the ECO stages to
-                                                ``hold_eco``
+                                                and the ECO stage of
+                                                threshold-voltage swaps
+                                                (variant ``eco``)
 ``make top-handoff``                            top views in
                                                 ``build/flow/vlsu/views``
 ``make handoff``                                ``build/handoff`` with both
@@ -636,11 +492,25 @@ Target                                          Builds
                                                 the manifest
 =============================================== ==============================
 
-``make layouts`` runs the first five rows, and ``make signoff`` runs
-``layouts``, sign-off on both levels and the project's own checks (flat
-timing, utilization, SLVT share, the eight-instance IR drop, BIST netlist,
-scan shift and the four-state reset simulation). ``make handoff`` is run
-after it. The targets are meant to run from a clean checkout, but no such
-complete run has been made (section 9). ``SQ_DEPTH`` must stay at its
-default of 24. The top's routing stages run on the thread counts pinned in
-``flow/vlsu/top.mk``, because the router's result depends on them.
+``make layouts`` runs these rows. ``make signoff`` runs ``layouts``, the
+sign-off command on both levels (``signoff run signoff/vlsu_bank.toml
+--record`` and ``signoff run signoff/vlsu.toml --record``, into
+``build/signoff``) and the project's own checks into ``build/checks``
+(flat timing, utilization, SLVT share, hold buffers, the eight-instance and
+whole-die IR drop, BIST and scan shift on the routed netlists, the
+four-state reset simulation and the timing models' comparison). ``make
+handoff`` may be run again after it. The figure tables of these notes are
+then written from that build by the following command, with the top's run
+name and the commit that built it::
+
+   make integration-figures INTEGRATION_RUN=NAME INTEGRATION_COMMIT=HASH
+
+It reads the views, the routed top database, both sign-off reports, the
+hand-off SDC and the own checks' logs where ``make signoff`` leaves them,
+and checks the databases and views against the input hashes of the
+sign-off reports. It fails, and leaves the file as it was, on a missing
+input, a missing report section or a line that it cannot read.
+``SQ_DEPTH`` must stay at its default of 24. The bank's stages run on eight
+threads and the top's on twelve, pinned in the ``Makefile`` and in
+``flow/vlsu/top.mk``, because the results of placement, clock tree and
+routing depend on the thread count.
