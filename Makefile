@@ -30,6 +30,10 @@ BANK_STAMPS   = $(BANK_WORK)/stamps/$(BANK_VARIANT)
 # given on the command line, since the platform overwrites the design's.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# Each stage's recipe writes its time and peak memory next to its stamp
+# (STAGE.time, one line per flow call; scripts/stage_times.py reads them).
+STAGE_TIME = /usr/bin/time -a -o $(@:.done=.time) -f "%e s %M KB"
+
 # Placement, the tree and the router give results that depend on the thread
 # count, so every stage of the bank runs on eight.
 BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -51,20 +55,23 @@ $(BANK_STAMPS)/%.sha: FORCE
 synth-bank: $(BANK_STAMPS)/synth.done
 
 $(BANK_STAMPS)/synth.done: $(BANK_STAMPS)/synth.sha
-	$(BANK_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@rm -f $(@:.done=.time)
+	$(STAGE_TIME) $(BANK_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	scripts/cell_count.py --stat $(BANK_REPORTS)/synth_stat.txt | tee $(BANK_REPORTS)/cell_count_synth.txt
 	touch $@
 
 # Floorplan, macros, pins, taps and power grid
 $(BANK_STAMPS)/floorplan.done: $(BANK_STAMPS)/synth.done $(BANK_STAMPS)/floorplan.sha
-	$(BANK_ORFS) do-floorplan
+	@rm -f $(@:.done=.time)
+	$(STAGE_TIME) $(BANK_ORFS) do-floorplan
 	touch $@
 
 # Global and detailed placement, then reports, picture and floorplan check
 place-bank: $(BANK_STAMPS)/place.done report-bank picture-bank check-bank-floorplan
 
 $(BANK_STAMPS)/place.done: $(BANK_STAMPS)/floorplan.done $(BANK_STAMPS)/place.sha
-	$(BANK_ORFS) do-place
+	@rm -f $(@:.done=.time)
+	$(STAGE_TIME) $(BANK_ORFS) do-place
 	touch $@
 
 # Clock tree, routing, and the final database with its GDS
@@ -78,16 +85,19 @@ route-bank: $(BANK_STAMPS)/route.done
 final-bank: $(BANK_STAMPS)/final.done
 
 $(BANK_STAMPS)/cts.done: $(BANK_STAMPS)/place.done $(BANK_STAMPS)/cts.sha
-	$(BANK_ORFS) do-cts
+	@rm -f $(@:.done=.time)
+	$(STAGE_TIME) $(BANK_ORFS) do-cts
 	touch $@
 
 $(BANK_STAMPS)/route.done: $(BANK_STAMPS)/cts.done $(BANK_STAMPS)/route.sha
-	$(BANK_ORFS) do-route
+	@rm -f $(@:.done=.time)
+	$(STAGE_TIME) $(BANK_ORFS) do-route
 	touch $@
 
 $(BANK_STAMPS)/final.done: $(BANK_STAMPS)/route.done $(BANK_STAMPS)/final.sha
-	$(BANK_ORFS) do-finish
-	$(BANK_ORFS) do-gds
+	@rm -f $(@:.done=.time)
+	$(STAGE_TIME) $(BANK_ORFS) do-finish
+	$(STAGE_TIME) $(BANK_ORFS) do-gds
 	touch $@
 
 # Abstract and timing views of the placed bank, for top placements ahead of
@@ -159,12 +169,13 @@ eco-bank: $(BANK_STAMPS)/eco.done
 
 $(BANK_STAMPS)/eco.done: $(BANK_STAMPS)/final.done $(BANK_STAMPS)/eco.sha \
                          $(BANK_ECO_INPUT)/vlsu_bank_ss.spef $(BANK_ECO_INPUT)/vlsu_bank_ff.spef
+	@rm -f $(@:.done=.time)
 	mkdir -p $(BANK_ECO_RESULTS)
 	cp $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/
-	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) $(BANK_ECO_SETTINGS) \
+	$(STAGE_TIME) $(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) $(BANK_ECO_SETTINGS) \
 	  ECO_SPEF_SLOW=$(abspath $(BANK_ECO_INPUT))/vlsu_bank_ss.spef \
 	  ECO_SPEF_FAST=$(abspath $(BANK_ECO_INPUT))/vlsu_bank_ff.spef RUN_LOG_NAME_STEM=6_eco
-	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) do-6_report do-gds
+	$(STAGE_TIME) $(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) do-6_report do-gds
 	touch $@
 
 # Hand-off views of the bank after its ECO
@@ -295,7 +306,8 @@ synth-top: $(TOP_SYNTH_STAMPS)/synth.done
 # Yosys keeps the parameters of a black box on its instances, which the
 # timer cannot read, so they are dropped from the netlist for the checks.
 $(TOP_SYNTH_STAMPS)/synth.done: $(TOP_SYNTH_STAMPS)/synth.sha
-	$(TOP_SYNTH_ORFS) do-yosys-canonicalize do-yosys
+	@rm -f $(@:.done=.time)
+	$(STAGE_TIME) $(TOP_SYNTH_ORFS) do-yosys-canonicalize do-yosys
 	perl -0pe 's/vlsu_bank #\((?:[^()]|\([^()]*\))*\)/vlsu_bank/g' \
 	  $(TOP_SYNTH_RESULTS)/1_2_yosys.v > $(TOP_SYNTH_RESULTS)/synth.v
 	touch $@
@@ -412,7 +424,7 @@ signoff-checks: layouts
 	@mkdir -p $(CHECK_DIR)/logs
 	@printf '%s\n' $(SIGNOFF_CHECKS) | xargs -P $(SIGNOFF_CHECK_JOBS) -I{} sh -c '\
 	  start=$$(date +%s); \
-	  /usr/bin/time -f "signoff: {} peak memory %M KB" -o $(CHECK_DIR)/logs/{}.time \
+	  /usr/bin/time -f "signoff: {} peak memory %M KB, elapsed %e s" -o $(CHECK_DIR)/logs/{}.time \
 	    $(MAKE) --no-print-directory -j2 {} > $(CHECK_DIR)/logs/{}.log 2>&1; status=$$?; \
 	  cat $(CHECK_DIR)/logs/{}.time; \
 	  echo "signoff: {} took $$(( ($$(date +%s) - start) / 60 )) min, exit $$status"; \

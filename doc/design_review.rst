@@ -232,3 +232,13 @@ runs/index.rst.
        round.
      - runs/top_m6.rst, run ``m6c``: flat hold +5.1 ps at FF, setup +5.0 ps
        at SS
+   * - C9
+     - The tree builder left registers that lie away from every cluster of
+       their clock on an upper-level net beside the next level's buffers;
+       on run ``m6c`` two registers of ``u_addr_gen`` saw 93.3 ps of clock
+       slew at TT against 60 ps at the end of a 190 um net.
+     - ``flow/vlsu/clock_leaves.tcl`` gives each such register a leaf
+       buffer of its own in the tree step, and stops if one is left.
+     - runs/top_m6.rst, run ``m6d``: worst register clock-pin slew
+       41.9 ps at TT (OpenSTA with the final SPEF); sign-off in
+       runs/release_1_0.rst

@@ -67,6 +67,8 @@ stage does not give.
 49 top, m6b eco  routed    51,646 +7.1  0      +4.8 --       0    --              top_m6
 50 top, m6c      routed    51,646 -15   -24    -7.0 --       0    --              top_m6
 51 top, m6c eco  routed    51,646 +5.0  0      +3.7 --       0    --              top_m6
+52 top, m6d      routed    51,675 -16   -61    -11  --       0    --              top_m6
+53 top, m6d eco  routed    51,675 +5.4  0      +4.1 --       0    --              top_m6
 == ============= ========= ====== ===== ====== ==== ======== ==== =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -151,3 +153,9 @@ reorder's net renaming and leaf clock nets left as they were: the routed
 database and the ECO round (flow reports). Its global route repeated row
 47. Flat timing of row 51's database passes: setup +5.0 ps at SS, hold
 +5.1 ps at FF, insertion 541.5 ps, skew 85.5 ps.
+
+Rows 52 and 53 are the fourth run of runs/top_m6.rst, with a leaf buffer
+for every register that the tree builder left on an upper level: the
+routed database and the ECO round (flow reports). The worst register
+clock-pin slew at TT is 41.9 ps; 15 pins of one net stay over the slew
+limit (388.3 ps), so no sign-off or flat run was made on it.

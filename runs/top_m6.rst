@@ -372,17 +372,64 @@ compare-models     45 min  1.1 GB      PASS at SS, TT and FF for the
 The whole-die maps with the bumps drawn are ``runs/ir_die_m6c_vdd.png``
 and ``runs/ir_die_m6c_vss.png``.
 
-8. Open at this record
+8. Fourth run (``m6d``)
+=======================
+
+On ``m6c`` the tree builder had hung two registers of ``u_addr_gen``
+(``vector_error`` and ``vector_store``, placed away from every cluster of
+their gated clock) straight on the level-2 net
+``clknet_2_2_0_u_addr_gen/field_clk``, beside eight leaf buffers and one
+dummy load, and the net spans about 55 by 106 um. A third register,
+``u_arbiter/holding``, sat the same way on a level-2 net of the register
+tap. The tree step now gives each register that it finds on a net that
+also feeds a clock buffer a leaf buffer of the tree's own cell beside it
+(``flow/vlsu/clock_leaves.tcl``, first of the top's edits on the built
+tree), and stops if one is left. It found these three.
+
+The run started at the tree step in the main build folder, on
+``sq24_eco``, with the code of this record's commit less the route step's
+slew margin (30% here). The flow ran on eight cores, beside the
+partition's route.
+
+============ ======= =========== ===============================================
+Stage        Time    Peak memory Result
+============ ======= =========== ===============================================
+tree         4 min   2.0 GB      3 leaf buffers; 5,729 hold buffers
+global route 13 min  3.4 GB      5 extra congestion iterations, no overflow;
+                                 700 slew buffers in 463 nets, 96 hold
+                                 buffers
+routing      57 min  29.2 GB     0 violations (route stage 70 min in all)
+final        6 min   4.0 GB      setup -16.0 ps (TNS -60.7 ps), hold
+                                 -11.4 ps; 15 slew pins, up to 388.3 ps
+                                 (flow report)
+ECO round    7 min   4.0 GB      67 swaps: setup +5.4 ps, hold +4.1 ps; the
+                                 15 slew pins stay (flow report)
+============ ======= =========== ===============================================
+
+The clock slew was read in an OpenSTA session at TT with the final SPEF
+and ``6_final.sdc`` on the ECO round's database, over the 7,421 register
+clock pins that sign-off counts (clock gates aside). The worst is now
+41.9 ps (``u_broadcast/req_half[2]``), against 93.3 ps on ``m6c``. The
+clock pins of the clock gates in ``u_return``, which that item does not
+count, reach 73.4 ps on one leaf net of the small-gate tap.
+
+The 15 slew pins are the loads of one net, ``u_return/net26774``: a BUFx3
+that the placement's repair put about 30 um east of its 15 loads, which
+span 69 by 39 um. The placement estimate gives 234.0 ps at SS at the
+farthest load, the extraction 388.3 ps (wire capacitance 28.3 fF against
+38.3 fF), so the route step's repair, with its 30% margin on the global
+route's estimate, had judged the net within the limit. The ECO round made
+the driver one step faster and could do no more, since it changes no
+wire. The route step's margin is now 40% (``TOP_ROUTE_SLEW_MARGIN`` in
+``flow/vlsu/top.mk``). No sign-off run was made on this database, since
+its electrical check would fail on these pins.
+
+9. Open at this record
 ======================
 
-* Clock slew on two register clock pins of the top (93.3 ps at TT against
-  60 ps), section 6.
 * The hold buffers of the top (13.1%) miss the aim of a few percent; the
   port class follows from the beat registers' late clock (section 3).
-* ``make signoff`` has not been run whole. From the stage times above and
-  in runs/bank_straight.rst it would take about four and a half hours:
-  the partition's flow (about 125 min with its 66 min detailed route and
-  45 to 54 min ECO round), the top's (about 90 min: floorplan 3, placement
-  12, tree 4, route 47 to 55, final 6, ECO round 7, views), then the top's
-  sign-off (31 to 35 min) with the own checks beside it, of which the
-  models' comparison takes the longest (45 min).
+* The clock gates' clock pins of ``u_return`` reach 73.4 ps of slew at TT
+  on run ``m6d``; sign-off's clock-slew item does not count them.
+* ``make signoff`` from an empty build folder, with the changes of
+  section 8, is the next run (runs/release_1_0.rst).

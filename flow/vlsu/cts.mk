@@ -10,9 +10,10 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/lib/post_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
 export FLOW_LIB               = $(PROJECT_ROOT)/flow/lib
 
-# Feed stages set against the routed partition's tree, from its SS and FF
-# views
-export POST_CTS_EDIT_TCL     = $(TOP_FLOW)/clock_balance.tcl
+# A leaf buffer for each register that the tree builder left on an upper
+# level (flow/vlsu/clock_leaves.tcl), then the feed stages set against the
+# routed partition's tree, from its SS and FF views
+export POST_CTS_EDIT_TCL     = $(TOP_FLOW)/clock_leaves.tcl $(TOP_FLOW)/clock_balance.tcl
 export BANK_CLOCK_FILE       = $(BANK_CLOCK)
 export BANK_CLOCK_FILE_FAST  = $(BANK_CLOCK_FAST)
 

@@ -27,7 +27,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG)@Floorplan $(TOP_CONFIG)@Power_grid $(TOP_CO
                        $(TOP_FLOW_DIR)/floorplan.tcl $(TOP_FLOW_DIR)/pins.tcl $(TOP_FLOW_DIR)/pdn.tcl \
                        $(TOP_FLOW_DIR)/bumps.tcl flow/lib/scan_swap.tcl $(BANK_LEF) $(BANK_LIB) $(BANK_LIB_FAST)
 TOP_PLACE_INPUTS     = $(TOP_CONFIG)@Placement flow/lib/scan_stitch.tcl flow/lib/set_rc.tcl
-TOP_CTS_INPUTS       = $(TOP_FLOW_DIR)/cts.mk $(TOP_FLOW_DIR)/clock_trunk.tcl $(TOP_FLOW_DIR)/clock_balance.tcl \
+TOP_CTS_INPUTS       = $(TOP_FLOW_DIR)/cts.mk $(TOP_FLOW_DIR)/clock_trunk.tcl $(TOP_FLOW_DIR)/clock_leaves.tcl \
+                       $(TOP_FLOW_DIR)/clock_balance.tcl \
                        $(TOP_FLOW_DIR)/repeaters.tcl flow/lib/post_cts.tcl flow/lib/scan_order.tcl \
                        flow/lib/port_margin.tcl $(BANK_CLOCK) $(BANK_CLOCK_FAST)
 TOP_ROUTE_INPUTS     = $(TOP_CONFIG)@Routing $(TOP_FLOW_DIR)/route_layers.tcl \
@@ -44,12 +45,14 @@ route-top: $(TOP_STAMPS)/route.done
 final-top: $(TOP_STAMPS)/final.done
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_SYNTH_STAMPS)/synth.done $(TOP_STAMPS)/floorplan.sha
+	@rm -f $(@:.done=.time)
 	@test -f $(TOP_NETLIST) || { echo "floorplan-top: no netlist $(TOP_NETLIST)"; exit 1; }
-	$(TOP_FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	$(STAGE_TIME) $(TOP_FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
 	touch $@
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.sha
-	$(TOP_FLOW_ORFS) do-place
+	@rm -f $(@:.done=.time)
+	$(STAGE_TIME) $(TOP_FLOW_ORFS) do-place
 	touch $@
 
 report-top picture-top check-top-floorplan: $(TOP_STAMPS)/place.done
@@ -77,22 +80,26 @@ check-top-floorplan:
 # planned repeaters (flow/lib/post_cts.tcl), then routing and the final
 # database with its GDS, which holds the partitions' GDS
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.sha
-	$(TOP_FLOW_ORFS) do-cts
+	@rm -f $(@:.done=.time)
+	$(STAGE_TIME) $(TOP_FLOW_ORFS) do-cts
 	touch $@
 
-# The global route step's slew repair takes a margin of 30% of the limit.
-# Extraction read up to 47% more slew than that step's estimate: a BUFx5
-# net of 16 loads in u_return came out at 377.6 ps against the 320 ps
-# limit with the tree step's 20% (runs/top_m6.rst).
-TOP_ROUTE_SLEW_MARGIN = 30
+# The global route step's slew repair takes a margin of 40% of the limit.
+# Extraction reads far more slew than that step's estimate on the
+# crossbar's long nets in u_return: 377.6 ps against the 320 ps limit with
+# a margin of 20% (run m6), and 388.3 ps with 30% (run m6d) on a BUFx3 net
+# of 15 loads, whose placement estimate was 234.0 ps (runs/top_m6.rst).
+TOP_ROUTE_SLEW_MARGIN = 40
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.sha
-	$(TOP_FLOW_ORFS) SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) do-route
+	@rm -f $(@:.done=.time)
+	$(STAGE_TIME) $(TOP_FLOW_ORFS) SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN) do-route
 	touch $@
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sha
-	$(TOP_FLOW_ORFS) do-finish
-	$(TOP_FLOW_ORFS) do-gds
+	@rm -f $(@:.done=.time)
+	$(STAGE_TIME) $(TOP_FLOW_ORFS) do-finish
+	$(STAGE_TIME) $(TOP_FLOW_ORFS) do-gds
 	touch $@
 
 # One ECO round on the routed top, in a variant of its own that then takes
@@ -113,9 +120,10 @@ TOP_ECO_INPUTS   = $(TOP_FLOW_DIR)/eco_vt.tcl flow/lib/port_margin.tcl $(BANK_LI
 eco-top: $(TOP_STAMPS)/eco.done
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.sha
+	@rm -f $(@:.done=.time)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_PLACED)/6_final.odb $(TOP_PLACED)/6_final.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR)/eco_vt.tcl) \
+	$(STAGE_TIME) $(TOP_FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath $(TOP_FLOW_DIR)/eco_vt.tcl) \
 	  $(TOP_ECO_SETTINGS) ECO_SPEF=$(abspath $(TOP_PLACED))/6_final.spef RUN_LOG_NAME_STEM=6_eco
-	$(TOP_FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(STAGE_TIME) $(TOP_FLOW_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@

@@ -32,7 +32,12 @@ one: two register clock pins reach 93.3 ps of clock slew at TT against
 (pending row `vlsu:clocks`, runs/top_m6.rst section 6). Its verdict is
 SIGNOFF OPEN: 28 checks pass, including slack, electrical, LVS, DRC,
 equivalence, gate simulation, IR, power, mutants and the partition's
-level check, and clocks stands on the pending list.
+level check, and clocks stood on the pending list. The tree step now gives
+each register that the tree builder leaves on an upper level a leaf buffer
+of its own: on run `m6d` of runs/top_m6.rst the worst register clock-pin
+slew at TT is 41.9 ps (OpenSTA with the final SPEF). That run left one net
+of `u_return` at 388.3 ps against the 320 ps slew limit, which the route
+step's repair had judged within its 30% margin; the margin is now 40%.
 
 The run before it (`m6b`, commit `48e9957`) had shown a fault of the chain
 reorder: moving a `scan_out` port alone left its old net, which keeps two
@@ -210,8 +215,10 @@ The project needs these installed tools: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME` and its asap7 platform, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout and Python 3. `make model`
-also needs `rumur` (Debian package), and `make signoff` GNU `time`
-(`/usr/bin/time`, Debian package `time`) for the checks' peak memory.
+also needs `rumur` (Debian package), and the flow's stage recipes and
+`make signoff` GNU `time` (`/usr/bin/time`, Debian package `time`, which
+`.ci/run` installs when it is missing) for each stage's time and peak
+memory (`STAGE.time` beside each stamp, read by `scripts/stage_times.py`).
 
 ## Layout of the repository
 
