@@ -35,8 +35,10 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 STAGE_TIME = /usr/bin/time -a -o $(@:.done=.time) -f "%e s %M KB"
 
 # Placement, the tree and the router give results that depend on the thread
-# count, so every stage of the bank runs on eight.
-BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# count, so every stage of the bank runs on eight. The flow's steps of one
+# call run one after another (-j1): under make signoff's -j4 the top's
+# floorplan step read 1_synth.odb before the synthesis step had written it.
+BANK_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(abspath $(BANK_CONFIG)) WORK_HOME=$(abspath $(BANK_WORK)) \
             FLOW_VARIANT=$(BANK_VARIANT) SQ_DEPTH=$(SQ_DEPTH) NUM_CORES=8 \
             DONT_USE_CELLS="$(DONT_USE)"
@@ -294,7 +296,7 @@ TOP_SYNTH_WORK    = build/flow/vlsu
 TOP_SYNTH_RESULTS = $(TOP_SYNTH_WORK)/results/asap7/vlsu/early
 TOP_SYNTH_STAMPS  = $(TOP_SYNTH_WORK)/stamps
 TOP_RTL           = $(sort $(wildcard rtl/*.sv))
-TOP_SYNTH_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_SYNTH_ORFS    = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(abspath flow/vlsu/config.mk) WORK_HOME=$(abspath $(TOP_SYNTH_WORK)) \
                     FLOW_VARIANT=early NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
                     VERILOG_FILES="$(abspath $(TOP_RTL))" SDC_FILE=$(abspath constraints/vlsu_func.sdc) \

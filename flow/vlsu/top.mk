@@ -12,7 +12,7 @@ TOP_PLACE_WORK ?= build/flow/vlsu
 TOP_THREADS     = 12
 TOP_PLACED      = $(TOP_PLACE_WORK)/results/asap7/vlsu/base
 TOP_REPORT_DIR  = $(TOP_PLACE_WORK)/reports/asap7/vlsu/base/place
-TOP_FLOW_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW_ORFS   = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP_PLACE_WORK)) \
                   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(DONT_USE)" $(if $(TOP_NETLIST),SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)))
 
