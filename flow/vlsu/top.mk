@@ -57,6 +57,9 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.sha
 
 report-top picture-top check-top-floorplan: $(TOP_STAMPS)/place.done
 
+# The picture reads the DEF that report-top writes.
+picture-top: report-top
+
 # Timing with placement parasitics, then a global route of the placed
 # database for the congestion map
 report-top:
