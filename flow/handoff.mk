@@ -50,7 +50,8 @@ check-gds:
 # The check must pass the real layout and refuse three spoiled copies.
 check-gds-selftest:
 	$(call partition_places,selftest_places.json)
-	tests/gds/selftest.sh $(CHECK_GDS) $(HANDOFF_WORK)/selftest_places.json $(HANDOFF_WORK)/gds_selftest
+	set -o pipefail; tests/gds/selftest.sh $(CHECK_GDS) $(HANDOFF_WORK)/selftest_places.json \
+	  $(HANDOFF_WORK)/gds_selftest | tee $(HANDOFF_WORK)/gds_selftest.log
 
 # ----------------------------------------------------------------------------
 # Views
@@ -69,10 +70,12 @@ handoff-views:
 	  test -s $(BANK_VIEW_DIR)/$$file || { echo "handoff: $(BANK_VIEW_DIR)/$$file is missing"; exit 1; }; \
 	  cp $(BANK_VIEW_DIR)/$$file $(HANDOFF_STAGE)/ || exit 1; \
 	done
-	scripts/liberty_area.py --lef $(HANDOFF_STAGE)/vlsu.lef \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STAGE)/vlsu_$(corner).lib)
-	scripts/liberty_area.py --lef $(HANDOFF_STAGE)/vlsu_bank.lef \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STAGE)/vlsu_bank_$(corner).lib)
+	set -o pipefail; scripts/liberty_area.py --lef $(HANDOFF_STAGE)/vlsu.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STAGE)/vlsu_$(corner).lib) \
+	  | tee $(HANDOFF_WORK)/liberty_area_vlsu.log
+	set -o pipefail; scripts/liberty_area.py --lef $(HANDOFF_STAGE)/vlsu_bank.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STAGE)/vlsu_bank_$(corner).lib) \
+	  | tee $(HANDOFF_WORK)/liberty_area_vlsu_bank.log
 
 # ----------------------------------------------------------------------------
 # Constraints
