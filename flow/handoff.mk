@@ -110,3 +110,29 @@ handoff-manifest: handoff-check $(addprefix handoff-sdc-,$(HANDOFF_SDC_RUNS))
 handoff: handoff-manifest
 	mv $(HANDOFF_STAGE) $(HANDOFF_DIR)
 	@echo "handoff: $(HANDOFF_DIR) holds $$(($$(ls $(HANDOFF_DIR) | wc -l) - 1)) views and MANIFEST.txt"
+
+# ----------------------------------------------------------------------------
+# Figure tables
+# ----------------------------------------------------------------------------
+
+# The tables of the hand-off notes are read from the folder and from the logs
+# of make handoff and make check-gds-selftest. The run's name and the commit
+# cannot be read from them, so both must be given:
+#   make handoff-figures HANDOFF_RUN=m6c HANDOFF_COMMIT=77b57d7
+HANDOFF_RUN      ?=
+HANDOFF_COMMIT   ?=
+HANDOFF_BANK_RUN ?= $(BANK_ECO_VARIANT)
+HANDOFF_FIGURES  ?= doc/handoff_figures.rst
+
+.PHONY: handoff-figures handoff-figures-selftest
+
+handoff-figures:
+	@test -n "$(HANDOFF_RUN)" -a -n "$(HANDOFF_COMMIT)" || \
+	  { echo "handoff-figures: set HANDOFF_RUN and HANDOFF_COMMIT"; exit 1; }
+	scripts/handoff_figures.py --run $(HANDOFF_RUN) --bank-run $(HANDOFF_BANK_RUN) \
+	  --commit $(HANDOFF_COMMIT) --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
+	  --output $(HANDOFF_FIGURES)
+
+# A removed log and a spoiled manifest line must each be refused.
+handoff-figures-selftest:
+	tests/handoff_figures/selftest.sh $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_WORK)/figures_selftest
