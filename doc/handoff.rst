@@ -20,30 +20,20 @@ builds a view itself, so it can be pointed at the views of any later routed
 database. The folder is assembled in ``build/handoff.partial`` and moved
 into place only when every step has passed.
 
+The tables of figures are not typed in. ``make handoff-figures`` writes them
+from one hand-off folder and the logs beside it into a file of their own,
+which is included here, and every table names the run it was read from.
+
 2. Views
 ========
 
-The folder holds the files below. Corners are SS (0.63 V, 100 C), TT and
-FF, as the platform's libraries name them.
+Corners are SS (0.63 V, 100 C), TT and FF, as the platform's libraries
+name them. The netlists are read by the SDC writer, and the SPEF files at
+SS.
 
-========================= ================================================ ============================
-File                      Content                                          Check
-========================= ================================================ ============================
-``vlsu.gds``              top layout, partitions and standard cells        ``check_gds.py`` (section 5)
-``vlsu.lef``              top abstract, 554.796 um by 252.18 um            size read for the Liberty area
-``vlsu_bank.lef``         partition abstract, 113.401 um by 95.217 um      size read for the Liberty area
-``vlsu_ss.lib`` and so on top timing model at SS, TT and FF                one area line, set to outline
-``vlsu_bank_ss.lib`` ...  partition timing model at SS, TT and FF          one area line, set to outline
-``vlsu.v``                routed top netlist, partitions as instances      read by the SDC writer
-``vlsu_bank.v``           routed partition netlist                         read by the SDC writer
-``vlsu_ss.spef`` ...      top parasitics, one file per corner              read by the SDC writer (SS)
-``vlsu_bank_ss.spef`` ... partition parasitics, one file per corner        read by the SDC writer (SS)
-``vlsu_func.sdc``         top constraints, functional mode                 clocks and periods
-``vlsu_shift.sdc``        top constraints, scan shift mode                 clocks and periods
-``vlsu_bank_func.sdc``    partition constraints, functional mode           clocks and periods
-``vlsu_bank_shift.sdc``   partition constraints, scan shift mode           clocks and periods
-``MANIFEST.txt``          size in bytes and SHA-256 of every other file    written last
-========================= ================================================ ============================
+.. include:: handoff_figures.rst
+   :start-after: .. part: files
+   :end-before: .. part: liberty
 
 The kit's extraction rules hold a single model, so the three SPEF files of
 a level carry the same RC. They differ at most in their ``*DATE`` line.
@@ -62,19 +52,27 @@ The targets and the variables they read are listed below. The view folders
 and the database default to those of ``flow/vlsu/views.mk`` and
 ``flow/vlsu_bank/views.mk``.
 
-====================== ======================================================
-Target or variable     Use
-====================== ======================================================
-``handoff``            collect, set areas, write SDCs, check GDS, manifest
-``check-gds``          read-back check of ``CHECK_GDS`` against ``CHECK_GDS_DB``
-``check-gds-selftest`` the same check on the real GDS and three spoiled copies
-``TOP_VIEW_DIR``       top views (``top-handoff``)
-``BANK_VIEW_DIR``      partition views (``bank-handoff``)
-``TOP_VIEW_RESULTS``   folder of the routed top database, ``6_final.odb``
-``CHECK_GDS``          GDS for ``check-gds``, default ``TOP_VIEW_DIR/vlsu.gds``
-``HANDOFF_DIR``        hand-off folder, default ``build/handoff``
-``HANDOFF_WORK``       logs and placement files, default ``build/handoff_work``
-====================== ======================================================
+============================ ========================================================
+Target or variable           Use
+============================ ========================================================
+``handoff``                  collect, set areas, write SDCs, check GDS, manifest
+``check-gds``                read-back check of ``CHECK_GDS`` against ``CHECK_GDS_DB``
+``check-gds-selftest``       the same check on the real GDS and three spoiled copies
+``handoff-figures``          figure tables of these notes, ``doc/handoff_figures.rst``
+``handoff-figures-selftest`` the figure tables on good and spoiled folders
+``TOP_VIEW_DIR``             top views (``top-handoff``)
+``BANK_VIEW_DIR``            partition views (``bank-handoff``)
+``TOP_VIEW_RESULTS``         folder of the routed top database, ``6_final.odb``
+``TOP_VIEW_DB``              routed top database, default in ``TOP_VIEW_RESULTS``
+``CHECK_GDS``                GDS for ``check-gds``, default ``TOP_VIEW_DIR/vlsu.gds``
+``CHECK_GDS_DB``             database for ``check-gds``, default ``TOP_VIEW_DB``
+``HANDOFF_DIR``              hand-off folder, default ``build/handoff``
+``HANDOFF_WORK``             logs and placement files, default ``build/handoff_work``
+``HANDOFF_RUN``              name of the top's run, for the figure tables
+``HANDOFF_BANK_RUN``         name of the partition's run, default its ECO variant
+``HANDOFF_COMMIT``           commit that built the run
+``HANDOFF_FIGURES``          output, default ``doc/handoff_figures.rst``
+============================ ========================================================
 
 4. Liberty area
 ===============
@@ -86,21 +84,16 @@ height of the ``SIZE`` statement of the block's LEF. The script fails
 unless the LEF holds exactly one macro with one size and the Liberty file
 holds exactly one cell of that name with exactly one ``area`` line.
 
-The table gives the area before and after, from ``make handoff`` on the
-views of the top's ``hold_eco`` database and the partition's ``sq24_eco2``
-database.
+``top-views`` and ``bank-views`` run the script on every Liberty view they
+write, so the views normally arrive with the outline area already set.
+``make handoff`` runs it again on its own copies, which then report the
+area as unchanged. This keeps the folder right for views that were written
+elsewhere. Both passes are kept in ``HANDOFF_WORK``
+(``liberty_area_vlsu.log`` and ``liberty_area_vlsu_bank.log``).
 
-============== ==================== ============================ ==================
-Cell           Liberty before (um2) LEF outline (um)             Liberty after (um2)
-============== ==================== ============================ ==================
-``vlsu``       53,640.848           554.796 by 252.18            139,908.45528
-``vlsu_bank``  5,788.625            113.401 by 95.217            10,797.703017
-============== ==================== ============================ ==================
-
-The area is set in the hand-off copies. The partition's own view folder
-keeps the model's area, because the top's ECO stages from ``final_eco`` on
-hash the partition's SS and FF views into their stamps, and a changed view
-would run all of them again.
+.. include:: handoff_figures.rst
+   :start-after: .. part: liberty
+   :end-before: .. part: sdc
 
 5. Constraints
 ==============
@@ -121,26 +114,23 @@ The written files need neither the helper nor an environment variable.
 Every port budget names the register nearest the mean clock arrival at SS
 as its reference pin, and the functional mode sets ``scan_en`` and
 ``test_mode`` to 0. The top's files time the partitions through
-``vlsu_bank_ss.lib``, as the top's sign-off does. The table gives the
-figures of the test run.
+``vlsu_bank_ss.lib``, as the top's sign-off does. Inputs and outputs count
+``set_input_delay`` and ``set_output_delay`` lines, one for each port and
+each of ``-min`` and ``-max``. The figures are those that the SDC writer
+logs in ``HANDOFF_WORK`` (``sdc_vlsu-func.log`` and so on).
 
-======================= ============ ======== ========= ============== =============
-File                    Clocks (ps)  Inputs   Outputs   Case analysis  Max delays
-======================= ============ ======== ========= ============== =============
-``vlsu_func.sdc``       1250, 10000  1,480    1,210     2              4
-``vlsu_shift.sdc``      10000, 10000 1,480    1,210     0              5
-``vlsu_bank_func.sdc``  1250         1,256    152       2              0
-``vlsu_bank_shift.sdc`` 10000        1,256    152       0              0
-======================= ============ ======== ========= ============== =============
+.. include:: handoff_figures.rst
+   :start-after: .. part: sdc
+   :end-before: .. part: gds
 
-Inputs and outputs count ``set_input_delay`` and ``set_output_delay``
-lines, one for each port and each of ``-min`` and ``-max``. In an OpenSTA
-session of their own, with the SS libraries and the netlist but without the
-helper or ``SIGNOFF_MODE``, ``vlsu_bank_func.sdc`` and ``vlsu_shift.sdc``
-were read without an error. ``check_setup -verbose`` then listed the same
-two reset inputs without an input delay (``rst_n`` and ``presetn``, which
-have a maximum delay instead) as it does for the project's
-``vlsu_shift.sdc``. The other two files were not read back.
+The four files of run ``m6c`` were each read back in an OpenSTA session of
+their own, with the SS libraries and the hand-off netlist but without the
+helper or ``SIGNOFF_MODE``, and none gave an error or a warning.
+``check_setup -verbose`` then listed nothing for the partition. For the
+top it listed ``rst_n`` and ``presetn`` without an input delay, because
+they carry a maximum delay instead, and the D pins of the first stage of
+the two reset synchronizers (``u_reset/u_core_sync`` and
+``u_reset/u_apb_sync``) as unconstrained endpoints.
 
 6. GDS read-back check
 ======================
@@ -161,64 +151,52 @@ miss or on an input that cannot be read:
   (``asap7.lyp``) or the LEF/DEF layer map of ``asap7.lyt``, and M1 to M9
   and V0 to V8 all carry shapes.
 
-The check passed the ``vlsu.gds`` of ``hold_eco`` with 15 checks, as the
-next table shows in part.
+``make handoff`` runs the check on its own copy of ``vlsu.gds`` and keeps
+the output in ``HANDOFF_WORK/handoff_check_gds.log``.
 
-=================== ==============================================================
-Check               Figure
-=================== ==============================================================
-top cell            ``vlsu`` alone, extent equal to the die, 554.796 um by 252.18 um
-partition cell      279,660 own shapes on 11 layers
-placements          8, south row R0 at y 2.793 um, north row MX at y 154.170 um,
-                    x 81.744, 199.44, 317.184 and 434.88 um in both rows
-macros              4 in ``vlsu_bank``, 32 under ``vlsu``, empty cell
-layers              48 with shapes, none outside the platform's map
-stack               M1 to M9 and V0 to V8, all 18 with shapes
-=================== ==============================================================
+.. include:: handoff_figures.rst
+   :start-after: .. part: gds
+   :end-before: .. part: gds-selftest
 
 ``make check-gds-selftest`` runs the check on the real GDS and on three
 copies that ``scripts/spoil_gds.py`` spoils. Each copy must fail with its
-own finding. The results on ``hold_eco`` are listed below.
+own finding (``partition cell``, ``partition instances`` and the place of
+``g_bank[4].u_bank``). The self-test is not part of ``make handoff`` and
+must be run beside it with the same ``HANDOFF_WORK``, which keeps its
+findings in ``gds_selftest.log``.
 
-============ ========================================= ==========================================
-Copy         Fault                                     Findings
-============ ========================================= ==========================================
-real         none                                      15 passed, 0 failed
-``empty``    ``vlsu_bank`` emptied, placements kept    partition cell (0 shapes), macros (no cell)
-``unplaced`` the eight placements removed              top cell, partition instances, 8 places,
-                                                       macros
-``mirrored`` ``g_bank[4]`` placed R0 over its own area ``g_bank[4]`` place, one GDS placement
-                                                       without a database place
-============ ========================================= ==========================================
+.. include:: handoff_figures.rst
+   :start-after: .. part: gds-selftest
+   :end-before: .. part: manifest
 
-7. Test run
-===========
+7. Manifest and figure tables
+=============================
 
-``make handoff`` was run with ``-j4`` on the views of the top's
-``hold_eco`` database and the partition's ``sq24_eco2`` database, with
-``TOP_VIEW_DIR``, ``BANK_VIEW_DIR`` and ``TOP_VIEW_RESULTS`` set to copies
-of those folders, and ``flow/handoff.mk`` given to make beside the
-Makefile. It took 40 s. The manifest it wrote is summarized below.
+``scripts/manifest.py`` writes ``MANIFEST.txt`` last, with the size in
+bytes and the SHA-256 of every other file of the folder. The folder
+depends only on the views and the database, and two runs of ``make
+handoff`` on the views of run ``m6c`` wrote identical manifests.
 
-==================================== ===== ===============
-Files                                Count Bytes
-==================================== ===== ===============
-GDS                                  1     152,309,490
-LEF                                  2     352,283
-Liberty                              6     4,514,936
-netlists                             2     12,069,498
-SPEF                                 6     506,781,717
-SDC                                  4     1,893,133
-all, without ``MANIFEST.txt``        21    677,921,057
-==================================== ===== ===============
+.. include:: handoff_figures.rst
+   :start-after: .. part: manifest
+   :end-before: .. part: end
 
-The SHA-256 of ``vlsu.gds`` was
-``4799be32e7c6e1bf100f8c92e3c75e5f5d50a182ececec790d1c4c118d586b2d``, the
-same as that of the ``hold_eco`` database's ``6_final.gds``. Two runs gave
-the same SHA-256 for every file.
+The figure tables of these notes are written from a hand-off folder by the
+following commands, with the top's run name and the commit that built it::
 
-The run did not check the content of the netlists and parasitics beyond
-reading them into the timer at SS, nor the LEF beyond its size. The
+   make handoff check-gds-selftest
+   make handoff-figures HANDOFF_RUN=NAME HANDOFF_COMMIT=HASH
+
+``make handoff-figures`` reads the folder and the logs in ``HANDOFF_WORK``,
+checks every size and SHA-256 of the manifest against the files, and
+holds the LEF outlines and Liberty areas of the folder to the logs. It
+fails, and leaves the file as it was, on a missing file, a missing figure
+or a line that it cannot read. ``make handoff-figures-selftest`` runs it on
+the folder, then on a copy without the partition's Liberty area log and on
+a copy with a spoiled manifest line, and expects a pass and two failures.
+
+The folder is not checked for the content of the netlists and parasitics
+beyond reading them into the timer at SS, nor the LEF beyond its size. The
 partitions' GDS and their macro layout are not separate files of the
 folder, because the top GDS contains the first and the platform has no
 second.
