@@ -394,8 +394,17 @@ test:
 
 SIGNOFF_BANK_THREADS ?= 3
 SIGNOFF_TOP_THREADS  ?= 10
-SIGNOFF_CHECKS = flat-timing check-area check-vt hold-buffers ir ir-die own-checks bist-netlist \
+SIGNOFF_CHECKS = flat-timing check-area check-vt hold-buffers ir-checks own-checks bist-netlist \
                  scan-shift-routed reset-x compare-models
+
+# The instance and the whole-die IR analyses share the workload activity of
+# bank 0 (build/ir/activity), so they run one after the other: side by side
+# in make signoff at 869c215 both compiled the bank's trace bench into that
+# folder at once, and the whole-die run failed on the other's files.
+.PHONY: ir-checks
+ir-checks:
+	$(MAKE) --no-print-directory ir
+	$(MAKE) --no-print-directory ir-die
 
 layouts-bank:
 	$(MAKE) --no-print-directory eco-bank
