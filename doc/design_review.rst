@@ -240,5 +240,27 @@ runs/index.rst.
      - ``flow/vlsu/clock_leaves.tcl`` gives each such register a leaf
        buffer of its own in the tree step, and stops if one is left.
      - runs/top_m6.rst, run ``m6d``: worst register clock-pin slew
-       41.9 ps at TT (OpenSTA with the final SPEF); sign-off in
-       runs/release_1_0.rst
+       41.9 ps at TT (OpenSTA with the final SPEF); runs/release_1_0.rst:
+       the top's clocks check passes, 32.8 ps
+   * - C10
+     - ``make signoff`` had never run whole. Under its ``-j4`` the flow's
+       own make took parallel job slots, so the top's floorplan step read
+       the synthesis database before it was written; the placement
+       picture read a DEF still being written; and the instance and
+       whole-die IR checks compiled one trace bench into one folder at the
+       same time.
+     - Every flow call runs its steps in order (``-j1``),
+       ``picture-top`` waits for ``report-top``, and the two IR checks run
+       one after the other (``ir-checks``).
+     - runs/release_1_0.rst: the release run, from an empty build folder
+   * - C11
+     - The release run's partition misses setup by 6.6 ps on one input path
+       through a hold buffer that its ECO round's hold repair added after
+       the setup repair; the top misses the slew limit on three
+       ``u_return`` nets whose drivers the placement's repair left at one
+       end of 66 to 119 um of net.
+     - Open. A setup margin for the ECO round's hold repair is on trial;
+       the top's nets need repeaters by wire length or their buffers
+       moved toward their loads before routing.
+     - runs/release_1_0.rst, pending rows ``vlsu_bank:slack`` and
+       ``vlsu:electrical``

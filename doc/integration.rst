@@ -417,45 +417,45 @@ The views leave out the following, which integration must allow for:
 9. Misses that stand
 ====================
 
-The figures in these notes are those of run ``m6c`` of the top and run
-``sq24_eco`` of the partition for now. The release run replaces them when
-``make integration-figures`` is run on its build. The design is not signed
-off, and no single ``make signoff`` run from a clean checkout has been
-made.
+The figures in these notes are those of release 1.0, built by one ``make
+signoff`` from an empty build folder at commit ``869c215``. The design is
+not signed off. The sign-off verdicts are given below.
 
 .. include:: integration_figures.rst
    :start-after: .. part: verdicts
    :end-before: .. part: outline
 
 The rows of the pending lists (``signoff/pending``) are given below. The
-first is the sign-off item above. The others are the project's own rows,
-from runs of the testbench, and rates are vectors per 1,000 cycles.
+first two are the sign-off items that miss. The others are the project's
+own rows, from runs of the testbench, and rates are vectors per 1,000
+cycles.
 
-================ ====== ======== ========================== ==================================
-Pending row      Target Measured Run                        Miss
-================ ====== ======== ========================== ==================================
-``vlsu:clocks``  above  above    top sign-off               clock slew at TT on two register
-                                                            clock pins of a tree-builder net
-``sq_one_macro`` 1000   500      ``sq_full`` run of the     unit-stride rate of partial-word
-                                 testbench                  stores whose words in every bank
-                                                            fall on one macro
-``sq8_stores``   1000   982      ``tests/run_sq8.sh``,      unit-stride rate at ``SQ_DEPTH``
-                                 seed 21                    8, random-word partial stores
-``sq8_sq_full``  1000   994      ``tests/run_sq8.sh``,      the same stream in the store-queue
-                                 seed 23                    full run at ``SQ_DEPTH`` 8
-================ ====== ======== ========================== ==================================
+==================== ======== ======== ====================== ==================================
+Pending row          Target   Measured Run                    Miss
+==================== ======== ======== ====================== ==================================
+``vlsu_bank:slack``  0 ps     -6.6 ps  partition sign-off     setup at SS on ``req_valid`` into
+                                                              a clock-gate enable
+``vlsu:electrical``  320 ps   351.9 ps top sign-off           slew at SS on 25 loads of three
+                                                              nets in ``u_return``
+``sq_one_macro``     1000     500      ``sq_full`` run of the unit-stride rate of partial-word
+                                       testbench              stores whose words in every bank
+                                                              fall on one macro
+``sq8_stores``       1000     982      ``tests/run_sq8.sh``,  unit-stride rate at ``SQ_DEPTH``
+                                       seed 21                8, random-word partial stores
+``sq8_sq_full``      1000     994      ``tests/run_sq8.sh``,  the same stream in the store-queue
+                                       seed 23                full run at ``SQ_DEPTH`` 8
+==================== ======== ======== ====================== ==================================
 
-The clock slew miss lies on a net of the top's tree that feeds two
-registers besides eight leaf buffers, and its fix belongs in the tree
-step. The rate on one macro is a limit of the macros, which have no write
-mask, so each such word needs a read and a write of the same macro.
-Integration sees it only for that access pattern. The ``SQ_DEPTH`` 8
-misses do not apply to the delivered design, which is built at
-``SQ_DEPTH`` 24 and gives 1000.
-
-A rebuild of the partition from an empty folder has repeated its placement
-and clock tree but not its route, so the partition that ``make signoff``
-builds will need its own sign-off.
+The setup miss runs through a hold buffer that the partition's ECO round
+added on ``req_valid`` after its setup repair. The slew miss lies on three
+nets whose drivers the placement's repair left at one end of their loads,
+and the ECO round, which changes no wire, could not split them. The row
+``vlsu:electrical`` was added after the release run, whose top verdict is
+therefore FAIL rather than OPEN. The rate on one macro is a limit of the
+macros, which have no write mask, so each such word needs a read and a
+write of the same macro. Integration sees it only for that access pattern.
+The ``SQ_DEPTH`` 8 misses do not apply to the delivered design, which is
+built at ``SQ_DEPTH`` 24 and gives 1000.
 
 10. Rebuilding the views
 ========================

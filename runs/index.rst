@@ -69,6 +69,10 @@ stage does not give.
 51 top, m6c eco  routed    51,646 +5.0  0      +3.7 --       0    --              top_m6
 52 top, m6d      routed    51,675 -16   -61    -11  --       0    --              top_m6
 53 top, m6d eco  routed    51,675 +5.4  0      +4.1 --       0    --              top_m6
+54 bank, release routed    18,746 -31   -451   +5.4 --       0    2,822 / 10,453  release_1_0
+55 bank, rel eco routed    18,769 +3.2  0      +3.3 --       0    2,824 / 10,453  release_1_0
+56 top, release  routed    52,643 -18   -20    -11  0        0    7,165 / 143,581 release_1_0
+57 top, rel eco  routed    52,643 +9.4  0      +4.7 --       0    7,165 / 143,581 release_1_0
 == ============= ========= ====== ===== ====== ==== ======== ==== =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -159,3 +163,10 @@ for every register that the tree builder left on an upper level: the
 routed database and the ECO round (flow reports). The worst register
 clock-pin slew at TT is 41.9 ps; 15 pins of one net stay over the slew
 limit (388.3 ps), so no sign-off or flat run was made on it.
+
+Rows 54 to 57 are the release run of runs/release_1_0.rst, made by
+make signoff from an empty build folder: each level's routed database
+and its ECO round (flow reports). Row 56's overflow is that of its global
+route step. The partition's sign-off reads setup -6.6 ps at SS on one
+endpoint and the top's 25 slew pins over the limit in ``u_return``; flat
+timing over both levels passes (setup +5.8 ps, hold +4.3 ps).

@@ -221,6 +221,13 @@ global route step's repair is the first difference seen). The partition
 that the next ``make signoff`` builds is therefore a new one, and its
 sign-off is open until that run.
 
+The release run later showed the cause to lie in the main build, not in
+the flow (runs/release_1_0.rst, section 5): its partition matches this
+rebuild byte for byte, and its global route step's database matches the
+main build's ``sq24``, whose route log ends in a stopped run. The main
+build's routed ``sq24``, and with it ``sq24_eco``, came from an older
+route in that folder.
+
 5. Sign-off of the second run
 =============================
 

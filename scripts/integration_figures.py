@@ -1061,9 +1061,13 @@ def slack_section(context):
     for report, run in ((top, a.run), (bank, a.bank_run)):
         for corner in CORNERS:
             slew_status, (over, pin, slew, slew_limit) = report.item(
-                "electrical", f"slew/func/{TAGS[corner]}", rf"(\d+) pins over; worst (\S+) ({NUMBER}) ns \(at most ({NUMBER})\)")
+                "electrical", f"slew/func/{TAGS[corner]}",
+                rf"(\d+) pins over; worst (\S+) ({NUMBER}) ns \(at most ({NUMBER})\)"
+                rf"(?:, \S+ {NUMBER} ns \(at most {NUMBER}\))*")
             cap_status, (cap_over, cap_pin, cap, cap_limit) = report.item(
-                "electrical", f"capacitance/func/{TAGS[corner]}", rf"(\d+) pins over; worst (\S+) ({NUMBER}) fF \(at most ({NUMBER})\)")
+                "electrical", f"capacitance/func/{TAGS[corner]}",
+                rf"(\d+) pins over; worst (\S+) ({NUMBER}) fF \(at most ({NUMBER})\)"
+                rf"(?:, \S+ {NUMBER} fF \(at most {NUMBER}\))*")
             rows.append([literal(report.level), TAGS[corner], fixed(float(slew) * 1000, 1),
                          fixed(float(slew_limit) * 1000, 0), slew_status, fixed(float(cap), 2),
                          fixed(float(cap_limit), 2), cap_status])

@@ -8,107 +8,91 @@ identical `vlsu_bank` partitions around a spine, and a top level `vlsu`
 that holds the ports, address generation, conflict arbiter, return
 crossbar and APB-started March C- BIST.
 
-![Routed top level with its eight partitions](runs/top_m6c_route.png)
+![Routed top level with its eight partitions](runs/release_top_route.png)
 
-The picture is the top level of the straight flow, routed, after its ECO
-round (run `m6c` of runs/top_m6.rst). The routed bank partition is shown
-in `runs/bank_route.png`.
+The picture is the routed top level of release 1.0 with its eight
+partitions (runs/release_1_0.rst).
 
-The design is **not signed off**. Each level runs synthesis, floorplan,
-placement, clock tree, routing and one scripted ECO round, with no
-instance named by hand (runs/bank_straight.rst, runs/top_m6.rst). The
-bank partition, rebuilt this way at commit `974bfab`, is routed at 53.87%
-utilization in a die of 11,358 um2 and gives SIGNOFF PASS (below).
+## Status
 
-The top level, routed again with its clock trunk, root and branches on M6
-and M7 as the plan has them, its port budgets in the flow measured against
-the mean clock arrival of all registers of both levels, and an ECO round
-of threshold-voltage swaps that changes no wire (run `m6c`, code of commit
-`9e858a7`), passes every flat check over both levels: setup +5.0 ps, hold
-+5.1 ps, clock insertion 541.5 ps and skew 85.5 ps. Its sign-off
-(`signoff run signoff/vlsu.toml -j 10 --record`) passes every check but
-one: two register clock pins reach 93.3 ps of clock slew at TT against
-60 ps, on a tree-builder net that feeds them besides eight leaf buffers
-(pending row `vlsu:clocks`, runs/top_m6.rst section 6). Its verdict is
-SIGNOFF OPEN: 28 checks pass, including slack, electrical, LVS, DRC,
-equivalence, gate simulation, IR, power, mutants and the partition's
-level check, and clocks stood on the pending list. The tree step now gives
-each register that the tree builder leaves on an upper level a leaf buffer
-of its own: on run `m6d` of runs/top_m6.rst the worst register clock-pin
-slew at TT is 41.9 ps (OpenSTA with the final SPEF). That run left one net
-of `u_return` at 388.3 ps against the 320 ps slew limit, which the route
-step's repair had judged within its 30% margin; the margin is now 40%.
+Release 1.0 was built by one `make signoff` from an empty build folder at
+commit `869c215` (runs/release_1_0.rst, which lists each stage's time and
+peak memory, the verdicts, the own checks and the hand-off manifest). Both
+levels run synthesis, floorplan, placement, clock tree, routing and one
+scripted ECO round, with no instance named by hand.
 
-The run before it (`m6b`, commit `48e9957`) had shown a fault of the chain
-reorder: moving a `scan_out` port alone left its old net, which keeps two
-functional loads, with the port's name, and the netlist written from the
-routed top printed both nets by that name, so that equivalence, gate
-simulation and power failed on `load_data[124]`. `flow/lib/scan_order.tcl`
-now renames the old net and stops on any net that carries a port's name
-without the port; on `m6c` those checks pass.
+**The design is not signed off.** Neither level gives SIGNOFF PASS:
 
-On `m6c` the top's views were rebuilt and the own checks pass: the
-whole-die IR drop at 1.25 times peak is 6.38 mV (VDD) and 6.94 mV (VSS),
-the netlist replay of the workload matches the RTL, the BIST runs and all
-48 scan chains pass on the routed netlists, and the timing models of both
-levels agree with flat timing within the listed causes. The single `make signoff` run
-from a clean checkout is open. A rebuild of the partition from an
-empty folder repeated its placement and tree byte for byte but not its
-route step (47 more hold buffers), for a cause not yet found
-(runs/top_m6.rst), so the partition that `make signoff` builds will need
-its own sign-off.
+* `vlsu_bank`: SIGNOFF OPEN, 26 checks pass. Setup misses by 6.6 ps at SS
+  on one endpoint (`req_valid` into a clock-gate enable), through a hold
+  buffer that the ECO round's hold repair added after its setup repair
+  (pending row `vlsu_bank:slack`). `signoff run --release` fails on the
+  same item.
+* `vlsu`: SIGNOFF FAIL, 26 checks pass. Electrical fails on slew: 25
+  pins at SS (worst 351.9 ps against 320 ps) on the loads of three nets in
+  `u_return`, whose drivers the placement's repair put at one end of 66 to
+  119 um of net. The route step's repair had judged them within its 40%
+  margin on the global route's estimate, and the ECO round changes no
+  wire. The row `vlsu:electrical` now lists it. Levels is open because
+  the partition is. `signoff run --release` fails on the same items.
 
-The first routed top of the straight flow (`base` at `aa4a8c4`,
-runs/top_straight.rst) had lost the function of two outputs: the chain
-reorder had moved a buffer that served both a flip-flop's functional load
-(`load_data[102]`) and a scan-out port. The netlist replay of `make ir-die`
-found it before that top reached sign-off, and the port now moves alone;
-the naming fault above was left by that fix.
+What is closed: setup and hold at both corners of both modes in the top's
+sign-off (+9.4 ps, +4.3 ps) and in flat timing over both levels (+5.8 ps,
++4.3 ps); clock insertion (559.2 ps) and skew (86.4 ps) within their
+limits; register clock-pin slew (32.8 ps against 60 ps, with a leaf
+buffer for every register that the tree builder left on an upper level);
+equivalence, RTL and gate simulation, LVS, DRC, routing, power and IR at
+both levels; both die-area goals and the partition's 54% utilization; the
+whole-die and eight-instance IR drop at 1.25 times peak; scan shift through
+all 48 chains and BIST on the routed netlists; the four-state reset
+simulation; the models' comparison with flat timing.
+
+What is open: the two misses above, the store-rate misses listed below
+and in `signoff/pending`, and the top's hold-buffer share (12.8%, against an aim of a few percent; the
+port class follows from the beat registers' late clock, runs/top_m6.rst).
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measurement, with the run and the commit it came from. Rows marked
-*previous* come from the previous partition and top (`sq24_eco2`,
-`hold_eco`), which the rebuild replaces.
+The table gives each target of the specification against the figure of
+the release run at `869c215`, unless the row names another run.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| unit-stride rate | 1000 per kcycle | 1000 | bank sign-off bench, `974bfab` |
+| unit-stride rate | 1000 per kcycle | 1000 | sign-off bench, both levels |
 | gather excess cycles | 0 | 0 | same |
 | load latency | at most 8 cycles | 7 | same |
-| unit-stride rate, partial-word stores all on one macro of each bank | 1000 | 500 (listed miss) | `sq_full` run of the bench |
-| unit-stride rate at `SQ_DEPTH` 8, consecutive partial stores | 1000 | 1000 | `tests/run_sq8.sh`, `ef5bbfe` |
+| unit-stride rate, partial-word stores all on one macro of each bank | 1000 | 500 (listed miss `sq_one_macro`) | `sq_full` run of the bench |
 | unit-stride rate at `SQ_DEPTH` 8, random-word partial stores | 1000 | 982 and 994 (listed misses) | `tests/run_sq8.sh`, `81e0e09` |
-| RTL line and branch coverage, top | 90% | 99.6%, 99.5% | `signoff --only bench,coverage,mutants`, `e96c092` |
-| mutants caught, top, all and control | 85%, 70% | 93.3%, 90.0% | same |
-| RTL coverage and mutants, bank | 90%; 85%, 70% | 100%, 100%; 96.7%, 95.0% | bank sign-off, `974bfab` |
-| bank cells at first synthesis | nearest 20,000 | 15,966 at `SQ_DEPTH` 24 | runs/bank_sq_depth.rst |
-| top cells at first synthesis (own logic) | 19,000 planned | 32,810 (return crossbar 15,834) | `make synth-top` |
-| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/vlsu_bank.toml -j 4 --record` on `sq24_eco` (built at `974bfab`), run at `6c59b4e`; again at `9e858a7` (`-j 3`, 39 min, 28 passed, same figures) |
-| bank setup and hold, sign-off | 0 | setup +9.6 ps, hold +5.8 ps | same |
-| bank IR drop (own share) | 0.6% | 0.347% VDD, 0.359% VSS | same |
-| bank power, workload at TT | | 14.3 mW | same |
-| bank die area | at most 11,550 um2 | 11,358 um2 | same |
-| bank utilization, routed | 54% within one point | 53.87% | `scripts/check_area.py` on `sq24_eco`, `974bfab` |
-| bank hold buffers | a few percent | 923 (5.3% of 17,355 cells): 754 port, 151 scan, 18 functional | `scripts/hold_buffers.py` on `sq24_eco` |
-| bank SLVT share | at most 28% | 15.0% | `scripts/check_vt.py` on `sq24_eco` |
-| bank scan shift | every chain | 4 of 4 on the routed netlist | `tests/scan_shift/run.sh` on `sq24` before its ECO round |
-| top die area, outline, channels | at most 147,000 um2; 2.2:1; at most 12 um | 145,353 um2 (565.488 x 257.04 um); 2.2000:1; 2.7 to 6.48 um | `make place-top` on the new partition, `aa4a8c4` |
-| top global route | no overflow | 0, setup +21.0 ps, hold +10.0 ps after repair | `make route-top`, runs `m6b` and `m6c` (same result), runs/top_m6.rst |
-| top routed, before its ECO round | 0 | 0 router violations; setup -15.0 ps, hold -7.0 ps, 0 slew pins (flow report) | `make route-top final-top`, run `m6c` (code of `9e858a7`), runs/top_m6.rst |
-| top after its ECO round | 0 | 25 threshold-voltage swaps: setup +5.0 ps, hold +3.7 ps, 0 slew pins (flow report, port budgets against the whole design's mean) | `make eco-top`, same |
-| flat timing, both levels, new partition | 0 | setup +5.0 ps SS, hold +5.1 ps FF, func and shift | `make flat-timing` on the top's `eco` of `m6c` with `sq24_eco` |
-| clock insertion and skew, flat, new partition | 595 ps; 100 ps | 541.5 ps SS, 383.6 ps FF; 85.5 ps SS, 80.9 ps FF | same |
-| SLVT share, both levels | at most 28% | 16.0% of 185,702 cells | `scripts/check_vt.py` on the top's `eco` of `m6c` and `sq24_eco` |
-| top hold buffers | a few percent | 6,131 (13.1% of 46,862 cells): 2,914 port, 626 scan, 0 macro, 2,591 functional (miss; port registers clocked about 55 ps after the whole design's mean at FF, runs/top_m6.rst) | `scripts/hold_buffers.py` on the top's `eco` of `m6c` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `m6c`: 28 passed, setup +5.02 ps, hold +5.09 ps, power 135.2 mW; open: clocks (93.3 ps clock slew at TT on 2 of 7,421 pins, pending row). Previous: SIGNOFF PASS on `hold_eco` at `65c4675` | `signoff run signoff/vlsu.toml -j 10 --record` on `m6c`, code of `9e858a7` |
-| IR drop, whole die at 1.25 times peak | 3% (21 mV) | 6.38 mV (0.91%) VDD, 6.94 mV (0.99%) VSS; top's own cells 4.68 mV; maps `runs/ir_die_m6c_vdd.png`, `runs/ir_die_m6c_vss.png` | `make ir-die` on the top's `eco` of `m6c` and `sq24_eco`, runs/top_m6.rst section 7 |
-| scan chains | at most 1,000 flip-flops | bank 4 of 796; top 15 of 489 or 490 and one of 77 | `scan_order.tcl` on `sq24` and the top's tree, runs/top_straight.rst |
-| top spine height, global-route overflow | from congestion | 56.16 um, 0 overflow | runs/top_straight.rst |
-| four-state reset simulation | no unknown control output | 123 passed, 0 failed | `tests/reset_x/run.sh` |
-| BIST simulation on the final netlists | both runs pass | pass (19,495 and 9,638 cycles), self-test fails as it must | `make bist-netlist` on `m6c` and `sq24_eco` |
-| top scan shift | every chain | 48 of 48 on the routed netlists | `make scan-shift-routed` on `m6c` and `sq24_eco` |
+| RTL line and branch coverage, top | 90% | 99.6%, 99.5% | top sign-off |
+| mutants caught, top, all and control | 85%, 70% | 93.3%, 90.0% | top sign-off |
+| RTL coverage and mutants, bank | 90%; 85%, 70% | 100%, 100%; 96.7%, 95.0% | bank sign-off |
+| bank cells at first synthesis | nearest 20,000 | 15,966 at `SQ_DEPTH` 24 | bank sign-off |
+| top cells at first synthesis (own logic) | 19,000 planned | 32,810 | top sign-off |
+| bank sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: slack (pending row `vlsu_bank:slack`) | `signoff run signoff/vlsu_bank.toml -j 3 --record` |
+| bank setup and hold | 0 | setup -6.6 ps at SS on 1 of 6,696 endpoints (miss), hold +8.8 ps | bank sign-off |
+| bank die area | at most 11,550 um2 | 11,358 um2 (116.208 x 97.74 um) | bank sign-off |
+| bank utilization, routed | 54% within one point | 53.89% | `scripts/check_area.py` |
+| bank IR drop (own share) | 0.6% | 0.43% (2.98 mV) | bank sign-off |
+| bank power, workload at TT | | 14.3 mW | bank sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed: electrical; open: levels (the bank's OPEN) | `signoff run signoff/vlsu.toml -j 10 --record` |
+| top slew | 320 ps | 351.9 ps at SS on 25 pins of three `u_return` nets (miss, pending row `vlsu:electrical` after the run) | top sign-off |
+| top setup and hold | 0 | setup +9.4 ps, hold +4.3 ps | top sign-off |
+| register clock-pin slew at TT | 60 ps | 32.8 ps | top sign-off |
+| top die area, outline | at most 147,000 um2; 2.2:1 | 145,353 um2 (565.488 x 257.04 um); 2.2000:1 | top sign-off, `scripts/check_area.py` |
+| routing | 0 violations | 0 (both levels); DRC deck 0 on 297 of 1,482 windows (top) | sign-off |
+| power, workload at TT | | 135.6 mW (clock network 4.8 mW, macros 114.6 mW) | top sign-off |
+| flat timing, both levels | 0 | setup +5.8 ps SS, hold +4.3 ps FF, func and shift | `make flat-timing` |
+| clock insertion and skew, flat | 595 ps; 100 ps | 559.2 ps SS, 395.8 ps FF; 86.4 ps SS, 78.5 ps FF | same |
+| SLVT share, both levels | at most 28% | 16.0% of 186,915 cells | `scripts/check_vt.py` |
+| hold buffers, top | a few percent | 6,121 (12.8% of 47,867 cells): 3,036 port, 563 scan, 0 macro, 2,522 functional (miss) | `scripts/hold_buffers.py` |
+| IR drop, whole die at 1.25 times peak | 3% (21 mV) | 6.98 mV (1.00%) VDD, 7.56 mV (1.08%) VSS; top's own cells 4.60 mV; maps `runs/ir_die_release_vdd.png`, `runs/ir_die_release_vss.png` | `make ir-die` (rerun in the release build, see runs/release_1_0.rst) |
+| IR drop, eight instances at 1.25 times peak | 3% (21 mV) | 11.29 mV (1.61%) VDD, 10.18 mV VSS, instance 4 | `make ir` |
+| IR drop, top sign-off at peak | 1.8% | 1.32% (9.26 mV) | top sign-off |
+| scan chains | at most 1,000 flip-flops | bank 4 of 796; top 15 of 489 or 490 and one of 77 | `scripts/check_chains.py` |
+| scan shift, routed netlists | every chain | 48 of 48 | `make scan-shift-routed` |
+| four-state reset simulation | no unknown control output | 123 passed, 0 failed | `make reset-x` |
+| BIST simulation on the final netlists | both runs pass | pass (19,495 and 9,638 cycles), self-test fails as it must | `make bist-netlist` |
+| timing models against flat timing | listed with causes | PASS at SS, TT and FF for both levels | `make compare-models` |
 
 Figures that rest on the macro's typical-only timing view are estimates.
 Mutants that survive the bank's sign-off run are the test-mode override of
@@ -148,6 +132,9 @@ than flat timing does.
     make floorplan-top place-top          # top level through placement
     make cts-top route-top final-top eco-top top-handoff   # top tree, routing, ECO round, views
     make handoff         # every view in build/handoff, GDS read back, manifest
+    make check-gds-selftest                # the GDS read-back on the real GDS and three spoiled copies
+    make handoff-figures HANDOFF_RUN=... HANDOFF_COMMIT=...           # tables of doc/handoff.rst
+    make integration-figures INTEGRATION_RUN=... INTEGRATION_COMMIT=...   # tables of doc/integration.rst
     make signoff         # both levels from a clean checkout, sign-off, own checks (hours)
     make flat-timing check-area check-vt hold-buffers      # own checks across both levels
     make ir ir-die       # IR drop of each partition instance, and of the whole die
@@ -169,19 +156,19 @@ chain of the placed bank, each also on a broken chain.
 top's synthesis beside the partition's flow, the partition's sign-off
 (`SIGNOFF_BANK_THREADS`, 3 threads) beside the top's flow, and the own
 checks beside the top's sign-off (`SIGNOFF_TOP_THREADS`, 10). The flow
-stages keep their pinned thread counts (8 for the bank, 12 for the top);
-each level's views are written three corners at a time, and the own checks
-run three at a time (`SIGNOFF_CHECK_JOBS`), each with its log, time and
-peak memory in `build/checks/logs` (on run `m6c` of runs/top_m6.rst the
-checks but the models' comparison took about 21 min this way, the models'
-comparison 45 min, and the top's views about 4 min). The top's ECO round swaps threshold
-voltages only and routes nothing, so it takes minutes where the round with
-a fresh route took 69. From the stage times of the latest runs (listed in
-runs/top_m6.rst, section 6) the whole run would take about four and a half
-hours; it has not been run whole. Runs of the sign-off command that judge
-part of a level (`make signoff-quick`, `signoff-function`, `early`) write
-to `build/signoff_part`, so that they do not empty a level's whole run,
-which the top's check of its partitions reads.
+stages keep their pinned thread counts (8 for the bank, 12 for the top),
+and each flow call runs its steps in order. Each stage writes its time and
+peak memory beside its stamp (`STAGE.time`), each level's views are written
+three corners at a time, and the own checks run three at a time
+(`SIGNOFF_CHECK_JOBS`), each with its log, time and peak memory in
+`build/checks/logs`. In the release run the partition's flow took about
+two hours (route 63 min, ECO round 56 min), the top's flow about 110 min
+(route 73 min), the top's sign-off 38 min and the longest own check, the
+instance IR analysis, 31 min (runs/release_1_0.rst). Runs of the sign-off
+command that judge part of a level (`make signoff-quick`,
+`signoff-function`, `early`) write to `build/signoff_part`, so that they do
+not empty a level's whole run, which the top's check of its partitions
+reads.
 
 ## Hand-off views
 
