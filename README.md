@@ -88,7 +88,7 @@ the release run at `869c215`, unless the row names another run.
 | IR drop, whole die at 1.25 times peak | 3% (21 mV) | 6.98 mV (1.00%) VDD, 7.56 mV (1.08%) VSS; top's own cells 4.60 mV; maps `runs/ir_die_release_vdd.png`, `runs/ir_die_release_vss.png` | `make ir-die` (rerun in the release build, see runs/release_1_0.rst) |
 | IR drop, eight instances at 1.25 times peak | 3% (21 mV) | 11.29 mV (1.61%) VDD, 10.18 mV VSS, instance 4 | `make ir` |
 | IR drop, top sign-off at peak | 1.8% | 1.32% (9.26 mV) | top sign-off |
-| scan chains | at most 1,000 flip-flops | bank 4 of 796; top 15 of 489 or 490 and one of 77 | `scripts/check_chains.py` |
+| scan chains | at most 1,000 flip-flops | bank 4 of 796; top 15 of 489 or 490 and one of 77 | `make scan-shift-routed` |
 | scan shift, routed netlists | every chain | 48 of 48 | `make scan-shift-routed` |
 | four-state reset simulation | no unknown control output | 123 passed, 0 failed | `make reset-x` |
 | BIST simulation on the final netlists | both runs pass | pass (19,495 and 9,638 cycles), self-test fails as it must | `make bist-netlist` |
@@ -164,7 +164,8 @@ three corners at a time, and the own checks run three at a time
 `build/checks/logs`. In the release run the partition's flow took about
 two hours (route 63 min, ECO round 56 min), the top's flow about 110 min
 (route 73 min), the top's sign-off 38 min and the longest own check, the
-instance IR analysis, 31 min (runs/release_1_0.rst). Runs of the sign-off
+instance IR analysis, 31 min; the whole-die IR check, run again alone
+after the two IR checks had raced, took 41 min (runs/release_1_0.rst). Runs of the sign-off
 command that judge part of a level (`make signoff-quick`,
 `signoff-function`, `early`) write to `build/signoff_part`, so that they do
 not empty a level's whole run, which the top's check of its partitions
