@@ -259,8 +259,10 @@ runs/index.rst.
        the setup repair; the top misses the slew limit on three
        ``u_return`` nets whose drivers the placement's repair left at one
        end of 66 to 119 um of net.
-     - Open. A setup margin for the ECO round's hold repair is on trial;
-       the top's nets need repeaters by wire length or their buffers
-       moved toward their loads before routing.
+     - The ECO round's hold repair keeps a 10 ps setup margin of its own
+       (``flow/lib/eco.tcl``): on the release's routed partition setup
+       +3.7 ps, hold +8.8 ps. The top's nets are open; they need
+       repeaters by wire length or their buffers moved toward their
+       loads before routing.
      - runs/release_1_0.rst, pending rows ``vlsu_bank:slack`` and
        ``vlsu:electrical``

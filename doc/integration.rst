@@ -434,7 +434,8 @@ cycles.
 Pending row          Target   Measured Run                    Miss
 ==================== ======== ======== ====================== ==================================
 ``vlsu_bank:slack``  0 ps     -6.6 ps  partition sign-off     setup at SS on ``req_valid`` into
-                                                              a clock-gate enable
+                                                              a clock-gate enable (removed after
+                                                              the fix, below)
 ``vlsu:electrical``  320 ps   351.9 ps top sign-off           slew at SS on 25 loads of three
                                                               nets in ``u_return``
 ``sq_one_macro``     1000     500      ``sq_full`` run of the unit-stride rate of partial-word
@@ -447,7 +448,10 @@ Pending row          Target   Measured Run                    Miss
 ==================== ======== ======== ====================== ==================================
 
 The setup miss runs through a hold buffer that the partition's ECO round
-added on ``req_valid`` after its setup repair. The slew miss lies on three
+added on ``req_valid`` after its setup repair. The round's hold repair now
+keeps a 10 ps setup margin, and on the release's routed partition it left
+``req_valid`` alone and closed setup at +3.7 ps; the delivered views are
+still those of the release run. The slew miss lies on three
 nets whose drivers the placement's repair left at one end of their loads,
 and the ECO round, which changes no wire, could not split them. The row
 ``vlsu:electrical`` was added after the release run, whose top verdict is

@@ -206,12 +206,19 @@ that the ECO round's hold repair added after its setup repair, into the
 enable of a clock gate. The hold repair ran with no setup margin of its
 own and timed the new buffer's nets without their wire, so the routed
 path came out 6.6 ps short. The row ``vlsu_bank:slack`` of
-``signoff/pending`` holds it. A trial of the ECO round with a 10 ps setup
-margin on its hold repair (``ECO_HOLD_SETUP_MARGIN``) was started in a
-folder of its own, on the same routed partition. Its hold repair again
-inserted 21 buffers, and whether the margin kept ``req_valid`` free of
-one is known only once its route and a sign-off of the slack have run,
-which had not happened when this record was written.
+``signoff/pending`` held it for this run.
+
+The ECO round's hold repair now keeps a setup margin of its own, 10 ps by
+default (``ECO_HOLD_SETUP_MARGIN`` in ``flow/lib/eco.tcl``). The round was
+run again with it on this run's routed partition, in a folder of its own
+(``make eco-bank``, 124 min on eight threads over three to eight cores,
+13.3 GB, one OOM stop of a first attempt beside the top's route). Its hold
+repair again inserted 21 buffers, none on ``req_valid``, and the flow
+report reads setup +3.7 ps and hold +3.3 ps. ``signoff run
+signoff/vlsu_bank.toml --only slack,electrical,clocks`` on that database
+passes all three: setup +3.7 ps at SS, hold +8.8 ps, and the pending row
+of the miss was then reported as stale, so it was removed after this run.
+A full sign-off of that database had not finished when this record was written.
 
 6. Views
 ========
@@ -267,7 +274,8 @@ failing slew item that names more than one pin.
 Neither level is signed off. What stands open, with its figure:
 
 * ``vlsu_bank:slack``: setup -6.6 ps at SS on ``req_valid`` into a clock
-  gate's enable (section 5).
+  gate's enable in this run (section 5); the fix is in ``flow/lib/eco.tcl``
+  and its row was removed after the run.
 * ``vlsu:electrical``: slew up to 351.9 ps on 25 pins of three ``u_return``
   nets (section 3).
 * ``vlsu`` levels: open while the partition is.
@@ -283,5 +291,5 @@ Neither level is signed off. What stands open, with its figure:
 
 What was not run: the DRC deck of sign-off judged 297 of the top's 1,482
 windows and 36 of the partition's 120, as the command draws them, and no
-other draw was made. The partition's ECO trial with a setup margin on its
-hold repair had not finished when this record was written.
+other draw was made. The partition with the ECO round's new hold margin has
+not been through ``make signoff``; the top was not built on it.

@@ -119,6 +119,12 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 
+# Hold buffers keep a setup margin of their own. Without one, the hold
+# repair of the partition's make signoff run put a BUFx2 on req_valid with
+# the setup slack of the estimate at zero, and the new buffer's wire took
+# the path to -6.6 ps once routed (runs/release_1_0.rst).
+set hold_setup_margin [expr {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : 10}]
+
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 if {$estimate} {
   # Timing repair sees the repeaters where the legalizer put them
@@ -128,7 +134,7 @@ if {$estimate} {
   estimate_parasitics -global_routing
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 if {$estimate} {
   if {!$full_route} {
     global_route -start_incremental
