@@ -29,9 +29,10 @@ scripted ECO round, with no instance named by hand.
   (pending row `vlsu_bank:slack` in that run). `signoff run --release`
   fails on the same item. The ECO round's hold repair now keeps a 10 ps
   setup margin of its own: run again on the release's routed partition it
-  left `req_valid` alone, and `signoff --only slack,electrical,clocks`
-  passes (setup +3.7 ps, hold +8.8 ps), so the row was removed. That
-  partition has not been through `make signoff`.
+  left `req_valid` alone, and a full sign-off of that database gives
+  SIGNOFF PASS, 28 passed (setup +3.7 ps, hold +8.8 ps), so the row was
+  removed. That partition has not been through `make signoff`, and the
+  top was not rebuilt on it.
 * `vlsu`: SIGNOFF FAIL, 26 checks pass. Electrical fails on slew: 25
   pins at SS (worst 351.9 ps against 320 ps) on the loads of three nets in
   `u_return`, whose drivers the placement's repair put at one end of 66 to
