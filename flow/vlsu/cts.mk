@@ -30,10 +30,14 @@ export PORT_HOLD_ALLOWANCE = 21
 export SCAN_ORDER = 1
 
 # Repeater chains on wires whose far end the placement estimate puts over
-# 250 ps, one BUFx6f every 80 um. Extraction read 30 to 50% more slew than
-# the estimate on the top's channel wires.
+# REPEATER_TARGET, one BUFx6f every 80 um. On the routed top of the
+# release build at 869c215 the extraction read up to 2.2 times the
+# placement estimate of the same database at SS (median 1.15 over the
+# nets estimated above 100 ps), and the three nets over the 320 ps limit
+# (343 to 352 ps) had been estimated at 170 to 232 ps after the tree, under
+# the 250 ps target of that run (runs/release_1_0.rst).
 export REPEATER_TCL    = $(TOP_FLOW)/repeaters.tcl
-export REPEATER_TARGET = 250
+export REPEATER_TARGET = 150
 export REPEATER_LENGTH = 100000
 export REPEATER_SPAN   = 80
 export REPEATER_CELL   = BUFx6f_ASAP7_75t_R

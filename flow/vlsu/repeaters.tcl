@@ -14,7 +14,8 @@
 # net are taken off it by a chain of repeaters, one every REPEATER_SPAN um
 # at most, on a Manhattan path from the driver to the loads' centre that
 # keeps its places off the partitions and their halos (the vertical leg
-# first, else the horizontal leg first, else the straight line). The
+# first, else the horizontal leg first, else the straight line with each
+# place that falls on an outline moved to the nearest point off it). The
 # legalizer then moves each repeater to the nearest free site. Loads on
 # clock nets belong to the tree and are left alone.
 
@@ -114,6 +115,23 @@ proc inside_macro {x y boxes} {
   return 0
 }
 
+# A point on a macro or its halo moves to the nearest point off every
+# outline, searched along the two axes in steps of one micron, up to 300 um
+proc outside_macro {x y boxes dbu} {
+  if {![inside_macro $x $y $boxes]} {
+    return [list $x $y]
+  }
+  for {set r 1} {$r <= 300} {incr r} {
+    set d [expr {$r * $dbu}]
+    foreach {dx dy} [list $d 0 -$d 0 0 $d 0 -$d] {
+      if {![inside_macro [expr {$x + $dx}] [expr {$y + $dy}] $boxes]} {
+        return [list [expr {$x + $dx}] [expr {$y + $dy}]]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
 # The point at fraction f of the length of a path from (x0, y0) to (x1, y1)
 proc path_point {shape x0 y0 x1 y1 f} {
   if {$shape eq "straight"} {
@@ -182,8 +200,19 @@ dict for {net_name loads} $far {
       break
     }
   }
+  # Where every path crosses one, the places of the straight line that
+  # fall on a macro or its halo move to the nearest point off the outlines.
   if {!$free} {
-    error "repeaters: every path of net $net_name crosses a macro"
+    set moved {}
+    foreach place $places {
+      set place [outside_macro {*}$place $macro_boxes $dbu]
+      if {[inside_macro {*}$place $macro_boxes]} {
+        error "repeaters: no place off the macros for a repeater of net $net_name"
+      }
+      lappend moved $place
+    }
+    set places $moved
+    puts "repeaters: $net_name: every path crosses a macro, places moved off the outlines"
   }
 
   # From the far end back to the driver: each repeater drives the one
