@@ -73,6 +73,8 @@ stage does not give.
 55 bank, rel eco routed    18,769 +3.2  0      +3.3 --       0    2,824 / 10,453  release_1_0
 56 top, release  routed    52,643 -18   -20    -11  0        0    7,165 / 143,581 release_1_0
 57 top, rel eco  routed    52,643 +9.4  0      +4.7 --       0    7,165 / 143,581 release_1_0
+58 top, rep150  global rt --     +24   0      +10  0        --   --              top_repeaters
+59 top, rep170  global rt --     +21   0      +10  0        --   --              top_repeaters
 == ============= ========= ====== ===== ====== ==== ======== ==== =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -170,3 +172,7 @@ and its ECO round (flow reports). Row 56's overflow is that of its global
 route step. The partition's sign-off reads setup -6.6 ps at SS on one
 endpoint and the top's 25 slew pins over the limit in ``u_return``; flat
 timing over both levels passes (setup +5.8 ps, hold +4.3 ps).
+
+Rows 58 and 59 are the trials of runs/top_repeaters.rst from the release
+build's placement, with the tree step's repeater target at 150 and 170 ps:
+the global route after its repair (flow logs).
