@@ -73,8 +73,8 @@ stage does not give.
 55 bank, rel eco routed    18,769 +3.2  0      +3.3 --       0    2,824 / 10,453  release_1_0
 56 top, release  routed    52,643 -18   -20    -11  0        0    7,165 / 143,581 release_1_0
 57 top, rel eco  routed    52,643 +9.4  0      +4.7 --       0    7,165 / 143,581 release_1_0
-58 top, rep150  global rt --     +24   0      +10  0        --   --              top_repeaters
-59 top, rep170  global rt --     +21   0      +10  0        --   --              top_repeaters
+58 top, rep150   global rt --     +24   0      +10  0        --   --              top_repeaters
+59 top, rep170   global rt --     +21   0      +10  0        --   --              top_repeaters
 == ============= ========= ====== ===== ====== ==== ======== ==== =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
