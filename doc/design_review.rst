@@ -266,3 +266,18 @@ runs/index.rst.
        loads before routing.
      - runs/release_1_0.rst, pending rows ``vlsu_bank:slack`` and
        ``vlsu:electrical``
+   * - C12
+     - The top's three slew misses had been estimated at 170 to 232 ps
+       after the tree, under the repeater step's 250 ps target; on the
+       routed top the extraction read up to 2.2 times the placement
+       estimate (median 1.15 over the nets estimated above 100 ps), most
+       on long wires in ``u_return`` and between repeaters.
+     - The repeater step's target is 150 ps, the 320 ps limit over that
+       ratio (``flow/vlsu/cts.mk``), and a repeater whose every path
+       crosses a partition is placed at the nearest point off it
+       (``flow/vlsu/repeaters.tcl``). ``scripts/net_slews.tcl`` and
+       ``scripts/slew_correlation.py`` measure the ratio on a routed
+       database.
+     - runs/top_repeaters.rst: trial from the release's placement, worst
+       slew 264.6 ps after routing, no pin over the limit; setup +8.5 ps
+       and hold +4.2 ps after the ECO round

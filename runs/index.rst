@@ -75,6 +75,8 @@ stage does not give.
 57 top, rel eco  routed    52,643 +9.4  0      +4.7 --       0    7,165 / 143,581 release_1_0
 58 top, rep150   global rt --     +24   0      +10  0        --   --              top_repeaters
 59 top, rep170   global rt --     +21   0      +10  0        --   --              top_repeaters
+60 top, rep150   routed    53,523 -35   -56    -5.9 --       0    7,190 / 143,581 top_repeaters
+61 top, rep eco  routed    53,523 +8.5  0      +4.2 --       0    7,190 / 143,581 top_repeaters
 == ============= ========= ====== ===== ====== ==== ======== ==== =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -175,4 +177,7 @@ timing over both levels passes (setup +5.8 ps, hold +4.3 ps).
 
 Rows 58 and 59 are the trials of runs/top_repeaters.rst from the release
 build's placement, with the tree step's repeater target at 150 and 170 ps:
-the global route after its repair (flow logs).
+the global route after its repair (flow logs). Rows 60 and 61 are the
+150 ps trial routed and after its ECO round (flow reports, the ECO
+round's hold read against the moved port budgets); no slew pin is over
+the limit in either.

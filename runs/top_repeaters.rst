@@ -78,3 +78,42 @@ cells after the route step               47,867        48,747        48,061
 The 150 ps target splits more nets before the route step, and that step
 then has fewer slew repairs and fewer hold buffers to make; setup improves
 by 3.3 ps. It was taken.
+
+4. Trial to the ECO round
+=========================
+
+The 150 ps trial was then routed (69 min on twelve threads over seven
+cores, 30.3 GB), given the flow's final report and extraction, and the
+ECO round of the flow (threshold-voltage swaps, ``flow/vlsu/eco_vt.tcl``
+with the settings of ``flow/vlsu/top.mk``), all in its own folder. The
+release build at ``869c215`` is given for comparison.
+
+====================================== ============== ==============
+Figure (flow reports, SS and FF)       release        150 ps trial
+====================================== ============== ==============
+router violations                      0              0
+cells (fill and macros excluded)       52,643         53,523
+standard-cell area                     7,165 um2      7,190 um2
+setup WNS / TNS after routing          -18.4 / -20.1  -34.8 / -55.6
+hold WNS after routing                 -10.5 ps       -5.9 ps
+slew pins over 320 ps after routing    26             0
+worst slew after routing (SS)          367.0 ps       264.6 ps
+ECO round: swaps                       25             23
+ECO round: setup / hold                +9.4 / +4.3 ps +8.5 / +4.2 ps
+ECO round: slew pins over 320 ps       25             0
+====================================== ============== ==============
+
+The worst setup path after routing runs from ``u_arbiter/pending[0]``
+into the enable of ``u_addr_gen``'s data clock gate (-34.8 ps); the ECO
+round's first setup pass took it to +8.5 ps with 19 swaps. The worst
+slews of the trial's extraction (``scripts/net_slews.tcl``, SS) are now
+on single-load wires of about 116 um between two repeaters, 257 to
+265 ps, and the ``u_return`` nets' worst is 259.6 ps (16 loads)::
+
+    net20697           BUFx3   1 load  115.9 um  extracted 264.6  estimate 137.2  ratio 1.93
+    u_return/net26446  BUFx3  16 loads  63.4 um  extracted 259.6  estimate 141.9  ratio 1.83
+    nets estimated over 100 ps: 5955, ratio median 1.14, largest 2.23
+    nets over the 320 ps limit: 0
+
+The release build at the commit of this change rebuilds the top from the
+partition of that build; its figures are in runs/release_1_0.rst.
