@@ -280,4 +280,5 @@ runs/index.rst.
        database.
      - runs/top_repeaters.rst: trial from the release's placement, worst
        slew 264.6 ps after routing, no pin over the limit; setup +8.5 ps
-       and hold +4.2 ps after the ECO round
+       and hold +4.2 ps after the ECO round. runs/release_1_0.rst, build
+       at ``f8ebb7b``: worst slew 292.9 ps, SIGNOFF PASS at both levels

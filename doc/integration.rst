@@ -418,26 +418,22 @@ The views leave out the following, which integration must allow for:
 ====================
 
 The figures in these notes are those of release 1.0, built by one ``make
-signoff`` from an empty build folder at commit ``869c215``. The design is
-not signed off. The sign-off verdicts are given below.
+signoff`` from an empty build folder at commit ``f8ebb7b``, with the top's
+sign-off run again at ``3fd4b78`` on the same databases after a stale
+pending row was removed (runs/release_1_0.rst). The sign-off verdicts are
+given below.
 
 .. include:: integration_figures.rst
    :start-after: .. part: verdicts
    :end-before: .. part: outline
 
-The rows of the pending lists (``signoff/pending``) are given below. The
-first two are the sign-off items that miss. The others are the project's
-own rows, from runs of the testbench, and rates are vectors per 1,000
-cycles.
+No sign-off item misses. The rows of the pending list
+(``signoff/pending``) are the project's own, from runs of the testbench;
+rates are vectors per 1,000 cycles.
 
 ==================== ======== ======== ====================== ==================================
 Pending row          Target   Measured Run                    Miss
 ==================== ======== ======== ====================== ==================================
-``vlsu_bank:slack``  0 ps     -6.6 ps  partition sign-off     setup at SS on ``req_valid`` into
-                                                              a clock-gate enable (removed after
-                                                              the fix, below)
-``vlsu:electrical``  320 ps   351.9 ps top sign-off           slew at SS on 25 loads of three
-                                                              nets in ``u_return``
 ``sq_one_macro``     1000     500      ``sq_full`` run of the unit-stride rate of partial-word
                                        testbench              stores whose words in every bank
                                                               fall on one macro
@@ -447,19 +443,19 @@ Pending row          Target   Measured Run                    Miss
                                        seed 23                full run at ``SQ_DEPTH`` 8
 ==================== ======== ======== ====================== ==================================
 
-The setup miss runs through a hold buffer that the partition's ECO round
-added on ``req_valid`` after its setup repair. The round's hold repair now
-keeps a 10 ps setup margin, and on the release's routed partition it left
-``req_valid`` alone and closed setup at +3.7 ps; the delivered views are
-still those of the release run. The slew miss lies on three
-nets whose drivers the placement's repair left at one end of their loads,
-and the ECO round, which changes no wire, could not split them. The row
-``vlsu:electrical`` was added after the release run, whose top verdict is
-therefore FAIL rather than OPEN. The rate on one macro is a limit of the
-macros, which have no write mask, so each such word needs a read and a
-write of the same macro. Integration sees it only for that access pattern.
-The ``SQ_DEPTH`` 8 misses do not apply to the delivered design, which is
-built at ``SQ_DEPTH`` 24 and gives 1000.
+The rate on one macro is a limit of the macros, which have no write mask,
+so each such word needs a read and a write of the same macro. Integration
+sees it only for that access pattern. The ``SQ_DEPTH`` 8 misses do not
+apply to the delivered design, which is built at ``SQ_DEPTH`` 24 and gives
+1000.
+
+Margins that integration should know: the worst data slews are 292.9 ps
+at the top and 306.4 ps in the partition against the 320 ps limit; the
+register clock-pin slew at the top is 50.5 ps at TT against 60 ps; the
+clock pins of the clock gates in ``u_return`` read up to 65.4 ps at TT
+(an OpenSTA reading, not counted by sign-off's clock-slew item); and the
+top's hold buffers are 13.07% of its cells, against an aim of a few
+percent.
 
 10. Rebuilding the views
 ========================

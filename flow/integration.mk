@@ -41,6 +41,6 @@ integration-figures: integration-names
 	scripts/integration_figures.py $(INTEGRATION_ARGUMENTS) \
 	  --work $(INTEGRATION_WORK) --output $(INTEGRATION_OUTPUT)
 
-# Five spoiled inputs must each be refused, then the good ones accepted.
+# Six spoiled inputs must each be refused, then the good ones accepted.
 integration-figures-selftest: integration-names
 	tests/integration_figures/selftest.sh $(INTEGRATION_WORK)/selftest $(INTEGRATION_ARGUMENTS)

@@ -77,6 +77,10 @@ stage does not give.
 59 top, rep170   global rt --     +21   0      +10  0        --   --              top_repeaters
 60 top, rep150   routed    53,523 -35   -56    -5.9 --       0    7,190 / 143,581 top_repeaters
 61 top, rep eco  routed    53,523 +8.5  0      +4.2 --       0    7,190 / 143,581 top_repeaters
+62 bank, rel2    routed    18,746 -31   -451   +5.4 --       0    2,822 / 10,453  release_1_0
+63 bank, r2 eco  routed    18,769 +3.7  0      +3.3 --       0    2,824 / 10,453  release_1_0
+64 top, rel2     routed    53,427 -2.6  -2.6   -6.0 0        0    7,181 / 143,581 release_1_0
+65 top, r2 eco   routed    53,427 +6.0  0      +2.1 --       0    7,181 / 143,581 release_1_0
 == ============= ========= ====== ===== ====== ==== ======== ==== =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -181,3 +185,10 @@ the global route after its repair (flow logs). Rows 60 and 61 are the
 150 ps trial routed and after its ECO round (flow reports, the ECO
 round's hold read against the moved port budgets); no slew pin is over
 the limit in either.
+
+Rows 62 to 65 are the second build of release 1.0 (runs/release_1_0.rst),
+made by make signoff from an empty build folder at ``f8ebb7b``: each
+level's routed database and its ECO round (flow reports). Row 64's
+overflow is that of its global route step. The partition's route repeats
+row 54. Both levels give SIGNOFF PASS; flat timing over both levels
+passes (setup +6.0 ps, hold +4.2 ps).

@@ -2,19 +2,19 @@ name,figure,value
 vlsu,bench_gather_excess_cycles,0
 vlsu,bench_load_latency_cycles,7
 vlsu,bench_unit_stride_per_kcycle,1000
-vlsu,cell_area_um2,7025.85
+vlsu,cell_area_um2,7041.98
 vlsu,core_area_um2,143581
 vlsu,die_area_um2,145353
 vlsu,excepted_endpoints,383
 vlsu,exceptions,17
-vlsu,hold_slack_ns,0.00428
+vlsu,hold_slack_ns,0.004178
 vlsu,max_delays_ns,11.25
 vlsu,period_ns,1.25
-vlsu,power_mw,135.59
-vlsu,setup_slack_ns,0.009414
+vlsu,power_mw,135.585
+vlsu,setup_slack_ns,0.005951
 vlsu,synth_cells,32810
 vlsu,timed_endpoints,48671
-vlsu,wire_length_um,1.06863e+06
+vlsu,wire_length_um,1.07374e+06
 vlsu_bank,bench_gather_excess_cycles,0
 vlsu_bank,bench_load_latency_cycles,7
 vlsu_bank,bench_unit_stride_per_kcycle,1000
@@ -23,10 +23,10 @@ vlsu_bank,core_area_um2,10452.6
 vlsu_bank,die_area_um2,11358.2
 vlsu_bank,excepted_endpoints,0
 vlsu_bank,exceptions,2
-vlsu_bank,hold_slack_ns,0.00884
+vlsu_bank,hold_slack_ns,0.008841
 vlsu_bank,period_ns,1.25
 vlsu_bank,power_mw,14.3252
-vlsu_bank,setup_slack_ns,-0.006649
+vlsu_bank,setup_slack_ns,0.003685
 vlsu_bank,synth_cells,15966
 vlsu_bank,timed_endpoints,16760
-vlsu_bank,wire_length_um,186542
+vlsu_bank,wire_length_um,186536

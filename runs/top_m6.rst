@@ -222,7 +222,7 @@ that the next ``make signoff`` builds is therefore a new one, and its
 sign-off is open until that run.
 
 The release run later showed the cause to lie in the main build, not in
-the flow (runs/release_1_0.rst, section 5): its partition matches this
+the flow (runs/release_1_0.rst, section 8.5): its partition matches this
 rebuild byte for byte, and its global route step's database matches the
 main build's ``sq24``, whose route log ends in a stopped run. The main
 build's routed ``sq24``, and with it ``sq24_eco``, came from an older

@@ -115,5 +115,15 @@ on single-load wires of about 116 um between two repeaters, 257 to
     nets estimated over 100 ps: 5955, ratio median 1.14, largest 2.23
     nets over the 320 ps limit: 0
 
-The release build at the commit of this change rebuilds the top from the
-partition of that build; its figures are in runs/release_1_0.rst.
+5. Release build
+================
+
+The second build of release 1.0, by ``make signoff`` from an empty
+build folder at this change's commit ``f8ebb7b`` (runs/release_1_0.rst),
+rebuilt the top on the partition with the ECO round's new hold margin.
+Its tree step put 1,602 repeaters on 1,584 nets, and the route step's
+repair 772 buffers on 363 nets and 276 hold buffers. Routed, the flow
+report read setup -2.6 ps, hold -6.0 ps and a worst slew of 292.9 ps at
+SS, no pin over the limit; after the ECO round's 40 swaps, setup +6.0 ps.
+Sign-off's electrical item passes at every corner (worst 292.9 ps at SS,
+place22790/A), and the top gives SIGNOFF PASS.

@@ -133,8 +133,7 @@ CHECK_FILES = {
     "func-ff": "flat_func-ff.log",
     "shift-ss": "flat_shift-ss.log",
     "shift-ff": "flat_shift-ff.log",
-    "ir": "logs/ir.log",
-    "ir-die": "logs/ir-die.log",
+    "ir": "logs/ir-checks.log",
     "scan": "logs/scan-shift-routed.log",
     "bist": "logs/bist-netlist.log",
 }
@@ -409,10 +408,13 @@ def reference_pins(path):
 # Logs of the flat check and the own checks
 # ----------------------------------------------------------------------------
 
-def parse_lines(path, rules, keys):
-    """Every line that starts with one of keys must match one rule."""
+def parse_lines(path, rules, keys, lines=None):
+    """Every line that starts with one of keys must match one rule. With
+    lines, a list of (number, line), only those lines of path are read."""
     found = collections.defaultdict(list)
-    for number, line in enumerate(read_text(path).splitlines(), 1):
+    if lines is None:
+        lines = list(enumerate(read_text(path).splitlines(), 1))
+    for number, line in lines:
         line = line.rstrip()
         if not line.startswith(keys):
             continue
@@ -472,6 +474,27 @@ def flat_figures(checks):
     return figures
 
 
+# The check runner's ir-checks log holds the instance analysis (make ir),
+# then the whole-die analysis (make ir-die), each after the line of its make
+# call.
+IR_CALLS = ("make --no-print-directory ir", "make --no-print-directory ir-die")
+
+
+def ir_log_lines(path, call):
+    lines = list(enumerate(read_text(path).splitlines(), 1))
+    starts = {}
+    for number, line in lines:
+        if line.rstrip() in IR_CALLS:
+            if line.rstrip() in starts:
+                fail(f"{path}:{number}: a second '{line.rstrip()}'")
+            starts[line.rstrip()] = number
+    if sorted(starts) != sorted(IR_CALLS) or starts[IR_CALLS[0]] > starts[IR_CALLS[1]]:
+        fail(f"{path}: the calls {IR_CALLS[0]!r} and then {IR_CALLS[1]!r} are not found once each")
+    if call == IR_CALLS[0]:
+        return [(n, l) for n, l in lines if starts[IR_CALLS[0]] < n < starts[IR_CALLS[1]]]
+    return [(n, l) for n, l in lines if n > starts[IR_CALLS[1]]]
+
+
 def ir_figures(checks):
     path = os.path.join(checks, CHECK_FILES["ir"])
     found = parse_lines(path, {
@@ -480,7 +503,8 @@ def ir_figures(checks):
         "scale": rf"Static IR drop of the bank instances at ({NUMBER}) times the workload's peak power",
         "limit": rf"limit:\s+({NUMBER})% of ({NUMBER}) V per rail and instance",
         "verdict": r"IR (PASS|FAIL)",
-    }, ("bank0", "bank1", "bank2", "bank3", "bank4", "bank5", "bank6", "bank7", "Static IR", "limit:", "IR "))
+    }, ("bank0", "bank1", "bank2", "bank3", "bank4", "bank5", "bank6", "bank7", "Static IR", "limit:", "IR "),
+        ir_log_lines(path, IR_CALLS[0]))
     rows = found["row"]
     if sorted((int(row[0]), row[1]) for row in rows) != [(bank, rail) for bank in range(BANKS) for rail in ("VDD", "VSS")]:
         fail(f"{path}: the instance rows are not one per bank and rail")
@@ -494,7 +518,7 @@ def ir_figures(checks):
 
 
 def ir_die_figures(checks):
-    path = os.path.join(checks, CHECK_FILES["ir-die"])
+    path = os.path.join(checks, CHECK_FILES["ir"])
     found = parse_lines(path, {
         "worst": rf"(VDD|VSS)\s+worst\s+({NUMBER}) mV\s+({NUMBER})%\s+(pass|fail)",
         "row": rf"(VDD|VSS)\s+(top cells|bank\d)\s+({NUMBER})\s+({NUMBER})%\s+({NUMBER}) mW, worst at "
@@ -503,7 +527,7 @@ def ir_die_figures(checks):
         "limit": rf"limit:\s+({NUMBER})% of ({NUMBER}) V per rail",
         "sources": r"sources:\s+(\d+) VDD and (\d+) VSS bumps, no other",
         "verdict": r"IR DIE (PASS|FAIL)",
-    }, ("VDD ", "VSS ", "Static IR", "limit:", "sources:", "IR DIE"))
+    }, ("VDD ", "VSS ", "Static IR", "limit:", "sources:", "IR DIE"), ir_log_lines(path, IR_CALLS[1]))
     if len(found["row"]) != 2 * (BANKS + 1) or len(found["worst"]) != 2:
         fail(f"{path}: {len(found['row'])} group rows and {len(found['worst'])} worst rows, "
              f"{2 * (BANKS + 1)} and 2 expected")
@@ -721,7 +745,7 @@ def inputs_section(context):
         ["top database", f"``{os.path.basename(a.top_odb)}`` ({a.run})", "make eco-top"],
         ["hand-off SDC", f"``{os.path.basename(a.top_sdc)}``, ``{os.path.basename(a.bank_sdc)}``", "make handoff"],
         ["flat check", f"``flat_*.log`` ({a.run} with {a.bank_run})", "make flat-timing"],
-        ["own checks", "``ir.log``, ``ir-die.log``, ``scan-shift-routed.log``, ``bist-netlist.log``",
+        ["own checks", "``ir-checks.log``, ``scan-shift-routed.log``, ``bist-netlist.log``",
          "make signoff-checks"],
         ["top sign-off", f"``report.json`` of ``vlsu`` ({a.run}), signoff {top.data['version']}",
          "signoff run signoff/vlsu.toml"],

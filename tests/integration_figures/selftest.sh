@@ -77,16 +77,27 @@ spoiled report_without_power "figure power_mw is None" --top-report "$work/repor
 checks="$work/checks"
 mkdir -p "$checks/logs"
 for file in flat_func-ss.log flat_func-ff.log flat_shift-ss.log flat_shift-ff.log \
-            logs/ir.log logs/ir-die.log logs/scan-shift-routed.log logs/bist-netlist.log; do
+            logs/ir-checks.log logs/scan-shift-routed.log logs/bist-netlist.log; do
   cp "${option[--checks]}/$file" "$checks/$file"
 done
-sed -i -E '0,/^bank4 VDD/s/^(bank4 VDD +[a-z]+ +[0-9]+)\.([0-9]+)/\1,\2/' "$checks/logs/ir.log"
-if grep -q "^bank4 VDD" "$checks/logs/ir.log" && ! grep -qE "^bank4 VDD +[a-z]+ +[0-9]+\.[0-9]+ " "$checks/logs/ir.log"; then
+sed -i -E '0,/^bank4 VDD/s/^(bank4 VDD +[a-z]+ +[0-9]+)\.([0-9]+)/\1,\2/' "$checks/logs/ir-checks.log"
+if grep -q "^bank4 VDD" "$checks/logs/ir-checks.log" && ! grep -qE "^bank4 VDD +[a-z]+ +[0-9]+\.[0-9]+ " "$checks/logs/ir-checks.log"; then
   spoiled unreadable_ir_line "line not understood" --checks "$checks"
 else
   echo "FAIL  unreadable_ir_line: the IR log could not be spoiled"
   failed=$((failed + 1))
 fi
+
+# An IR log in which the whole-die analysis's make call is missing, so that
+# its lines cannot be told from the instance analysis's
+checks_no_call="$work/checks_no_call"
+mkdir -p "$checks_no_call/logs"
+for file in flat_func-ss.log flat_func-ff.log flat_shift-ss.log flat_shift-ff.log \
+            logs/ir-checks.log logs/scan-shift-routed.log logs/bist-netlist.log; do
+  cp "${option[--checks]}/$file" "$checks_no_call/$file"
+done
+sed -i '/^make --no-print-directory ir-die$/d' "$checks_no_call/logs/ir-checks.log"
+spoiled ir_without_die_call "are not found once each" --checks "$checks_no_call"
 
 # Partition views whose abstract is not the one that sign-off judged
 views="$work/bank_views"
