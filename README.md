@@ -16,51 +16,53 @@ partitions (runs/release_1_0.rst).
 ## Status
 
 Release 1.0 was built by one `make signoff` from an empty build folder at
-commit `869c215` (runs/release_1_0.rst, which lists each stage's time and
+commit `f8ebb7b` (runs/release_1_0.rst, which lists each stage's time and
 peak memory, the verdicts, the own checks and the hand-off manifest). Both
 levels run synthesis, floorplan, placement, clock tree, routing and one
 scripted ECO round, with no instance named by hand.
 
-**The design is not signed off.** Neither level gives SIGNOFF PASS:
+**Both levels give SIGNOFF PASS.**
 
-* `vlsu_bank`: SIGNOFF OPEN, 26 checks pass. Setup misses by 6.6 ps at SS
-  on one endpoint (`req_valid` into a clock-gate enable), through a hold
-  buffer that the ECO round's hold repair added after its setup repair
-  (pending row `vlsu_bank:slack` in that run). `signoff run --release`
-  fails on the same item. The ECO round's hold repair now keeps a 10 ps
-  setup margin of its own: run again on the release's routed partition it
-  left `req_valid` alone, and a full sign-off of that database gives
-  SIGNOFF PASS, 28 passed (setup +3.7 ps, hold +8.8 ps), so the row was
-  removed. That partition has not been through `make signoff`, and the
-  top was not rebuilt on it.
-* `vlsu`: SIGNOFF FAIL, 26 checks pass. Electrical fails on slew: 25
-  pins at SS (worst 351.9 ps against 320 ps) on the loads of three nets in
-  `u_return`, whose drivers the placement's repair put at one end of 66 to
-  119 um of net. The route step's repair had judged them within its 40%
-  margin on the global route's estimate, and the ECO round changes no
-  wire. The row `vlsu:electrical` now lists it. Levels is open because
-  the partition is. `signoff run --release` fails on the same items.
+* `vlsu_bank`: SIGNOFF PASS, 27 checks pass in `make signoff`
+  (`--record`); `signoff run --release`: SIGNOFF PASS, 28 pass.
+* `vlsu`: SIGNOFF PASS, 28 checks pass (`--record`), and
+  `signoff run --release`: SIGNOFF PASS, 29 passed. The run inside `make signoff` at
+  `f8ebb7b` failed one item, electrical, only on the pending row of the
+  first build's slew miss, under which nothing failed any more; the row
+  was removed at `3fd4b78`, which changes no stage input, and both top
+  runs were made again there on the same databases, with the same
+  figures.
 
-What is closed: setup and hold at both corners of both modes in the top's
-sign-off (+9.4 ps, +4.3 ps) and in flat timing over both levels (+5.8 ps,
-+4.3 ps); clock insertion (559.2 ps) and skew (86.4 ps) within their
-limits; register clock-pin slew (32.8 ps against 60 ps, with a leaf
-buffer for every register that the tree builder left on an upper level);
-equivalence, RTL and gate simulation, LVS, DRC, routing, power and IR at
-both levels; both die-area goals and the partition's 54% utilization; the
-whole-die and eight-instance IR drop at 1.25 times peak; scan shift through
-all 48 chains and BIST on the routed netlists; the four-state reset
-simulation; the models' comparison with flat timing.
+What is closed: setup and hold at both corners of both modes at both
+levels (partition +3.7 ps and +8.8 ps, top +6.0 ps and +4.2 ps) and in
+flat timing over both levels (+6.0 ps, +4.2 ps); slew, capacitance and
+fanout at both levels (top worst 292.9 ps, partition 306.4 ps, against
+320 ps); clock insertion (539.6 ps) and skew (84.6 ps) within their
+limits; register clock-pin slew (50.5 ps at the top, 45.5 ps in the
+partition, against 60 ps); equivalence, RTL and gate simulation, LVS,
+DRC (on the windows that the command draws: 297 of the top's 1,482, 36
+of the partition's 120), routing, power and IR at both levels; both die-area goals and the
+partition's 54% utilization; the whole-die and eight-instance IR drop at
+1.25 times peak; scan shift through all 48 chains and BIST on the routed
+netlists; the four-state reset simulation; the models' comparison with
+flat timing.
 
-What is open: the top's slew miss and the partition's full rebuild with
-its new hold margin, the store-rate misses listed below
-and in `signoff/pending`, and the top's hold-buffer share (12.8%, against an aim of a few percent; the
-port class follows from the beat registers' late clock, runs/top_m6.rst).
+What is open: the store-rate misses listed below and in
+`signoff/pending`, and the top's hold-buffer share (13.07%, against an
+aim of a few percent; the port class follows from the beat registers'
+late clock, runs/top_m6.rst). The clock pins of the clock gates in
+`u_return`, which sign-off's clock-slew item does not count, read up to
+65.4 ps at TT (an OpenSTA reading on the routed top with the flow's SPEF,
+not a project check). The first build of release 1.0, at `869c215`, missed at
+both levels (partition setup -6.6 ps, top slew 351.9 ps); the fixes, a
+setup margin in the partition's ECO hold repair and a 150 ps target for
+the top's repeaters after the tree (runs/top_repeaters.rst), are in this
+build.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-the release run at `869c215`, unless the row names another run.
+the release run at `f8ebb7b`, unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -74,25 +76,25 @@ the release run at `869c215`, unless the row names another run.
 | RTL coverage and mutants, bank | 90%; 85%, 70% | 100%, 100%; 96.7%, 95.0% | bank sign-off |
 | bank cells at first synthesis | nearest 20,000 | 15,966 at `SQ_DEPTH` 24 | bank sign-off |
 | top cells at first synthesis (own logic) | 19,000 planned | 32,810 | top sign-off |
-| bank sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; open: slack (pending row `vlsu_bank:slack`, since fixed, see Status) | `signoff run signoff/vlsu_bank.toml -j 3 --record` |
-| bank setup and hold | 0 | setup -6.6 ps at SS on 1 of 6,696 endpoints (miss), hold +8.8 ps | bank sign-off |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (`--release`: SIGNOFF PASS, 28 passed) | `signoff run signoff/vlsu_bank.toml -j 3 --record` |
+| bank setup and hold | 0 | setup +3.7 ps at SS, hold +8.8 ps at FF | bank sign-off |
 | bank die area | at most 11,550 um2 | 11,358 um2 (116.208 x 97.74 um) | bank sign-off |
 | bank utilization, routed | 54% within one point | 53.89% | `scripts/check_area.py` |
 | bank IR drop (own share) | 0.6% | 0.43% (2.98 mV) | bank sign-off |
 | bank power, workload at TT | | 14.3 mW | bank sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed: electrical; open: levels (the bank's OPEN) | `signoff run signoff/vlsu.toml -j 10 --record` |
-| top slew | 320 ps | 351.9 ps at SS on 25 pins of three `u_return` nets (miss, pending row `vlsu:electrical` after the run) | top sign-off |
-| top setup and hold | 0 | setup +9.4 ps, hold +4.3 ps | top sign-off |
-| register clock-pin slew at TT | 60 ps | 32.8 ps | top sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`--release`: SIGNOFF PASS, 29 passed) | `signoff run signoff/vlsu.toml -j 8 --record` at `3fd4b78` |
+| slew, top and bank | 320 ps | 292.9 ps and 306.4 ps at SS, 0 pins over | sign-off |
+| top setup and hold | 0 | setup +6.0 ps, hold +4.2 ps | top sign-off |
+| register clock-pin slew at TT | 60 ps | 50.5 ps top, 45.5 ps bank | sign-off |
 | top die area, outline | at most 147,000 um2; 2.2:1 | 145,353 um2 (565.488 x 257.04 um); 2.2000:1 | top sign-off, `scripts/check_area.py` |
 | routing | 0 violations | 0 (both levels); DRC deck 0 on 297 of 1,482 windows (top) | sign-off |
-| power, workload at TT | | 135.6 mW (clock network 4.8 mW, macros 114.6 mW) | top sign-off |
-| flat timing, both levels | 0 | setup +5.8 ps SS, hold +4.3 ps FF, func and shift | `make flat-timing` |
-| clock insertion and skew, flat | 595 ps; 100 ps | 559.2 ps SS, 395.8 ps FF; 86.4 ps SS, 78.5 ps FF | same |
-| SLVT share, both levels | at most 28% | 16.0% of 186,915 cells | `scripts/check_vt.py` |
-| hold buffers, top | a few percent | 6,121 (12.8% of 47,867 cells): 3,036 port, 563 scan, 0 macro, 2,522 functional (miss) | `scripts/hold_buffers.py` |
-| IR drop, whole die at 1.25 times peak | 3% (21 mV) | 6.98 mV (1.00%) VDD, 7.56 mV (1.08%) VSS; top's own cells 4.60 mV; maps `runs/ir_die_release_vdd.png`, `runs/ir_die_release_vss.png` | `make ir-die` (rerun in the release build, see runs/release_1_0.rst) |
-| IR drop, eight instances at 1.25 times peak | 3% (21 mV) | 11.29 mV (1.61%) VDD, 10.18 mV VSS, instance 4 | `make ir` |
+| power, workload at TT | | 135.6 mW (clock network 4.7 mW, macros 114.6 mW) | top sign-off |
+| flat timing, both levels | 0 | setup +6.0 ps SS, hold +4.2 ps FF, func and shift | `make flat-timing` |
+| clock insertion and skew, flat | 595 ps; 100 ps | 539.6 ps SS, 384.5 ps FF; 84.6 ps SS, 82.5 ps FF | same |
+| SLVT share, both levels | at most 28% | 15.9% of 187,699 cells | `scripts/check_vt.py` |
+| hold buffers, top | a few percent | 6,360 (13.07% of 48,651 cells): 3,149 port, 602 scan, 0 macro, 2,609 functional (miss); bank 949 (5.46%) | `scripts/hold_buffers.py` |
+| IR drop, whole die at 1.25 times peak | 3% (21 mV) | 6.98 mV (1.00%) VDD, 7.56 mV (1.08%) VSS; top's own cells 4.61 mV; maps `runs/ir_die_release_vdd.png`, `runs/ir_die_release_vss.png` | `make ir-die` |
+| IR drop, eight instances at 1.25 times peak | 3% (21 mV) | 12.31 mV (1.76%) VDD, 11.03 mV VSS, instance 4 | `make ir` |
 | IR drop, top sign-off at peak | 1.8% | 1.32% (9.26 mV) | top sign-off |
 | scan chains | at most 1,000 flip-flops | bank 4 of 796; top 15 of 489 or 490 and one of 77 | `make scan-shift-routed` |
 | scan shift, routed netlists | every chain | 48 of 48 | `make scan-shift-routed` |
@@ -168,10 +170,10 @@ peak memory beside its stamp (`STAGE.time`), each level's views are written
 three corners at a time, and the own checks run three at a time
 (`SIGNOFF_CHECK_JOBS`), each with its log, time and peak memory in
 `build/checks/logs`. In the release run the partition's flow took about
-two hours (route 63 min, ECO round 56 min), the top's flow about 110 min
-(route 73 min), the top's sign-off 38 min and the longest own check, the
-instance IR analysis, 31 min; the whole-die IR check, run again alone
-after the two IR checks had raced, took 41 min (runs/release_1_0.rst). Runs of the sign-off
+two hours (route 52 min, ECO round 51 min), the top's flow about 85 min
+(route 54 min), the top's sign-off 42 min at ten threads, and the two IR
+checks, one after the other, 75 min; `make signoff` took 162 min after
+the partition's stages (runs/release_1_0.rst). Runs of the sign-off
 command that judge part of a level (`make signoff-quick`,
 `signoff-function`, `early`) write to `build/signoff_part`, so that they do
 not empty a level's whole run, which the top's check of its partitions
