@@ -26,8 +26,8 @@ scripted ECO round, with no instance named by hand.
 * `vlsu_bank`: SIGNOFF PASS, 27 checks pass in `make signoff`
   (`--record`); `signoff run --release`: SIGNOFF PASS, 28 pass.
 * `vlsu`: SIGNOFF PASS, 28 checks pass (`--record`), and
-  `signoff run --release`: SIGNOFF PASS, 29 passed. The run inside `make signoff` at
-  `f8ebb7b` failed one item, electrical, only on the pending row of the
+  `signoff run --release`: SIGNOFF PASS, 29 pass. The run inside
+  `make signoff` at `f8ebb7b` failed one item, electrical, only on the pending row of the
   first build's slew miss, under which nothing failed any more; the row
   was removed at `3fd4b78`, which changes no stage input, and both top
   runs were made again there on the same databases, with the same
@@ -35,9 +35,10 @@ scripted ECO round, with no instance named by hand.
 
 What is closed: setup and hold at both corners of both modes at both
 levels (partition +3.7 ps and +8.8 ps, top +6.0 ps and +4.2 ps) and in
-flat timing over both levels (+6.0 ps, +4.2 ps); slew, capacitance and
-fanout at both levels (top worst 292.9 ps, partition 306.4 ps, against
-320 ps); clock insertion (539.6 ps) and skew (84.6 ps) within their
+flat timing over both levels (+6.0 ps, +4.2 ps); slew and capacitance
+at both levels (top worst 292.9 ps, partition 306.4 ps, against 320 ps;
+fanout is limited by neither the Liberty nor the SDC, so sign-off judges
+none); clock insertion (539.6 ps) and skew (84.6 ps) within their
 limits; register clock-pin slew (50.5 ps at the top, 45.5 ps in the
 partition, against 60 ps); equivalence, RTL and gate simulation, LVS,
 DRC (on the windows that the command draws: 297 of the top's 1,482, 36
