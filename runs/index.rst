@@ -190,5 +190,7 @@ Rows 62 to 65 are the second build of release 1.0 (runs/release_1_0.rst),
 made by make signoff from an empty build folder at ``f8ebb7b``: each
 level's routed database and its ECO round (flow reports). Row 64's
 overflow is that of its global route step. The partition's route repeats
-row 54. Both levels give SIGNOFF PASS; flat timing over both levels
-passes (setup +6.0 ps, hold +4.2 ps).
+row 54. Both levels give SIGNOFF PASS, the top on its sign-off run
+again at ``3fd4b78`` without the stale pending row that failed it inside
+make signoff; flat timing over both levels passes (setup +6.0 ps, hold
++4.2 ps).
