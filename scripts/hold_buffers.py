@@ -12,7 +12,8 @@ pins it feeds, and back to the pin or port that drives its chain.
 
 Classes, in this order of precedence:
 
-    port        the chain is driven by an input port
+    port        the chain is driven by an input port, directly or through
+                buffers and inverters (the flow's input buffers)
     scan        a fed pin is a scan input (SI)
     macro       a fed pin is a macro pin
     functional  anything else
@@ -30,6 +31,7 @@ import sys
 import odb
 
 HOLD_NAME = re.compile(r"^(.*/)?hold\d+$")
+REPEATER_MASTER = re.compile(r"^(BUF|INV|HB)")
 
 
 def fail(message):
@@ -53,6 +55,11 @@ block = database.getChip().getBlock()
 
 def is_hold(inst):
     return HOLD_NAME.match(inst.getName()) is not None
+
+
+def is_repeater(inst):
+    master = inst.getMaster()
+    return not master.isBlock() and REPEATER_MASTER.match(master.getName()) is not None
 
 
 def output_net(inst):
@@ -88,7 +95,9 @@ def fed_pins(inst, seen):
     return pins
 
 
-# Driver of a chain of hold buffers: "port" or "pin"
+# Driver of a chain of hold buffers: "port" or "pin". The walk goes back
+# through other buffers and inverters, since the flow buffers every input
+# port and a chain often starts behind that buffer.
 def chain_driver(inst):
     seen = set()
     while True:
@@ -104,7 +113,7 @@ def chain_driver(inst):
                 driver = iterm.getInst()
         if driver is None:
             return "none"
-        if not is_hold(driver) or driver.getName() in seen:
+        if not (is_hold(driver) or is_repeater(driver)) or driver.getName() in seen:
             return "pin"
         seen.add(driver.getName())
         inst = driver
