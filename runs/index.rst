@@ -81,6 +81,11 @@ stage does not give.
 63 bank, r2 eco  routed    18,769 +3.7  0      +3.3 --       0    2,824 / 10,453  release_1_0
 64 top, rel2     routed    53,427 -2.6  -2.6   -6.0 0        0    7,181 / 143,581 release_1_0
 65 top, r2 eco   routed    53,427 +6.0  0      +2.1 --       0    7,181 / 143,581 release_1_0
+66 top, hb       global rt --     +21   0      +10  0        --   --              hold_cells
+67 top, hb2      global rt --     +21   0      +10  0        --   --              hold_cells
+68 bank, hb      global rt --     +0.6  0      +10  0        --   --              hold_cells
+69 top, hb2      routed    49,540 -19   -68    -1.5 --       0    6,964 / 143,581 hold_cells
+70 top, hb2 eco  routed    49,540 +5.9  0      +6.0 --       0    6,964 / 143,581 hold_cells
 == ============= ========= ====== ===== ====== ==== ======== ==== =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -194,3 +199,11 @@ row 54. Both levels give SIGNOFF PASS, the top on its sign-off run
 again at ``3fd4b78`` without the stale pending row that failed it inside
 make signoff; flat timing over both levels passes (setup +6.0 ps, hold
 +4.2 ps).
+
+Rows 66 to 70 are the trials of runs/hold_cells.rst from the release
+build's placement, with hold repaired by the kit's delay cells: at the
+global route after its repair (rows 66 to 68, flow logs), and the top's
+trial routed and after its ECO round (flow reports, the ECO round's hold
+read against the moved port budgets). The top's hold cells fall from
+6,360 to 2,436 (5.44% of its cells), and flat timing over both levels
+passes on row 70.
