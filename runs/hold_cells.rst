@@ -156,9 +156,15 @@ functional ones from 904 to 385.
 5. Not run, and open
 ====================
 
-* The sign-off command was not run on the trial, so its DRC deck, LVS,
-  gate simulation and electrical items have not seen the delay cells.
-  The router reported no violation.
+* The sign-off command ran six items on the trial's routed top
+  (``signoff run signoff/vlsu.toml --only
+  electrical,slack,lvs,equiv,gatesim,drc -j 3``, in a folder of its own,
+  with the release build's partition views), all of which pass: equiv 6
+  of 6, lvs 7 of 7, electrical 13 of 13 (worst slew 300.2 ps at
+  ``place23562/A``), slack 30 of 30 (setup +5.9 ps, hold +6.0 ps), gatesim
+  24 of 24, drc 3 of 3 (the deck on 297 of 1,482 windows, 78 min). The
+  verdict is SIGNOFF PARTIAL, since the other items were not run, the
+  IR analyses and the own checks other than flat timing among them.
 * The partition trial stopped at the global route: its hold repair
   needs one cell per endpoint either way, and the delay cells lower its
   count by 167 and add 10 um2 (about 0.1 point of utilization).
