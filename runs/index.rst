@@ -86,6 +86,10 @@ stage does not give.
 68 bank, hb      global rt --     +0.6  0      +10  0        --   --              hold_cells
 69 top, hb2      routed    49,540 -19   -68    -1.5 --       0    6,964 / 143,581 hold_cells
 70 top, hb2 eco  routed    49,540 +5.9  0      +6.0 --       0    6,964 / 143,581 hold_cells
+71 bank, run     routed    18,746 -31   -451   +5.4 --       0    2,822 / 10,453  signoff_run
+72 bank, run eco routed    18,769 +3.7  0      +3.3 --       0    2,824 / 10,453  signoff_run
+73 top, run      routed    53,427 +1.0  0      -6.5 0        0    7,181 / 143,581 signoff_run
+74 top, run eco  routed    53,427 +5.5  0      +4.0 --       0    7,181 / 143,581 signoff_run
 == ============= ========= ====== ===== ====== ==== ======== ==== =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -207,3 +211,11 @@ trial routed and after its ECO round (flow reports, the ECO round's hold
 read against the moved port budgets). The top's hold cells fall from
 6,360 to 2,436 (5.44% of its cells), and flat timing over both levels
 passes on row 70.
+
+Rows 71 to 74 are the sign-off run of runs/signoff_run.rst, one make
+signoff from an empty build folder at ``39e6ef0``: each level's routed
+database and its ECO round (flow reports). Row 73's overflow is that of
+its global route step. The partition repeats rows 62 and 63; the top
+differs from rows 64 and 65 in the detail of its detailed route. Both
+levels give SIGNOFF PASS in that run, and flat timing over both levels
+passes (setup +5.9 ps, hold +4.0 ps).

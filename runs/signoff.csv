@@ -7,14 +7,14 @@ vlsu,core_area_um2,143581
 vlsu,die_area_um2,145353
 vlsu,excepted_endpoints,383
 vlsu,exceptions,17
-vlsu,hold_slack_ns,0.004178
+vlsu,hold_slack_ns,0.004022
 vlsu,max_delays_ns,11.25
 vlsu,period_ns,1.25
-vlsu,power_mw,135.585
-vlsu,setup_slack_ns,0.005951
+vlsu,power_mw,135.575
+vlsu,setup_slack_ns,0.005538
 vlsu,synth_cells,32810
 vlsu,timed_endpoints,48671
-vlsu,wire_length_um,1.07374e+06
+vlsu,wire_length_um,1.07363e+06
 vlsu_bank,bench_gather_excess_cycles,0
 vlsu_bank,bench_load_latency_cycles,7
 vlsu_bank,bench_unit_stride_per_kcycle,1000

@@ -8,38 +8,35 @@ identical `vlsu_bank` partitions around a spine, and a top level `vlsu`
 that holds the ports, address generation, conflict arbiter, return
 crossbar and APB-started March C- BIST.
 
-![Routed top level with its eight partitions](runs/release_top_route.png)
+![Routed top level with its eight partitions](runs/signoff_run_top_route.png)
 
-The picture is the routed top level of release 1.0 with its eight
-partitions (runs/release_1_0.rst).
+The picture is the routed top level of the sign-off run at `39e6ef0`
+with its eight partitions (runs/signoff_run.rst).
 
 ## Status
 
-Release 1.0 was built by one `make signoff` from an empty build folder at
-commit `f8ebb7b` (runs/release_1_0.rst, which lists each stage's time and
-peak memory, the verdicts, the own checks and the hand-off manifest). Both
+Both levels were built and signed off by one `make signoff` from an
+empty build folder at commit `39e6ef0` (runs/signoff_run.rst, which lists
+each stage's time and peak memory, the verdicts and the own checks). Both
 levels run synthesis, floorplan, placement, clock tree, routing and one
-scripted ECO round, with no instance named by hand.
+scripted ECO round, with no instance named by hand. Every stage input at
+`39e6ef0` equals that of release 1.0, built at `f8ebb7b`
+(runs/release_1_0.rst, with its hand-off manifest and `--release` runs);
+the partition repeated that build exactly, and the top differs in the
+detail of its detailed route.
 
-**Both levels give SIGNOFF PASS.**
+**Both levels give SIGNOFF PASS in that one run.**
 
-* `vlsu_bank`: SIGNOFF PASS, 27 checks pass in `make signoff`
-  (`--record`); `signoff run --release`: SIGNOFF PASS, 28 pass.
-* `vlsu`: SIGNOFF PASS, 28 checks pass (`--record`), and
-  `signoff run --release`: SIGNOFF PASS, 29 pass. The run inside
-  `make signoff` at `f8ebb7b` failed one item, electrical, only on the pending row of the
-  first build's slew miss, under which nothing failed any more; the row
-  was removed at `3fd4b78`, which changes no stage input, and both top
-  runs were made again there on the same databases, with the same
-  figures.
+* `vlsu_bank`: SIGNOFF PASS, 27 checks pass (`--record`).
+* `vlsu`: SIGNOFF PASS, 28 checks pass (`--record`).
 
 What is closed: setup and hold at both corners of both modes at both
-levels (partition +3.7 ps and +8.8 ps, top +6.0 ps and +4.2 ps) and in
-flat timing over both levels (+6.0 ps, +4.2 ps); slew and capacitance
+levels (partition +3.7 ps and +8.8 ps, top +5.5 ps and +4.0 ps) and in
+flat timing over both levels (+5.9 ps, +4.0 ps); slew and capacitance
 at both levels (top worst 292.9 ps, partition 306.4 ps, against 320 ps;
 fanout is limited by neither the Liberty nor the SDC, so sign-off judges
 none); clock insertion (539.6 ps) and skew (84.6 ps) within their
-limits; register clock-pin slew (50.5 ps at the top, 45.5 ps in the
+limits; register clock-pin slew (49.7 ps at the top, 45.5 ps in the
 partition, against 60 ps); equivalence, RTL and gate simulation, LVS,
 DRC (on the windows that the command draws: 297 of the top's 1,482, 36
 of the partition's 120), routing, power and IR at both levels; both die-area goals and the
@@ -49,21 +46,24 @@ netlists; the four-state reset simulation; the models' comparison with
 flat timing.
 
 What is open: the store-rate misses listed below and in
-`signoff/pending`, and the top's hold-buffer share (13.07%, against an
-aim of a few percent; the port class follows from the beat registers'
-late clock, runs/top_m6.rst). The clock pins of the clock gates in
-`u_return`, which sign-off's clock-slew item does not count, read up to
-65.4 ps at TT (an OpenSTA reading on the routed top with the flow's SPEF,
-not a project check). The first build of release 1.0, at `869c215`, missed at
-both levels (partition setup -6.6 ps, top slew 351.9 ps); the fixes, a
-setup margin in the partition's ECO hold repair and a 150 ps target for
-the top's repeaters after the tree (runs/top_repeaters.rst), are in this
-build.
+`signoff/pending`, and the top's hold-buffer share, 13.07% against an
+aim of a few percent. Three quarters of those buffers delay the input
+ports of the core clock, whose hold budget counts from the mean clock
+arrival, with chains of four to eight `BUFx2` behind each port. A trial
+that repairs hold with the kit's delay cells (`HB4xp67`, about 36 ps each
+at FF) brought the top to 5.44% with every flat check and six sign-off
+items passing (runs/hold_cells.rst); it is not yet in the flow, since it
+changes the tree step of both levels and needs a new build and sign-off.
+The clock pins of the clock gates in `u_return`, which sign-off's
+clock-slew item does not count, read up to 65.4 ps at TT on release
+1.0's top (an OpenSTA reading with the flow's SPEF, not a project
+check).
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-the release run at `f8ebb7b`, unless the row names another run.
+the sign-off run at `39e6ef0` (runs/signoff_run.rst), unless the row
+names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -77,24 +77,24 @@ the release run at `f8ebb7b`, unless the row names another run.
 | RTL coverage and mutants, bank | 90%; 85%, 70% | 100%, 100%; 96.7%, 95.0% | bank sign-off |
 | bank cells at first synthesis | nearest 20,000 | 15,966 at `SQ_DEPTH` 24 | bank sign-off |
 | top cells at first synthesis (own logic) | 19,000 planned | 32,810 | top sign-off |
-| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (`--release`: SIGNOFF PASS, 28 passed) | `signoff run signoff/vlsu_bank.toml -j 3 --record` |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (release 1.0 at `f8ebb7b`, `--release`: SIGNOFF PASS, 28 passed) | `signoff run signoff/vlsu_bank.toml -j 3 --record` |
 | bank setup and hold | 0 | setup +3.7 ps at SS, hold +8.8 ps at FF | bank sign-off |
 | bank die area | at most 11,550 um2 | 11,358 um2 (116.208 x 97.74 um) | bank sign-off |
 | bank utilization, routed | 54% within one point | 53.89% | `scripts/check_area.py` |
 | bank IR drop (own share) | 0.6% | 0.43% (2.98 mV) | bank sign-off |
 | bank power, workload at TT | | 14.3 mW | bank sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`--release`: SIGNOFF PASS, 29 passed) | `signoff run signoff/vlsu.toml -j 8 --record` at `3fd4b78` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (release 1.0 at `3fd4b78`, `--release`: SIGNOFF PASS, 29 passed) | `signoff run signoff/vlsu.toml -j 10 --record` |
 | slew, top and bank | 320 ps | 292.9 ps and 306.4 ps at SS, 0 pins over | sign-off |
-| top setup and hold | 0 | setup +6.0 ps, hold +4.2 ps | top sign-off |
-| register clock-pin slew at TT | 60 ps | 50.5 ps top, 45.5 ps bank | sign-off |
+| top setup and hold | 0 | setup +5.5 ps, hold +4.0 ps | top sign-off |
+| register clock-pin slew at TT | 60 ps | 49.7 ps top, 45.5 ps bank | sign-off |
 | top die area, outline | at most 147,000 um2; 2.2:1 | 145,353 um2 (565.488 x 257.04 um); 2.2000:1 | top sign-off, `scripts/check_area.py` |
 | routing | 0 violations | 0 (both levels); DRC deck 0 on 297 of 1,482 windows (top) | sign-off |
 | power, workload at TT | | 135.6 mW (clock network 4.7 mW, macros 114.6 mW) | top sign-off |
-| flat timing, both levels | 0 | setup +6.0 ps SS, hold +4.2 ps FF, func and shift | `make flat-timing` |
-| clock insertion and skew, flat | 595 ps; 100 ps | 539.6 ps SS, 384.5 ps FF; 84.6 ps SS, 82.5 ps FF | same |
+| flat timing, both levels | 0 | setup +5.9 ps SS, hold +4.0 ps FF, func and shift | `make flat-timing` |
+| clock insertion and skew, flat | 595 ps; 100 ps | 539.6 ps SS, 384.3 ps FF; 84.6 ps SS, 82.2 ps FF | same |
 | SLVT share, both levels | at most 28% | 15.9% of 187,699 cells | `scripts/check_vt.py` |
-| hold buffers, top | a few percent | 6,360 (13.07% of 48,651 cells): 3,149 port, 602 scan, 0 macro, 2,609 functional (miss); bank 949 (5.46%) | `scripts/hold_buffers.py` |
-| IR drop, whole die at 1.25 times peak | 3% (21 mV) | 6.98 mV (1.00%) VDD, 7.56 mV (1.08%) VSS; top's own cells 4.61 mV; maps `runs/ir_die_release_vdd.png`, `runs/ir_die_release_vss.png` | `make ir-die` |
+| hold buffers, top | a few percent | 6,360 (13.07% of 48,651 cells): 4,854 port, 602 scan, 0 macro, 904 functional (miss); bank 949 (5.46%); trial with delay cells 2,436 (5.44%), not in the flow | `scripts/hold_buffers.py` at `cb6db35`; runs/hold_cells.rst |
+| IR drop, whole die at 1.25 times peak | 3% (21 mV) | 6.98 mV (1.00%) VDD, 7.56 mV (1.08%) VSS; top's own cells 4.60 mV; maps `runs/ir_die_signoff_run_vdd.png`, `runs/ir_die_signoff_run_vss.png` | `make ir-die` |
 | IR drop, eight instances at 1.25 times peak | 3% (21 mV) | 12.31 mV (1.76%) VDD, 11.03 mV VSS, instance 4 | `make ir` |
 | IR drop, top sign-off at peak | 1.8% | 1.32% (9.26 mV) | top sign-off |
 | scan chains | at most 1,000 flip-flops | bank 4 of 796; top 15 of 489 or 490 and one of 77 | `make scan-shift-routed` |
@@ -170,11 +170,12 @@ and each flow call runs its steps in order. Each stage writes its time and
 peak memory beside its stamp (`STAGE.time`), each level's views are written
 three corners at a time, and the own checks run three at a time
 (`SIGNOFF_CHECK_JOBS`), each with its log, time and peak memory in
-`build/checks/logs`. In the release run the partition's flow took about
-two hours (route 52 min, ECO round 51 min), the top's flow about 85 min
-(route 54 min), the top's sign-off 42 min at ten threads, and the two IR
-checks, one after the other, 75 min; `make signoff` took 162 min after
-the partition's stages (runs/release_1_0.rst). Runs of the sign-off
+`build/checks/logs`. In the sign-off run at `39e6ef0` the partition's flow took about two
+hours (route 53 min, ECO round 53 min), the top's flow about 100 min
+(route 65 min, beside a trial in another folder), the top's sign-off
+about 40 min at ten threads, and the two IR checks, one after the other,
+75 min; the whole `make signoff` took 4 h 57 min with a peak of 28.2 GB
+in the top's route (runs/signoff_run.rst). Runs of the sign-off
 command that judge part of a level (`make signoff-quick`,
 `signoff-function`, `early`) write to `build/signoff_part`, so that they do
 not empty a level's whole run, which the top's check of its partitions
