@@ -171,7 +171,11 @@ runs/index.rst.
        set to 30 ps from flat timing of the routed top; hold buffers
        counted by class (``scripts/hold_buffers.py``).
      - runs/bank_straight.rst: 923 in the routed bank (5.3% of its cells);
-       runs/top_m6.rst: 6,131 in the routed top (13.1%; 2,914 port), open
+       runs/top_m6.rst: 6,131 in the routed top (13.1%; 2,914 port), open.
+       runs/hold_cells.rst: three quarters of the top's are on the input
+       ports of the core clock, chains of ``BUFx2`` against the port hold
+       budget; a trial with the kit's delay cells gives 2,436 (5.44%), not
+       yet in the flow. runs/signoff_run.rst: 6,360 (13.07%) at ``39e6ef0``
    * - C3
      - The routed bank stood at 59.48% against 54%, and the area check
        accepted 50% to 58%.
