@@ -4,7 +4,6 @@
 
 SHELL    := /bin/bash
 THREADS  ?= 8
-SQ_DEPTH ?= 24
 
 .PHONY: test synth-bank place-bank cts-bank route-bank final-bank bank-place-views report-bank picture-bank check-bank-floorplan \
         ci-flow early early-bank early-top synth-top signoff-quick model bench sq8 \
@@ -301,6 +300,7 @@ TOP_SYNTH_ORFS    = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
                     FLOW_VARIANT=early NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
                     VERILOG_FILES="$(abspath $(TOP_RTL))" SDC_FILE=$(abspath constraints/vlsu_func.sdc) \
                     SYNTH_HDL_FRONTEND=slang SYNTH_BLACKBOXES=vlsu_bank BANK_LEF= \
+                    VERILOG_TOP_PARAMS="SQ_DEPTH $(SQ_DEPTH)" \
                     BANK_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 synth-top: $(TOP_SYNTH_STAMPS)/synth.done
@@ -315,7 +315,8 @@ $(TOP_SYNTH_STAMPS)/synth.done: $(TOP_SYNTH_STAMPS)/synth.sha
 	touch $@
 
 $(TOP_SYNTH_STAMPS)/synth.sha: FORCE
-	@scripts/stamp.sh $@ $(TOP_RTL) flow/vlsu/config.mk constraints/vlsu_func.sdc "DONT_USE=$(DONT_USE)"
+	@scripts/stamp.sh $@ $(TOP_RTL) flow/vlsu/config.mk constraints/vlsu_func.sdc \
+	  SQ_DEPTH=$(SQ_DEPTH) "DONT_USE=$(DONT_USE)"
 
 # Floorplan and placement of the top
 -include flow/vlsu/top.mk

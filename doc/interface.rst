@@ -284,7 +284,10 @@ beat and completion not yet transferred, and every queued store, so words
 with stores accepted but not yet written to their macros are undefined
 afterwards. Other words keep their contents. A BIST in progress is
 abandoned, and the APB side sees CORE_RESET, clears BUSY and does not set
-DONE. A new BIST needs a new START write after the core reset ends.
+DONE. A core reset that begins after the banks have finished can instead
+let the BIST end with DONE and its own FAIL and BIST_FAIL, because the end
+of the BIST may reach the APB side before CORE_RESET does. A new BIST needs a
+new START write after the core reset ends.
 
 An APB reset alone resets the APB slave and its side of the BIST handshake.
 The core side is unaffected: a BIST in progress runs to its end and the ports

@@ -236,7 +236,9 @@ module vlsu #(
   logic [7:0][3:0]   bank_bist_fail;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
-    vlsu_bank u_bank (
+    vlsu_bank #(
+      .SQ_DEPTH (SQ_DEPTH)
+    ) u_bank (
       .clk        (clk),
       .rst_n      (bank_rst_n[bank]),
       .req_valid  (req_valid[bank]),

@@ -46,7 +46,6 @@ module vlsu_bist_ctrl (
       withdrawn        <= 1'b0;
       bank_bist_start  <= 1'b0;
       bist_acknowledge <= 1'b0;
-      bist_result      <= 32'd0;
     end else begin
       request_seen <= request;
 
@@ -73,7 +72,6 @@ module vlsu_bist_ctrl (
           if (&bank_bist_done) begin
             state           <= RELEASE;
             bank_bist_start <= 1'b0;
-            bist_result     <= bank_bist_fail;
           end
         end
 
@@ -102,6 +100,14 @@ module vlsu_bist_ctrl (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The result has no reset, because the pclk side can still take it after a
+  // core reset has dropped the acknowledge, before the reset has crossed.
+  always_ff @(posedge clk) begin
+    if ((state == RUN) && (&bank_bist_done)) begin
+      bist_result <= bank_bist_fail;
     end
   end
 

@@ -5,7 +5,7 @@
 package vlsu_pkg;
 
   // Store-queue entries per bank, set at first synthesis to come nearest to
-  // 20,000 cells per partition. The top's credit count must match it.
+  // 20,000 cells per partition. The flow reads it from here.
   localparam int SQ_DEPTH = 24;
 
 endpackage

@@ -15,7 +15,6 @@ export PLATFORM        = asap7
 # Synthesis
 # ----------------------------------------------------------------------------
 
-SQ_DEPTH ?= 24
 include $(BANK_FLOW)/rtl.mk
 
 export VERILOG_FILES      = $(addprefix $(PROJECT_ROOT)/,$(BANK_RTL))
