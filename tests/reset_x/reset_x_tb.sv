@@ -207,6 +207,18 @@ module reset_x_tb #(
   end
 
   // ==========================================================================
+  // Store queue depth
+  // ==========================================================================
+
+  // Taken from the elaborated entry arrays, not from a parameter, so a bank
+  // that ignores the top's SQ_DEPTH shows its real size.
+  int queue_entries [8];
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_queue
+    initial queue_entries[bank] = $size(dut.g_bank[bank].u_bank.u_store_queue.entry_valid);
+  end
+
+  // ==========================================================================
   // Unknown outputs
   // ==========================================================================
 
@@ -531,7 +543,9 @@ module reset_x_tb #(
   // Sequence
   // ==========================================================================
 
-  bit traffic_done;
+  bit    traffic_done;
+  string depth_entries;
+  string depth_credits;
 
   initial begin
     clear_unknown();
@@ -550,8 +564,24 @@ module reset_x_tb #(
           apb_reset_cycles > 0 && apb_reset_bad == 0,
           $sformatf("not 0 in %0d of %0d cycles, first in cycle %0d",
                     apb_reset_bad, apb_reset_cycles, apb_reset_first));
+
+    // Store queue size and credits, before any traffic
+    depth_entries = "";
+    depth_credits = "";
+    for (int bank = 0; bank < 8; bank++) begin
+      depth_entries = $sformatf("%s %0d", depth_entries, queue_entries[bank]);
+      depth_credits = $sformatf("%s %0d", depth_credits, dut.u_arbiter.credit_count[bank]);
+      check($sformatf("reset, bank %0d store queue has %0d entries", bank, SQ_DEPTH),
+            queue_entries[bank] == SQ_DEPTH,
+            $sformatf("%0d entries", queue_entries[bank]));
+      check($sformatf("reset, bank %0d credits equal its entries", bank),
+            dut.u_arbiter.credit_count[bank] === queue_entries[bank],
+            $sformatf("%0d credits for %0d entries", dut.u_arbiter.credit_count[bank],
+                      queue_entries[bank]));
+    end
     $display("NOTE  SQ_DEPTH %0d, rst_n rose after cycle %0d, presetn after pclk edge %0d (first at %0d ps)",
              SQ_DEPTH, core_free, apb_free, pclk_phase_ps);
+    $display("NOTE  store queue entries by bank%s, credits%s", depth_entries, depth_credits);
     $display("NOTE  reset, %0d core and %0d APB cycles checked", reset_cycles, apb_reset_cycles);
 
     // Idle

@@ -99,7 +99,7 @@ names another run.
 | IR drop, top sign-off at peak | 1.8% | 1.32% (9.26 mV) | top sign-off |
 | scan chains | at most 1,000 flip-flops | bank 4 of 796; top 15 of 489 or 490 and one of 77 | `make scan-shift-routed` |
 | scan shift, routed netlists | every chain | 48 of 48 | `make scan-shift-routed` |
-| four-state reset simulation | no unknown control output | 123 passed, 0 failed | `make reset-x` |
+| four-state reset simulation | no unknown control output | 139 passed, 0 failed | `make reset-x` |
 | BIST simulation on the final netlists | both runs pass | pass (19,495 and 9,638 cycles), self-test fails as it must | `make bist-netlist` |
 | timing models against flat timing | listed with causes | PASS at SS, TT and FF for both levels | `make compare-models` |
 
