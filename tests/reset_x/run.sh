@@ -110,11 +110,12 @@ case $mode in
     ;;
 
   --selftest)
-    # Each fault removes one synchronous reset
+    # Three faults remove a synchronous reset, the last the banks' depth
     misses=0
     fault completion_valid rtl/vlsu_completion.sv "^ *cpl_valid *<= 1'b0;\$" || misses=$((misses + 1))
     fault completion_count rtl/vlsu_completion.sv "^ *entry_count *<= 3'd0;\$" || misses=$((misses + 1))
     fault store_queue_valid rtl/vlsu_store_queue.sv "^ *entry_valid <= '0;\$" || misses=$((misses + 1))
+    fault bank_depth rtl/vlsu.sv "^      \.SQ_DEPTH (SQ_DEPTH)\$" || misses=$((misses + 1))
     if [ "$misses" -eq 0 ]; then
       echo "reset_x selftest: PASS"
     else
