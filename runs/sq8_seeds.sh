@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# ============================================================================
+# sq8_seeds.sh : store-stream rates at SQ_DEPTH 8 over seeds
+# ============================================================================
+#
+# Usage: runs/sq8_seeds.sh [FIRST LAST]
+# Runs the testbench that tests/run_sq8.sh builds on the stores run and the
+# sq_full run for each seed from FIRST to LAST (default 1 to 20), and
+# prints the table of runs/sq8_seeds.rst, which this script generated.
+# Logs go to build/tb/sq8_seeds/. Exits non-zero when a run fails or gives
+# no rate.
+
+set -u
+cd "$(dirname "$0")/.."
+
+first=${1:-1}
+last=${2:-20}
+binary=build/tb/sq8/obj/vlsu_tb
+package=build/tb/sq8/vlsu_pkg.sv
+out=build/tb/sq8_seeds
+mkdir -p "$out"
+
+# The binary must be the SQ_DEPTH 8 build of tests/run_sq8.sh
+if [[ ! -x "$binary" || ! -f "$package" ]]; then
+  echo "sq8_seeds: $binary not found, run tests/run_sq8.sh first"
+  exit 1
+fi
+if ! grep -q 'localparam int SQ_DEPTH = 8;' "$package"; then
+  echo "sq8_seeds: $package is not at SQ_DEPTH 8"
+  exit 1
+fi
+
+# Runs
+failed=0
+rows=()
+for seed in $(seq "$first" "$last"); do
+  row=$(printf '%-6s' "$seed")
+  for run in stores sq_full; do
+    log="$out/${run}_$seed.log"
+    if [[ $run == stores ]]; then
+      plusargs="+test=workload +store_percent=100 +count=3000"
+    else
+      plusargs="+test=sq_full"
+    fi
+    read -r -a arguments <<< "$plusargs +seed=$seed +sq_depth=8"
+    timeout 300 "$binary" "${arguments[@]}" +verilator+quiet +period_ns=1.25 > "$log" 2>&1
+    status=$?
+    last_line=$(grep -v '^- ' "$log" | tail -1)
+
+    # The sq_full run's own stream of random-word stores
+    if [[ $run == stores ]]; then
+      rate=$(awk '/^FIGURE unit_stride_per_kcycle/ {print $3}' "$log" | tail -1)
+    else
+      rate=$(sed -n 's/^BENCH unit-stride rate .* \([0-9]*\) for stores alone$/\1/p' "$log" | tail -1)
+    fi
+
+    if [[ $status -ne 0 || "$last_line" != "BENCH PASS" || -z "$rate" ]] || grep -q 'BENCH FAIL' "$log"; then
+      echo "sq8_seeds: $run, seed $seed failed or gave no rate, see $log"
+      failed=1
+      rate=--
+    fi
+    row+=$(printf ' %-7s' "$rate")
+  done
+  rows+=("$row")
+done
+
+# Table
+rule="====== ======= ======="
+echo "$rule"
+echo "Seed   stores  sq_full"
+echo "$rule"
+printf '%s\n' "${rows[@]}" | sed 's/ *$//'
+echo "$rule"
+for column in 2 3; do
+  printf '%s\n' "${rows[@]}" | awk -v c="$column" '$c != "--" {print $c}' | sort -n |
+    awk -v c="$column" 'NR == 1 {low = $1} {high = $1} END {printf "column %d: lowest %s, highest %s over %d seeds\n", c, low, high, NR}'
+done
+exit $failed
