@@ -96,7 +96,8 @@ The top's clock slew at TT is a standing miss (section 9).
 APB slave and its side of the BIST crossing. ``clk`` and ``pclk`` are
 asynchronous. Every signal between them passes a two-register synchronizer
 or is held stable by the BIST handshake, so the core may derive ``pclk``
-from any source at 100 MHz.
+from any source at 100 MHz. ``pclk`` may stop while both resets are high,
+since the command, lane and load links do not need it.
 
 3. Port timing
 ==============
@@ -184,7 +185,7 @@ low. The core is in reset from at most 3 ``clk`` edges after ``rst_n`` is
 first sampled low, and then ``cmd_ready``, ``lane_ready``, ``load_valid``
 and ``cpl_valid`` are 0. A core reset discards every transfer in flight and
 every queued store, so words with stores accepted but not yet written are
-undefined afterwards. While ``presetn`` is low, ``apb_pready`` is 0.
+undefined afterwards. While the APB logic is in reset, ``apb_pready`` is 0.
 
 The interface sets no order of release, and either reset may be applied
 alone. The core need not count cycles after a release, because the command
@@ -434,20 +435,28 @@ rates are vectors per 1,000 cycles.
 ==================== ======== ======== ====================== ==================================
 Pending row          Target   Measured Run                    Miss
 ==================== ======== ======== ====================== ==================================
-``sq_one_macro``     1000     500      ``sq_full`` run of the unit-stride rate of partial-word
-                                       testbench              stores whose words in every bank
-                                                              fall on one macro
-``sq8_stores``       1000     982      ``tests/run_sq8.sh``,  unit-stride rate at ``SQ_DEPTH``
-                                       seed 21                8, random-word partial stores
-``sq8_sq_full``      1000     994      ``tests/run_sq8.sh``,  the same stream in the store-queue
-                                       seed 23                full run at ``SQ_DEPTH`` 8
+``sq_one_macro``     1000     500      ``sq_full`` run of the unit-stride rate of a stream whose
+                                       testbench              words in every bank fall on one
+                                                              macro and need more than one
+                                                              access of it per vector
+``sq8_stores``       1000     980      ``stores`` run of      unit-stride rate at ``SQ_DEPTH``
+                                       ``tests/run_sq8.sh``,  8, random-word partial stores,
+                                       lowest of seeds 1 to   3,000 a run
+                                       20, runs/sq8_seeds.rst
+``sq8_sq_full``      1000     976      ``sq_full`` run at     the same stream in the store-queue
+                                       ``SQ_DEPTH`` 8, lowest full run, 1,200 stores a run
+                                       of seeds 1 to 20,
+                                       runs/sq8_seeds.rst
 ==================== ======== ======== ====================== ==================================
 
-The rate on one macro is a limit of the macros, which have no write mask,
-so each such word needs a read and a write of the same macro. Integration
-sees it only for that access pattern. The ``SQ_DEPTH`` 8 misses do not
-apply to the delivered design, which is built at ``SQ_DEPTH`` 24 and gives
-1000.
+A stream on one macro is limited by the macros, which have no write mask.
+A load word takes one access of its macro and a partial-store word two, a
+read and a write, so such a stream runs at 1000 divided by its accesses
+per vector, or faster where stores to one word combine in the store queue.
+That is 500 for partial-word stores alone, as measured, and 667 for loads
+alternating with them. Integration sees it only for these access patterns.
+The ``SQ_DEPTH`` 8 misses do not apply to the delivered design, which is
+built at ``SQ_DEPTH`` 24 and gives 1000.
 
 Margins that integration should know: the worst data slews are 292.9 ps
 at the top and 306.4 ps in the partition against the 320 ps limit; the

@@ -19,6 +19,8 @@ reads its result. All signal ports except APB and scan are timed on ``clk``.
 A transfer on a valid/ready link takes place at a rising ``clk`` edge at
 which both valid and ready are 1. Valid must not depend on ready, and a
 source that asserts valid holds it and its data until the transfer.
+Outside reset and BIST, an idle block holds ``cmd_ready`` and ``lane_ready``
+at 1.
 
 2. Ports
 ========
@@ -148,10 +150,11 @@ The byte address of lane ``i`` (``i`` = 0 to 15) is formed modulo 2^16 as:
 A lane is performed when its mask bit is 1 and its address is a multiple of
 4. A lane with its mask bit set and a misaligned address is not performed and
 sets ``cpl_error``. A command with mode 3 performs no lane, takes no lane
-beat and sets ``cpl_error``.
+beat and sets ``cpl_error``. With store 0 it returns one load beat of zeros.
 
 The lane beats that each command takes are listed below. Beats are paired
-with commands in order, and a beat may arrive before its command.
+with commands in order, and a beat may arrive before its command. Up to
+three lane beats are taken ahead of their commands.
 
 ================================ ===========================================
 Command                          Lane beats
@@ -227,7 +230,7 @@ scatter with duplicate indices                  as two lanes of one store
 lanes of one vector on different words of one   one word per bank per cycle,
 bank                                            in lane order of the lowest
                                                 pending lane
-BIST started while commands are accepted         accepted commands finish
+BIST started while commands are accepted        accepted commands finish
                                                 first (section 8)
 core reset while stores are queued              queued and in-flight stores
                                                 may be lost (section 9)
@@ -251,16 +254,17 @@ Offset  Name         Access Clock Fields
                                   failed the last BIST
 ======= ============ ====== ===== ============================================
 
-An access to any other offset, a write to a read-only register and a read of
-BIST_CTRL end with ``apb_pslverr`` 1, read 0 and change nothing. While
-CORE_RESET is 1, an access to a register of the ``clk`` column ends with
-``apb_pslverr`` 1 and changes nothing.
+Bits not listed read 0. An access to any other offset, a write to a
+read-only register and a read of BIST_CTRL end with ``apb_pslverr`` 1, read
+0 and change nothing. While CORE_RESET is 1, an access to a register of the
+``clk`` column ends with ``apb_pslverr`` 1 and changes nothing.
 
 A write of START while BUSY is 0 clears DONE, FAIL and BIST_FAIL and sets
 BUSY. A write of START while BUSY is 1 is ignored. The core then stops
-accepting commands (``cmd_ready`` 0), keeps accepting only the lane beats
-that commands already accepted still need, then closes ``lane_ready``. A lane
-beat that arrived ahead of its command stays buffered. Once every accepted
+accepting commands (``cmd_ready`` 0 within 16 ``clk`` cycles of the START
+write), keeps accepting only the lane beats that commands already accepted
+still need, then closes ``lane_ready``. A lane beat that arrived ahead of its
+command stays buffered. Once every accepted
 command has completed, every load beat has been transferred and every store
 has been written to its macro, the banks run March C-. When all are done,
 BUSY falls, DONE rises, FAIL is the OR of BIST_FAIL, and both ports reopen.
@@ -282,16 +286,22 @@ sampled low. In reset, ``cmd_ready``, ``lane_ready``, ``load_valid`` and
 ``cpl_valid`` are 0. A core reset discards every command, lane beat, load
 beat and completion not yet transferred, and every queued store, so words
 with stores accepted but not yet written to their macros are undefined
-afterwards. Other words keep their contents. A BIST in progress is
-abandoned, and the APB side sees CORE_RESET, clears BUSY and does not set
-DONE. A core reset that begins after the banks have finished can instead
-let the BIST end with DONE and its own FAIL and BIST_FAIL, because the end
-of the BIST may reach the APB side before CORE_RESET does. A new BIST needs a
-new START write after the core reset ends.
+afterwards. Other words keep their contents. DONE, FAIL and BIST_FAIL of
+a finished BIST are kept. A BIST in progress is abandoned, and the APB side
+sees CORE_RESET, clears BUSY and does not set DONE. A core reset that begins
+after the banks have finished can instead let the BIST end with DONE and its
+own FAIL and BIST_FAIL, because the end of the BIST may reach the APB side
+before CORE_RESET does. A new BIST needs a new START write after the core
+reset ends.
 
-An APB reset alone resets the APB slave and its side of the BIST handshake.
-The core side is unaffected: a BIST in progress runs to its end and the ports
-reopen, but its result is not reported.
+The APB logic is in reset from at most 3 ``pclk`` edges after ``presetn``
+is first sampled low. An APB reset alone resets the APB slave and its side
+of the BIST handshake, and clears BUSY, DONE, FAIL and BIST_FAIL. The core
+side is unaffected: a BIST in progress runs to its end and the ports reopen,
+but its result is not reported. A START written while the core still runs
+such a BIST starts a new one when it ends. A START whose access phase ends
+at the first ``pclk`` edge that samples ``presetn`` low still starts a BIST,
+whose result is not reported.
 
 10. Performance
 ===============
@@ -305,20 +315,30 @@ Figure                   Goal  Definition
 load latency             <= 8  a load is accepted at the edge that ends cycle
                                 0 and ``load_valid`` first shows its beat in
                                 cycle L; the latency is L, for a load whose
-                                lanes need at most one word in each bank, store
-                                queue hits included. The design gives 7.
+                                lanes need at most one word in each bank and
+                                that waits behind no older vector in the
+                                arbiter, store queue hits included. The design
+                                gives 7.
 unit-stride rate         1000  aligned unit-stride vectors (base a multiple
                                 of 8) accepted per 1,000 cycles, counted as
                                 ``1000*(N-1)/(t_last - t_first)`` over N
                                 accepts, for any mix of loads and stores with
-                                any byte enables, except a stream of
-                                partial-word stores whose words in every bank
-                                all fall on one macro: each such word needs a
-                                read and a write of that macro, so that
-                                stream runs at 500
+                                any byte enables, except a stream whose words
+                                in every bank fall on one macro and need more
+                                than one access of it per vector (one for a
+                                load or a full-word store, two for a
+                                partial-word store): it runs at 1000 divided
+                                by its accesses per vector, or faster where
+                                stores to one word combine, so 500 for
+                                partial-word stores alone and 667 for loads
+                                alternating with them. At ``SQ_DEPTH`` 8,
+                                partial-word stores to random words run at 980
+                                (lowest of 20 seeds of 3,000 stores, the
+                                ``stores`` run of ``tests/run_sq8.sh``).
 gather excess            0     for back-to-back gathers, the cycles between
                                 the first and last load beat less the sum of
                                 ``D`` over all but the first, where ``D`` is
                                 the largest number of distinct words that one
-                                bank serves for that gather
+                                bank serves for that gather, or 1 when no lane
+                                is performed
 ======================== ===== ================================================

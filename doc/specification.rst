@@ -27,8 +27,10 @@ bytes into the load data. The return crossbar puts the read bytes back in
 lane order on the load link.
 
 Aligned unit-stride vectors sustain one vector per cycle. Any other access
-takes one cycle per distinct word in its busiest bank. A load without
-conflicts returns 7 cycles after its command, store-queue hits included.
+takes one cycle per distinct word in its busiest bank, and one cycle when no
+lane is performed. A scatter takes at least two, one for each lane beat. A
+load without conflicts, behind no older vector, returns 7 cycles after its
+command, store-queue hits included.
 
 The ports, command format, address map, registers and ordering outcomes are
 given in the interface document (Aldhibah VLSU interface). This document

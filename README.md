@@ -70,8 +70,8 @@ names another run.
 | unit-stride rate | 1000 per kcycle | 1000 | sign-off bench, both levels |
 | gather excess cycles | 0 | 0 | same |
 | load latency | at most 8 cycles | 7 | same |
-| unit-stride rate, partial-word stores all on one macro of each bank | 1000 | 500 (listed miss `sq_one_macro`) | `sq_full` run of the bench |
-| unit-stride rate at `SQ_DEPTH` 8, random-word partial stores | 1000 | 982 and 994 (listed misses) | `tests/run_sq8.sh`, `81e0e09` |
+| unit-stride rate, words of every bank on one macro with more than one access of it per vector | 1000 | 500 for partial-word stores alone (listed miss `sq_one_macro`); 667 for loads alternating with them, derived | `sq_full` run of the bench; derivation in the Aldhibah VLSU interface, section 10 |
+| unit-stride rate at `SQ_DEPTH` 8, random-word partial stores | 1000 | 980, lowest of 20 seeds of 3,000 stores; 976 for the 1,200 stores of the `sq_full` run, lowest of 20 seeds (listed misses) | `runs/sq8_seeds.sh` on the build of `tests/run_sq8.sh`, `bb9007d` (runs/sq8_seeds.rst) |
 | RTL line and branch coverage, top | 90% | 99.6%, 99.5% | top sign-off |
 | mutants caught, top, all and control | 85%, 70% | 93.3%, 90.0% | top sign-off |
 | RTL coverage and mutants, bank | 90%; 85%, 70% | 100%, 100%; 96.7%, 95.0% | bank sign-off |
