@@ -151,8 +151,9 @@ only the APB slave and its side of the crossing.
 ----------
 
 Each raw reset passes a two-register synchronizer in its own domain. Every
-other register has a synchronous reset, since no ASAP7 scan flip-flop has an
-asynchronous one. The clock gate wrapper holds its gate open while the
+other register that holds control state has a synchronous reset, since no
+ASAP7 scan flip-flop has an asynchronous one. Data registers and the BIST
+result (section 6.3) have none. The clock gate wrapper holds its gate open while the
 synchronized reset is asserted, so the reset reaches every gated register.
 Each partition receives its reset from a top-level register.
 
@@ -183,6 +184,12 @@ reset has ended. A request already high when the core reset ends is not a
 new request. The core-in-reset flag, synchronized into ``pclk``, makes the
 APB slave drop a pending request and answer ``clk`` registers with
 ``pslverr``.
+
+The 32-bit BIST result is written on the ``clk`` side when the banks finish,
+before the acknowledge rises, and is taken by ``pclk`` on the synchronized
+acknowledge. It has no reset, because a core reset drops the acknowledge
+before the core-in-reset flag reaches ``pclk``, and the APB side may still
+take the result in between.
 
 A BIST start is sequenced by the top. It closes ``cmd_ready``, takes the
 lane beats still owed to accepted commands, closes ``lane_ready``, and waits
