@@ -28,6 +28,12 @@ module vlsu_tb;
   // BIST_CLOSE cycles on each side for its synchronizer and sequencing.
   localparam int BIST_MARCH_CYCLES = 2563;
 
+  // Core reset offsets after the ports reopen at the end of a BIST, 0 to
+  // 40 ns. They cover the crossings of the acknowledge and of the core
+  // reset into pclk.
+  localparam int  RESET_SWEEP_POINTS  = 41;
+  localparam real RESET_SWEEP_STEP_NS = 1.0;
+
   // Row whose rising bit 0 disturbs another row in the SRAM model's
   // coupling fault
   localparam logic [7:0] COUPLE_AGGRESSOR_ROW = 8'h81;
@@ -197,6 +203,7 @@ module vlsu_tb;
   // Counters and error log
   longint       cycle;
   longint       pclk_cycle;
+  realtime      pclk_rise_time;
   int           errors;
   longint unsigned random_state;
 
@@ -803,6 +810,8 @@ module vlsu_tb;
   // ==========================================================================
   // APB domain
   // ==========================================================================
+
+  always @(posedge pclk) pclk_rise_time = $realtime;
 
   always @(negedge pclk) begin
     pclk_cycle = pclk_cycle + 1;
@@ -1857,7 +1866,76 @@ module vlsu_tb;
       bist_start(1'b1);
       bist_finish(couple_map != '0, couple_map);
     end
+
+    // Core resets at the end of failing BISTs
+    bist_core_reset_sweep($test$plusargs("fakeram_heal") ? couple_map : fail_map | couple_map);
     latency_probe();
+  endtask
+
+  // A failing BIST with a core reset at each offset from the clk edge that
+  // reopens the ports. Afterwards either DONE is 0, or the BIST ended with
+  // its own FAIL and BIST_FAIL. Every point runs and the wrong ones are
+  // counted into one error, so the error limit does not cut the sweep short.
+  task automatic bist_core_reset_sweep(input logic [31:0] expect_map);
+    logic [31:0] status;
+    logic [31:0] map;
+    bit          status_error;
+    bit          map_error;
+    bit          wrong;
+    real         offset_ns;
+    real         phase_ns;
+    real         phase_min_ns;
+    real         phase_max_ns;
+    int          done_points;
+    int          wrong_points;
+
+    if (expect_map == '0) begin
+      fail("core reset sweep needs a macro that fails the BIST");
+      return;
+    end
+    wait_idle("before core reset sweep");
+    done_points  = 0;
+    wrong_points = 0;
+    phase_min_ns = pclk_period_ns;
+    phase_max_ns = 0.0;
+
+    for (int point = 0; point < RESET_SWEEP_POINTS; point++) begin
+      offset_ns = point * RESET_SWEEP_STEP_NS;
+      bist_start(1'b1);
+      while (bist_phase == 1) @(posedge clk);
+      if (bist_phase != 2) return;
+
+      @(posedge cmd_ready);
+      phase_ns = $realtime - pclk_rise_time;
+      if (phase_ns < phase_min_ns) phase_min_ns = phase_ns;
+      if (phase_ns > phase_max_ns) phase_max_ns = phase_ns;
+      #(offset_ns);
+      rst_n = 1'b0;
+      wait_cycles(CORE_RESET_MIN);
+      core_reset_release();
+      wait_core_status(1'b0);
+      apb_read(REG_BIST_STATUS, status, status_error);
+      apb_read(REG_BIST_FAIL, map, map_error);
+
+      if (status[1]) begin
+        done_points = done_points + 1;
+        wrong = !status[2] || map !== expect_map;
+      end else begin
+        wrong = status[2] || map !== '0;
+      end
+      if (wrong || status[0] || status_error || map_error) begin
+        wrong_points = wrong_points + 1;
+        $display("BENCH core reset %0.1f ns after the ports reopened: BIST_STATUS %03b, BIST_FAIL %08h, pslverr %0b",
+                 offset_ns, status[2:0], map, status_error || map_error);
+      end
+    end
+
+    $display("BENCH core reset sweep: %0d points, %0d with DONE, %0d wrong, ports reopened %0.2f to %0.2f ns after a pclk rise",
+             RESET_SWEEP_POINTS, done_points, wrong_points, phase_min_ns, phase_max_ns);
+    if (wrong_points != 0) begin
+      fail($sformatf("%0d of %0d core resets at the end of a BIST gave a wrong result, expected DONE 0 or BIST_FAIL %08h with FAIL",
+                     wrong_points, RESET_SWEEP_POINTS, expect_map));
+    end
   endtask
 
   task automatic test_reset_core();
