@@ -247,6 +247,30 @@ the testbench expects for them. ``make bist-netlist`` also runs a
 self-test, in which a fault that the testbench does not expect must fail
 the run.
 
+The same run then starts 41 more BISTs and drives ``rst_n`` low once in
+each, 0 to 40 ns after ``cmd_ready`` rises at its end, in steps of 1 ns.
+This spans the crossings of the acknowledge and of the core-in-reset flag
+into ``pclk``. After each core reset BIST_STATUS must read DONE 0, or DONE 1
+with FAIL 1 and the BIST_FAIL map of the faults still present (section 9 of
+the Aldhibah VLSU interface). Because the START write is timed by ``pclk``
+and the BIST length is fixed in ``clk`` cycles, the ports reopen at nearly
+the same ``pclk`` phase in every BIST (4.18 to 5.35 ns after a rising edge).
+Only the reset time is swept.
+
+The sweep results below come from ``tests/run_bench.sh`` on the RTL of
+``bb9007d``, and from the same bench built with the ``vlsu_bist_ctrl.sv`` of
+the commit before it, which reset the result with the core.
+
+================================= ====== ========== ===============
+RTL                               Points DONE after Wrong results
+                                         the reset
+================================= ====== ========== ===============
+``bb9007d``                       41     38         0
+``vlsu_bist_ctrl.sv`` before it   41     38         20 (3 to 22 ns,
+                                                    DONE with FAIL
+                                                    0, BIST_FAIL 0)
+================================= ====== ========== ===============
+
 6. Scan
 =======
 
