@@ -18,6 +18,13 @@ FORCE:
 
 include flow/vlsu_bank/rtl.mk
 
+# The package sizes the banks and the top's credits alike, so make may not be
+# given another depth.
+PACKAGE_SQ_DEPTH := $(shell sed -n 's/^ *localparam int SQ_DEPTH = \([0-9]*\);.*/\1/p' rtl/vlsu_pkg.sv)
+ifneq ($(SQ_DEPTH),$(PACKAGE_SQ_DEPTH))
+$(error SQ_DEPTH $(SQ_DEPTH) differs from the package's $(PACKAGE_SQ_DEPTH); set it in rtl/vlsu_pkg.sv)
+endif
+
 BANK_WORK    ?= build/flow/vlsu_bank
 BANK_VARIANT  = sq$(SQ_DEPTH)
 BANK_CONFIG   = flow/vlsu_bank/config.mk
@@ -300,7 +307,6 @@ TOP_SYNTH_ORFS    = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
                     FLOW_VARIANT=early NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
                     VERILOG_FILES="$(abspath $(TOP_RTL))" SDC_FILE=$(abspath constraints/vlsu_func.sdc) \
                     SYNTH_HDL_FRONTEND=slang SYNTH_BLACKBOXES=vlsu_bank BANK_LEF= \
-                    VERILOG_TOP_PARAMS="SQ_DEPTH $(SQ_DEPTH)" \
                     BANK_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 synth-top: $(TOP_SYNTH_STAMPS)/synth.done

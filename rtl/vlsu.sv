@@ -2,9 +2,7 @@
 // vlsu.sv : vector load-store unit, top level
 // ============================================================================
 
-module vlsu #(
-  parameter int SQ_DEPTH = vlsu_pkg::SQ_DEPTH
-) (
+module vlsu (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         pclk,
@@ -38,6 +36,10 @@ module vlsu #(
   input  logic [47:0]  scan_in,
   output logic [47:0]  scan_out
 );
+
+  // The banks take their depth from the package too, since a hardened
+  // partition is instantiated without parameters.
+  localparam int SQ_DEPTH = vlsu_pkg::SQ_DEPTH;
 
   // --------------------------------------------------------------------------
   // Resets and test
@@ -236,9 +238,7 @@ module vlsu #(
   logic [7:0][3:0]   bank_bist_fail;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
-    vlsu_bank #(
-      .SQ_DEPTH (SQ_DEPTH)
-    ) u_bank (
+    vlsu_bank u_bank (
       .clk        (clk),
       .rst_n      (bank_rst_n[bank]),
       .req_valid  (req_valid[bank]),

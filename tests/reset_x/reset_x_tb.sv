@@ -93,9 +93,7 @@ module reset_x_tb #(
   logic         apb_pslverr;
   logic [47:0]  scan_out;
 
-  vlsu #(
-    .SQ_DEPTH (SQ_DEPTH)
-  ) dut (
+  vlsu dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .pclk        (pclk),
@@ -211,7 +209,7 @@ module reset_x_tb #(
   // ==========================================================================
 
   // Taken from the elaborated entry arrays, not from a parameter, so a bank
-  // that ignores the top's SQ_DEPTH shows its real size.
+  // built at another depth than the run's shows its real size.
   int queue_entries [8];
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_queue

@@ -34,11 +34,19 @@ simulate() {
   local failed
 
   mkdir -p "$dir"
-  rm -f "$dir/sim.vvp" "$dir/build.log" "$dir/sim.log"
+  rm -f "$dir/sim.vvp" "$dir/build.log" "$dir/sim.log" "$dir/vlsu_pkg.sv"
+
+  # The depth is set in a copy of the package, which sizes both levels
+  sed "s/localparam int SQ_DEPTH = [0-9]*;/localparam int SQ_DEPTH = $depth;/" \
+    "$rtl/vlsu_pkg.sv" > "$dir/vlsu_pkg.sv"
+  if [ "$(grep -c "localparam int SQ_DEPTH = $depth;" "$dir/vlsu_pkg.sv")" -ne 1 ]; then
+    echo "$name: SQ_DEPTH was not found in $rtl/vlsu_pkg.sv"
+    return 2
+  fi
 
   # The bench goes first, so that its timescale also holds for the RTL.
   if ! iverilog -g2012 -s reset_x_tb -P "reset_x_tb.SQ_DEPTH=$depth" -o "$dir/sim.vvp" \
-       "$bench" "$rtl"/vlsu_pkg.sv $(ls "$rtl"/*.sv | grep -v /vlsu_pkg.sv) "${models[@]}" > "$dir/build.log" 2>&1; then
+       "$bench" "$dir/vlsu_pkg.sv" $(ls "$rtl"/*.sv | grep -v /vlsu_pkg.sv) "${models[@]}" > "$dir/build.log" 2>&1; then
     cat "$dir/build.log"
     echo "$name: build failed"
     return 2
@@ -62,11 +70,13 @@ simulate() {
 }
 
 # Deletes exactly one line, matched by the pattern $3, from a copy of the RTL
-# file $2, runs the bench on the copy, and returns 0 only when a check fails.
+# file $2, runs the bench on the copy at SQ_DEPTH $4 (16 if not given), and
+# returns 0 only when a check fails.
 fault() {
   local name=$1
   local file=$2
   local pattern=$3
+  local depth=${4:-16}
   local rtl=$work/$name/rtl
   local deleted
   local status=0
@@ -84,7 +94,7 @@ fault() {
   echo "$name: deleted from $file:"
   diff "$file" "$rtl/$(basename "$file")" | grep '^<' || true
 
-  simulate "$name" "$rtl" 16 || status=$?
+  simulate "$name" "$rtl" "$depth" || status=$?
   case $status in
     1) echo "$name: caught" ; return 0 ;;
     0) echo "$name: not caught, every check passed" ; return 1 ;;
@@ -110,12 +120,13 @@ case $mode in
     ;;
 
   --selftest)
-    # Three faults remove a synchronous reset, the last the banks' depth
+    # Three faults remove a synchronous reset. The last leaves the arbiter
+    # at its own default depth of 16 beside 8-entry banks.
     misses=0
     fault completion_valid rtl/vlsu_completion.sv "^ *cpl_valid *<= 1'b0;\$" || misses=$((misses + 1))
     fault completion_count rtl/vlsu_completion.sv "^ *entry_count *<= 3'd0;\$" || misses=$((misses + 1))
     fault store_queue_valid rtl/vlsu_store_queue.sv "^ *entry_valid <= '0;\$" || misses=$((misses + 1))
-    fault bank_depth rtl/vlsu.sv "^      \.SQ_DEPTH (SQ_DEPTH)\$" || misses=$((misses + 1))
+    fault credit_depth rtl/vlsu.sv "^    \.SQ_DEPTH (SQ_DEPTH)\$" 8 || misses=$((misses + 1))
     if [ "$misses" -eq 0 ]; then
       echo "reset_x selftest: PASS"
     else
