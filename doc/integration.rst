@@ -543,7 +543,8 @@ hand-off SDC and the own checks' logs where ``make signoff`` leaves them,
 and checks the databases and views against the input hashes of the
 sign-off reports. It fails, and leaves the file as it was, on a missing
 input, a missing report section or a line that it cannot read.
-``SQ_DEPTH`` must stay at its default of 24. The bank's stages run on eight
+``SQ_DEPTH`` is set in ``rtl/vlsu_pkg.sv`` alone, and make stops when it is
+given another value. The bank's stages run on eight
 threads and the top's on twelve, pinned in the ``Makefile`` and in
 ``flow/vlsu/top.mk``, because the results of placement, clock tree and
 routing depend on the thread count.

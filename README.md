@@ -202,10 +202,16 @@ the integration notes in doc/integration.rst.
 
 ## RTL freeze
 
-The RTL in `rtl/` is frozen at commit `5a50508`, with `SQ_DEPTH` 24 in
-`rtl/vlsu_pkg.sv`. Both levels are laid out from it. A later change to the
-RTL is made as an ECO: a patch in `eco/` that make applies to a copy, a
-script on the frozen database, and a sign-off configuration of its own.
+The RTL in `rtl/` was frozen at commit `5a50508`, with `SQ_DEPTH` 24 in
+`rtl/vlsu_pkg.sv`, which is the only place that sets it. After the freeze,
+the top's RTL was changed once, at `bb9007d` and `4382344` (the BIST result
+kept through a core reset, and the banks and the top's credits sized by the
+package alone), and both levels were laid out again by `make signoff`
+rather than by an ECO. A later change to the RTL is made as an ECO: a patch
+in `eco/` that make applies to a copy, a script on the frozen database, and
+a sign-off configuration of its own. The ECO rounds of both levels are
+stages of the flow, and no script of an earlier ECO or metal change is kept
+outside it.
 
 ## Tools
 
