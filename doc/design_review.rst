@@ -286,3 +286,23 @@ runs/index.rst.
        slew 264.6 ps after routing, no pin over the limit; setup +8.5 ps
        and hold +4.2 ps after the ECO round. runs/release_1_0.rst, build
        at ``f8ebb7b``: worst slew 292.9 ps, SIGNOFF PASS at both levels
+   * - C13
+     - A core reset after the APB side had first sampled the BIST
+       acknowledge, but before it saw the core-in-reset flag, cleared the
+       BIST result that the APB side then took, so a failing macro read
+       DONE 1, FAIL 0 and BIST_FAIL 0 (20 of 41 reset times, 3 to 22 ns
+       after the ports reopened).
+     - The BIST result has no reset and is written only when the banks
+       finish (``rtl/vlsu_bist_ctrl.sv``). The interface, section 9, gives
+       the outcome of a core reset after the banks have finished.
+     - ``bist_fail`` (core reset sweep of 41 points)
+   * - C14
+     - The top's ``SQ_DEPTH`` parameter sized only the arbiter's credits.
+       Every bank took the package's depth, so an override of 8 gave
+       24-entry banks with 8 credits each, and the four-state reset runs
+       at 8 and 16 simulated 24-entry banks.
+     - ``SQ_DEPTH`` is set in the package alone. ``vlsu`` takes it as a
+       local parameter, the banks are instantiated without parameters,
+       and make stops when it is given another depth.
+     - ``tests/reset_x`` (store-queue size and credits of every bank at 8,
+       16 and 24; self-test fault ``credit_depth``)
