@@ -90,6 +90,10 @@ stage does not give.
 72 bank, run eco routed    18,769 +3.7  0      +3.3 --       0    2,824 / 10,453  signoff_run
 73 top, run      routed    53,427 +1.0  0      -6.5 0        0    7,181 / 143,581 signoff_run
 74 top, run eco  routed    53,427 +5.5  0      +4.0 --       0    7,181 / 143,581 signoff_run
+75 bank, bist    routed    18,746 -31   -451   +5.4 --       0    2,822 / 10,453  bist_reset_run
+76 bank, bist e  routed    18,769 +3.7  0      +3.3 --       0    2,824 / 10,453  bist_reset_run
+77 top, bist     routed    54,384 -29   -33    -1.7 0        0    7,232 / 143,581 bist_reset_run
+78 top, bist e   routed    54,384 +20   0      +4.6 --       0    7,232 / 143,581 bist_reset_run
 == ============= ========= ====== ===== ====== ==== ======== ==== =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -219,3 +223,11 @@ its global route step. The partition repeats rows 62 and 63; the top
 differs from rows 64 and 65 in the detail of its detailed route. Both
 levels give SIGNOFF PASS in that run, and flat timing over both levels
 passes (setup +5.9 ps, hold +4.0 ps).
+
+Rows 75 to 78 are the sign-off run of runs/bist_reset_run.rst, after the
+top's RTL change that keeps the BIST result through a core reset: each
+level's routed database and its ECO round (flow reports, the top's ECO
+round's hold read against the moved port budgets). Row 77's overflow is
+that of its global route step. The partition repeats rows 71 and 72. Both
+levels give SIGNOFF PASS; flat timing passes but for the clock skew at SS,
+101.6 ps against 100 ps.

@@ -2,19 +2,19 @@ name,figure,value
 vlsu,bench_gather_excess_cycles,0
 vlsu,bench_load_latency_cycles,7
 vlsu,bench_unit_stride_per_kcycle,1000
-vlsu,cell_area_um2,7041.98
+vlsu,cell_area_um2,7092.97
 vlsu,core_area_um2,143581
 vlsu,die_area_um2,145353
 vlsu,excepted_endpoints,383
 vlsu,exceptions,17
-vlsu,hold_slack_ns,0.004022
+vlsu,hold_slack_ns,0.004617
 vlsu,max_delays_ns,11.25
 vlsu,period_ns,1.25
-vlsu,power_mw,135.575
-vlsu,setup_slack_ns,0.005538
-vlsu,synth_cells,32810
+vlsu,power_mw,135.807
+vlsu,setup_slack_ns,0.020422
+vlsu,synth_cells,32771
 vlsu,timed_endpoints,48671
-vlsu,wire_length_um,1.07363e+06
+vlsu,wire_length_um,1.08193e+06
 vlsu_bank,bench_gather_excess_cycles,0
 vlsu_bank,bench_load_latency_cycles,7
 vlsu_bank,bench_unit_stride_per_kcycle,1000
