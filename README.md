@@ -8,61 +8,65 @@ identical `vlsu_bank` partitions around a spine, and a top level `vlsu`
 that holds the ports, address generation, conflict arbiter, return
 crossbar and APB-started March C- BIST.
 
-![Routed top level with its eight partitions](runs/signoff_run_top_route.png)
+![Routed top level with its eight partitions](runs/bist_reset_run_top_route.png)
 
-The picture is the routed top level of the sign-off run at `39e6ef0`
-with its eight partitions (runs/signoff_run.rst).
+The picture is the routed top level of the sign-off run at `002abc0`
+with its eight partitions (runs/bist_reset_run.rst).
 
 ## Status
 
-Both levels were built and signed off by one `make signoff` from an
-empty build folder at commit `39e6ef0` (runs/signoff_run.rst, which lists
-each stage's time and peak memory, the verdicts and the own checks). Both
-levels run synthesis, floorplan, placement, clock tree, routing and one
-scripted ECO round, with no instance named by hand. Every stage input at
-`39e6ef0` equals that of release 1.0, built at `f8ebb7b`
-(runs/release_1_0.rst, with its hand-off manifest and `--release` runs);
-the partition repeated that build exactly, and the top differs in the
-detail of its detailed route.
+The top's RTL was changed after the freeze (the BIST result is kept
+through a core reset, and the package alone sets `SQ_DEPTH`), and both
+levels were built again and judged by `make signoff` at `002abc0` in a
+fresh clone with an empty build folder (runs/bist_reset_run.rst, which
+lists each stage's time and peak memory, the verdicts and the own
+checks). The partition was built by a first call at `bb9007d`, whose
+partition inputs are those of `002abc0`, and the top, both sign-off runs
+and the own checks by the last call at `002abc0`.
 
-**Both levels give SIGNOFF PASS in that one run.**
+**Both levels give SIGNOFF PASS, but one own check fails, so the design
+is not signed off.**
 
 * `vlsu_bank`: SIGNOFF PASS, 27 checks pass (`--record`).
 * `vlsu`: SIGNOFF PASS, 28 checks pass (`--record`).
+* Flat timing over both levels: the clock skew at SS is 101.6 ps against
+  100 ps (listed miss `flat_skew` in `signoff/pending`). Setup, hold and
+  insertion pass.
 
 What is closed: setup and hold at both corners of both modes at both
-levels (partition +3.7 ps and +8.8 ps, top +5.5 ps and +4.0 ps) and in
-flat timing over both levels (+5.9 ps, +4.0 ps); slew and capacitance
-at both levels (top worst 292.9 ps, partition 306.4 ps, against 320 ps;
+levels (partition +3.7 ps and +8.8 ps, top +20.4 ps and +4.6 ps) and in
+flat timing over both levels (+6.3 ps, +4.6 ps); slew and capacitance
+at both levels (top worst 287.5 ps, partition 306.4 ps, against 320 ps;
 fanout is limited by neither the Liberty nor the SDC, so sign-off judges
-none); clock insertion (539.6 ps) and skew (84.6 ps) within their
-limits; register clock-pin slew (49.7 ps at the top, 45.5 ps in the
-partition, against 60 ps); equivalence, RTL and gate simulation, LVS,
-DRC (on the windows that the command draws: 297 of the top's 1,482, 36
-of the partition's 120), routing, power and IR at both levels; both die-area goals and the
+none); clock insertion (572.0 ps) within its limit; register clock-pin
+slew (25.8 ps at the top, 45.5 ps in the partition, against 60 ps);
+equivalence, RTL and gate simulation, LVS, DRC (on the windows that the
+command draws: 297 of the top's 1,482, 36 of the partition's 120),
+routing, power and IR at both levels; both die-area goals and the
 partition's 54% utilization; the whole-die and eight-instance IR drop at
 1.25 times peak; scan shift through all 48 chains and BIST on the routed
-netlists; the four-state reset simulation; the models' comparison with
-flat timing.
+netlists, with the core reset sweep; the four-state reset simulation at
+depths 8, 16 and 24; the models' comparison with flat timing.
 
-What is open: the store-rate misses listed below and in
-`signoff/pending`, and the top's hold-buffer share, 13.07% against an
-aim of a few percent. Three quarters of those buffers delay the input
+What is open: the flat clock skew above; the store-rate misses listed
+below and in `signoff/pending`; and the top's hold-buffer share, 14.99%
+against an aim of a few percent. Most of those buffers delay the input
 ports of the core clock, whose hold budget counts from the mean clock
-arrival, with chains of four to eight `BUFx2` behind each port. A trial
-that repairs hold with the kit's delay cells (`HB4xp67`, about 36 ps each
-at FF) brought the top to 5.44% with every flat check and six sign-off
-items passing (runs/hold_cells.rst); it is not yet in the flow, since it
-changes the tree step of both levels and needs a new build and sign-off.
-The clock pins of the clock gates in `u_return`, which sign-off's
-clock-slew item does not count, read up to 65.4 ps at TT on release
-1.0's top (an OpenSTA reading with the flow's SPEF, not a project
-check).
+arrival, with chains of `BUFx2` behind each port. A trial that repairs
+hold with the kit's delay cells (`HB4xp67`, about 36 ps each at FF)
+brought the top of an earlier build to 5.44% with every flat check and
+six sign-off items passing (runs/hold_cells.rst); it is not in the flow.
+The release remains release 1.0 at `f8ebb7b` (runs/release_1_0.rst),
+which predates the RTL change; `signoff run --release` and the hand-off
+tables were not run for this build. The clock pins of the clock gates in
+`u_return`, which sign-off's clock-slew item does not count, read up to
+65.4 ps at TT on release 1.0's top (an OpenSTA reading with the flow's
+SPEF, not a project check); they were not read on this build.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-the sign-off run at `39e6ef0` (runs/signoff_run.rst), unless the row
+the sign-off run at `002abc0` (runs/bist_reset_run.rst), unless the row
 names another run.
 
 | Target | Limit | Measured | Run |
@@ -76,31 +80,31 @@ names another run.
 | mutants caught, top, all and control | 85%, 70% | 93.3%, 90.0% | top sign-off |
 | RTL coverage and mutants, bank | 90%; 85%, 70% | 100%, 100%; 96.7%, 95.0% | bank sign-off |
 | bank cells at first synthesis | nearest 20,000 | 15,966 at `SQ_DEPTH` 24 | bank sign-off |
-| top cells at first synthesis (own logic) | 19,000 planned | 32,810 | top sign-off |
-| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (release 1.0 at `f8ebb7b`, `--release`: SIGNOFF PASS, 28 passed) | `signoff run signoff/vlsu_bank.toml -j 3 --record` |
+| top cells at first synthesis (own logic) | 19,000 planned | 32,771 | top sign-off |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (release 1.0 at `f8ebb7b`, before the RTL change, `--release`: SIGNOFF PASS, 28 passed) | `signoff run signoff/vlsu_bank.toml -j 3 --record` |
 | bank setup and hold | 0 | setup +3.7 ps at SS, hold +8.8 ps at FF | bank sign-off |
 | bank die area | at most 11,550 um2 | 11,358 um2 (116.208 x 97.74 um) | bank sign-off |
 | bank utilization, routed | 54% within one point | 53.89% | `scripts/check_area.py` |
 | bank IR drop (own share) | 0.6% | 0.43% (2.98 mV) | bank sign-off |
 | bank power, workload at TT | | 14.3 mW | bank sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (release 1.0 at `3fd4b78`, `--release`: SIGNOFF PASS, 29 passed) | `signoff run signoff/vlsu.toml -j 10 --record` |
-| slew, top and bank | 320 ps | 292.9 ps and 306.4 ps at SS, 0 pins over | sign-off |
-| top setup and hold | 0 | setup +5.5 ps, hold +4.0 ps | top sign-off |
-| register clock-pin slew at TT | 60 ps | 49.7 ps top, 45.5 ps bank | sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (release 1.0 at `3fd4b78`, before the RTL change, `--release`: SIGNOFF PASS, 29 passed) | `signoff run signoff/vlsu.toml -j 10 --record` |
+| slew, top and bank | 320 ps | 287.5 ps and 306.4 ps at SS, 0 pins over | sign-off |
+| top setup and hold | 0 | setup +20.4 ps, hold +4.6 ps | top sign-off |
+| register clock-pin slew at TT | 60 ps | 25.8 ps top, 45.5 ps bank | sign-off |
 | top die area, outline | at most 147,000 um2; 2.2:1 | 145,353 um2 (565.488 x 257.04 um); 2.2000:1 | top sign-off, `scripts/check_area.py` |
 | routing | 0 violations | 0 (both levels); DRC deck 0 on 297 of 1,482 windows (top) | sign-off |
-| power, workload at TT | | 135.6 mW (clock network 4.7 mW, macros 114.6 mW) | top sign-off |
-| flat timing, both levels | 0 | setup +5.9 ps SS, hold +4.0 ps FF, func and shift | `make flat-timing` |
-| clock insertion and skew, flat | 595 ps; 100 ps | 539.6 ps SS, 384.3 ps FF; 84.6 ps SS, 82.2 ps FF | same |
-| SLVT share, both levels | at most 28% | 15.9% of 187,699 cells | `scripts/check_vt.py` |
-| hold buffers, top | a few percent | 6,360 (13.07% of 48,651 cells): 4,854 port, 602 scan, 0 macro, 904 functional (miss); bank 949 (5.46%); trial with delay cells 2,436 (5.44%), not in the flow | `scripts/hold_buffers.py` at `cb6db35`; runs/hold_cells.rst |
-| IR drop, whole die at 1.25 times peak | 3% (21 mV) | 6.98 mV (1.00%) VDD, 7.56 mV (1.08%) VSS; top's own cells 4.60 mV; maps `runs/ir_die_signoff_run_vdd.png`, `runs/ir_die_signoff_run_vss.png` | `make ir-die` |
-| IR drop, eight instances at 1.25 times peak | 3% (21 mV) | 12.31 mV (1.76%) VDD, 11.03 mV VSS, instance 4 | `make ir` |
+| power, workload at TT | | 135.8 mW (clock network 4.8 mW, macros 114.6 mW) | top sign-off |
+| flat timing, both levels | 0 | setup +6.3 ps SS, hold +4.6 ps FF, func and shift | `make flat-timing` |
+| clock insertion and skew, flat | 595 ps; 100 ps | 572.0 ps SS, 408.1 ps FF; 101.6 ps SS (listed miss `flat_skew`), 93.0 ps FF | same |
+| SLVT share, both levels | at most 28% | 15.8% of 188,656 cells | `scripts/check_vt.py` |
+| hold buffers, top | a few percent | 7,434 (14.99% of 49,608 cells): 5,269 port, 468 scan, 0 macro, 1,697 functional (miss); bank 949 (5.46%); trial with delay cells on an earlier build 2,436 (5.44%), not in the flow | `scripts/hold_buffers.py`; runs/hold_cells.rst |
+| IR drop, whole die at 1.25 times peak | 3% (21 mV) | 6.98 mV (1.00%) VDD, 7.56 mV (1.08%) VSS; top's own cells 4.77 mV; maps `runs/ir_die_bist_reset_run_vdd.png`, `runs/ir_die_bist_reset_run_vss.png` | `make ir-die` |
+| IR drop, eight instances at 1.25 times peak | 3% (21 mV) | 10.96 mV (1.57%) VDD, 9.78 mV VSS, instance 4 | `make ir` |
 | IR drop, top sign-off at peak | 1.8% | 1.32% (9.26 mV) | top sign-off |
 | scan chains | at most 1,000 flip-flops | bank 4 of 796; top 15 of 489 or 490 and one of 77 | `make scan-shift-routed` |
 | scan shift, routed netlists | every chain | 48 of 48 | `make scan-shift-routed` |
-| four-state reset simulation | no unknown control output | 139 passed, 0 failed | `make reset-x` |
-| BIST simulation on the final netlists | both runs pass | pass (19,495 and 9,638 cycles), self-test fails as it must | `make bist-netlist` |
+| four-state reset simulation | no unknown control output | 139 passed, 0 failed, at `SQ_DEPTH` 8, 16 and 24 | `make reset-x` |
+| BIST simulation on the final netlists | both runs pass | pass (19,495 and 122,022 cycles, the second with the core reset sweep), self-test fails as it must | `make bist-netlist` |
 | timing models against flat timing | listed with causes | PASS at SS, TT and FF for both levels | `make compare-models` |
 
 Figures that rest on the macro's typical-only timing view are estimates.
@@ -108,8 +112,9 @@ Mutants that survive the bank's sign-off run are the test-mode override of
 the drain slots' clock gates (`test_enable` stuck at 0), which no stated
 port behaviour in the functional or shift mode can show.
 
-Four mutants survive the top's run at `e96c092`. None of them changes an
-outcome that the specification defines at the ports.
+Four mutants survive the top's run at `002abc0`, the same four as at
+`e96c092`. None of them changes an outcome that the specification
+defines at the ports.
 
 | Mutant | Change | Why no run can fail |
 |---|---|---|
