@@ -417,8 +417,10 @@ layouts-bank:
 	$(MAKE) --no-print-directory eco-bank
 	$(MAKE) --no-print-directory -j3 bank-handoff
 
-layouts-top: layouts-bank
-	$(MAKE) --no-print-directory synth-top
+# The top's synthesis is a prerequisite, not a make of its own in the
+# recipe, so that make signoff, which also names it as a goal to start it
+# beside the partition's flow, runs it once.
+layouts-top: layouts-bank synth-top
 	$(MAKE) --no-print-directory floorplan-top
 	$(MAKE) --no-print-directory place-top
 	$(MAKE) --no-print-directory cts-top route-top final-top eco-top

@@ -116,7 +116,23 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sha
 # net (69 min) moved setup and hold by as much as it repaired
 # (runs/top_window.rst).
 TOP_ECO_RESULTS  = $(TOP_PLACE_WORK)/results/asap7/vlsu/eco
-TOP_ECO_SETTINGS = VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=4 VT_HOLD_GUARD=1 VT_PASSES=12
+#
+# The column stages of the partitions' clock pins take a slower threshold
+# voltage first (VT_CLOCK_SWAPS). The partitions' SRAM clock pins are the
+# earliest sinks of the whole tree, about 40 ps before the partitions'
+# registers, and the tree step's window (clock_balance.tcl) is drawn from
+# the partition view's register latency alone, which leaves them out. On
+# the routed top of the sign-off run at 002abc0, flat timing put macro 2 of
+# bank 0 at 470.4 ps and the top's latest register (u_broadcast) at
+# 572.0 ps at SS: a skew of 101.6 ps against 100 ps. The same flat timing
+# with the swaps below applied to that database (a session trial) put the
+# earliest sink at 482.0 ps (SRAM clock pins of banks 2 and 6), the
+# partitions' latest register at 570.5 ps and the top's at 572.0 ps, skew
+# 90.1 ps at SS and 86.7 ps at FF, with setup and hold unchanged within
+# 0.3 ps. Columns 0 and 1 (banks 0, 1, 4, 5) go to R, columns 2 and 3
+# (banks 2, 3, 6, 7), whose sinks were 5 to 10 ps later, to L.
+TOP_ECO_SETTINGS = VT_SETUP_MARGIN=5 VT_HOLD_MARGIN=4 VT_HOLD_GUARD=1 VT_PASSES=12 \
+                   VT_CLOCK_SWAPS="clock_column_0:R clock_column_1:R clock_column_2:L clock_column_3:L"
 TOP_ECO_INPUTS   = $(TOP_FLOW_DIR)/eco_vt.tcl flow/lib/port_margin.tcl $(BANK_LIB) $(BANK_LIB_FAST) \
                    $(BANK_CLOCK) $(BANK_CLOCK_FAST) $(TOP_ECO_SETTINGS)
 
