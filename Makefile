@@ -393,8 +393,8 @@ test:
 # project's own checks. This takes hours and runs outside CI. Work that does
 # not wait for the other level runs beside it: the top's synthesis (the
 # partitions are black boxes there) beside the partition's flow, the
-# partition's sign-off beside the top's flow, and the own checks beside the
-# top's sign-off. Every flow stage keeps its pinned thread count; the
+# partition's sign-off beside the top's flow, the top's sign-off once the
+# partition's has ended, and the own checks beside the top's sign-off. Every flow stage keeps its pinned thread count; the
 # sign-off runs take the cores that are left (SIGNOFF_BANK_THREADS beside
 # the top's twelve, SIGNOFF_TOP_THREADS beside the own checks).
 .PHONY: layouts layouts-bank layouts-top signoff signoff-bank-run signoff-top-run signoff-checks
@@ -432,7 +432,11 @@ layouts: layouts-top
 signoff-bank-run: layouts-bank
 	signoff run signoff/vlsu_bank.toml -j $(SIGNOFF_BANK_THREADS) --record
 
-signoff-top-run: layouts
+# The top's run reads the partition's run (its levels item needs a PASS on
+# the same GDS), so it starts once that run has ended. At 5ba1031, with
+# only the top's ECO round to make, the two started 12 min apart and the
+# top's levels item found no partition run.
+signoff-top-run: layouts signoff-bank-run
 	signoff run signoff/vlsu.toml -j $(SIGNOFF_TOP_THREADS) --record
 
 # The checks run SIGNOFF_CHECK_JOBS at a time, each with two make jobs of

@@ -168,8 +168,10 @@ chain of the placed bank, each also on a broken chain.
 
 `make signoff` runs what does not wait for the other level beside it: the
 top's synthesis beside the partition's flow, the partition's sign-off
-(`SIGNOFF_BANK_THREADS`, 3 threads) beside the top's flow, and the own
-checks beside the top's sign-off (`SIGNOFF_TOP_THREADS`, 10). The flow
+(`SIGNOFF_BANK_THREADS`, 3 threads) beside the top's flow, the top's
+sign-off once the partition's has ended (its `levels` item reads the
+partition's run), and the own checks beside the top's sign-off
+(`SIGNOFF_TOP_THREADS`, 10). The flow
 stages keep their pinned thread counts (8 for the bank, 12 for the top),
 and each flow call runs its steps in order. Each stage writes its time and
 peak memory beside its stamp (`STAGE.time`), each level's views are written
