@@ -168,7 +168,8 @@ of macro 2 of bank 0 at 470.4 ps. Against the run at ``39e6ef0``
 32.4 ps later and the earliest 15.4 ps later. The top's tree was built
 from a new placement, since its netlist changed. Which branch moved, and
 a fix by the tree step or by an ECO of the late leaves, were not worked
-out. The miss is listed in ``signoff/pending`` as ``flat_skew``.
+out. The miss was listed in ``signoff/pending`` as ``flat_skew``; its
+cause and the ECO round that mends it are in runs/skew_eco_run.rst.
 
 5. Not run, and open
 ====================

@@ -94,6 +94,7 @@ stage does not give.
 76 bank, bist e  routed    18,769 +3.7  0      +3.3 --       0    2,824 / 10,453  bist_reset_run
 77 top, bist     routed    54,384 -29   -33    -1.7 0        0    7,232 / 143,581 bist_reset_run
 78 top, bist e   routed    54,384 +20   0      +4.6 --       0    7,232 / 143,581 bist_reset_run
+79 top, skew e   routed    54,384 +20   0      +4.6 --       0    7,232 / 143,581 skew_eco_run
 == ============= ========= ====== ===== ====== ==== ======== ==== =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -231,3 +232,8 @@ round's hold read against the moved port budgets). Row 77's overflow is
 that of its global route step. The partition repeats rows 71 and 72. Both
 levels give SIGNOFF PASS; flat timing passes but for the clock skew at SS,
 101.6 ps against 100 ps.
+
+Row 79 is the top's ECO round made again on row 77's routed database with
+the four clock column stages swapped to slower threshold voltages first
+(runs/skew_eco_run.rst, at ``5ba1031``). Both levels give SIGNOFF PASS, and
+flat timing over both levels passes, the clock skew at SS at 90.1 ps.

@@ -10,7 +10,7 @@ vlsu,exceptions,17
 vlsu,hold_slack_ns,0.004617
 vlsu,max_delays_ns,11.25
 vlsu,period_ns,1.25
-vlsu,power_mw,135.807
+vlsu,power_mw,135.798
 vlsu,setup_slack_ns,0.020422
 vlsu,synth_cells,32771
 vlsu,timed_endpoints,48671

@@ -11,34 +11,42 @@ crossbar and APB-started March C- BIST.
 ![Routed top level with its eight partitions](runs/bist_reset_run_top_route.png)
 
 The picture is the routed top level of the sign-off run at `002abc0`
-with its eight partitions (runs/bist_reset_run.rst).
+with its eight partitions (runs/bist_reset_run.rst); the ECO round of
+`5ba1031` changes no wire or cell outline in it.
 
 ## Status
 
 The top's RTL was changed after the freeze (the BIST result is kept
 through a core reset, and the package alone sets `SQ_DEPTH`), and both
-levels were built again and judged by `make signoff` at `002abc0` in a
-fresh clone with an empty build folder (runs/bist_reset_run.rst, which
-lists each stage's time and peak memory, the verdicts and the own
-checks). The partition was built by a first call at `bb9007d`, whose
-partition inputs are those of `002abc0`, and the top, both sign-off runs
-and the own checks by the last call at `002abc0`.
+levels were built again by `make signoff` at `002abc0` in a fresh clone
+with an empty build folder (runs/bist_reset_run.rst, which lists each
+stage's time and peak memory). Flat timing of that build missed the clock
+skew at SS by 1.6 ps: the partitions' SRAM clock pins, the tree's earliest
+sinks, came too early for the top's latest registers. The top's ECO round
+now first swaps the four clock column stages, which drive only the
+partitions' clock pins, to slower threshold voltages (`5ba1031`). A
+`make signoff` at `5ba1031` in the same folder kept every database up to
+the routed top, made the top's ECO round again, and judged both levels
+and the own checks (runs/skew_eco_run.rst). Its top run started before
+the partition's had ended and failed the `levels` item, which reads the
+partition's run; the top's run was made again alone once it had ended,
+and `make signoff` now orders the two (`ee7b100`).
 
-**Both levels give SIGNOFF PASS, but one own check fails, so the design
-is not signed off.**
+**Both levels give SIGNOFF PASS, and every own check that has a limit
+passes.**
 
 * `vlsu_bank`: SIGNOFF PASS, 27 checks pass (`--record`).
-* `vlsu`: SIGNOFF PASS, 28 checks pass (`--record`).
-* Flat timing over both levels: the clock skew at SS is 101.6 ps against
-  100 ps (listed miss `flat_skew` in `signoff/pending`). Setup, hold and
-  insertion pass.
+* `vlsu`: SIGNOFF PASS, 28 checks pass (`--record`, the second run).
+* Flat timing over both levels: setup, hold, insertion and skew pass
+  (skew 90.1 ps at SS, 86.7 ps at FF, against 100 ps).
 
 What is closed: setup and hold at both corners of both modes at both
 levels (partition +3.7 ps and +8.8 ps, top +20.4 ps and +4.6 ps) and in
-flat timing over both levels (+6.3 ps, +4.6 ps); slew and capacitance
+flat timing over both levels (+6.0 ps, +4.6 ps); slew and capacitance
 at both levels (top worst 287.5 ps, partition 306.4 ps, against 320 ps;
 fanout is limited by neither the Liberty nor the SDC, so sign-off judges
-none); clock insertion (572.0 ps) within its limit; register clock-pin
+none); flat clock insertion (572.0 ps) and skew (90.1 ps) within their
+limits; register clock-pin
 slew (25.8 ps at the top, 45.5 ps in the partition, against 60 ps);
 equivalence, RTL and gate simulation, LVS, DRC (on the windows that the
 command draws: 297 of the top's 1,482, 36 of the partition's 120),
@@ -48,8 +56,12 @@ partition's 54% utilization; the whole-die and eight-instance IR drop at
 netlists, with the core reset sweep; the four-state reset simulation at
 depths 8, 16 and 24; the models' comparison with flat timing.
 
-What is open: the flat clock skew above; the store-rate misses listed
-below and in `signoff/pending`; and the top's hold-buffer share, 14.99%
+What is open: the store-rate misses listed below and in
+`signoff/pending`; the tree step's window for the top's registers
+(`flow/vlsu/clock_balance.tcl`), which leaves out the partitions' SRAM
+clock pins, so that the column swaps of the ECO round stand in for it on
+this layout and a new placement or tree may need others
+(runs/skew_eco_run.rst); and the top's hold-buffer share, 14.99%
 against an aim of a few percent. Most of those buffers delay the input
 ports of the core clock, whose hold budget counts from the mean clock
 arrival, with chains of `BUFx2` behind each port. A trial that repairs
@@ -66,8 +78,9 @@ SPEF, not a project check); they were not read on this build.
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-the sign-off run at `002abc0` (runs/bist_reset_run.rst), unless the row
-names another run.
+the sign-off run at `5ba1031` (runs/skew_eco_run.rst), on the layout of
+the run at `002abc0` (runs/bist_reset_run.rst) with the top's ECO round
+made again, unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -94,11 +107,11 @@ names another run.
 | top die area, outline | at most 147,000 um2; 2.2:1 | 145,353 um2 (565.488 x 257.04 um); 2.2000:1 | top sign-off, `scripts/check_area.py` |
 | routing | 0 violations | 0 (both levels); DRC deck 0 on 297 of 1,482 windows (top) | sign-off |
 | power, workload at TT | | 135.8 mW (clock network 4.8 mW, macros 114.6 mW) | top sign-off |
-| flat timing, both levels | 0 | setup +6.3 ps SS, hold +4.6 ps FF, func and shift | `make flat-timing` |
-| clock insertion and skew, flat | 595 ps; 100 ps | 572.0 ps SS, 408.1 ps FF; 101.6 ps SS (listed miss `flat_skew`), 93.0 ps FF | same |
+| flat timing, both levels | 0 | setup +6.0 ps SS, hold +4.6 ps FF, func and shift | `make flat-timing` |
+| clock insertion and skew, flat | 595 ps; 100 ps | 572.0 ps SS, 408.1 ps FF; 90.1 ps SS, 86.7 ps FF | same |
 | SLVT share, both levels | at most 28% | 15.8% of 188,656 cells | `scripts/check_vt.py` |
 | hold buffers, top | a few percent | 7,434 (14.99% of 49,608 cells): 5,269 port, 468 scan, 0 macro, 1,697 functional (miss); bank 949 (5.46%); trial with delay cells on an earlier build 2,436 (5.44%), not in the flow | `scripts/hold_buffers.py`; runs/hold_cells.rst |
-| IR drop, whole die at 1.25 times peak | 3% (21 mV) | 6.98 mV (1.00%) VDD, 7.56 mV (1.08%) VSS; top's own cells 4.77 mV; maps `runs/ir_die_bist_reset_run_vdd.png`, `runs/ir_die_bist_reset_run_vss.png` | `make ir-die` |
+| IR drop, whole die at 1.25 times peak | 3% (21 mV) | 6.98 mV (1.00%) VDD, 7.56 mV (1.08%) VSS; top's own cells 4.77 mV; maps of the run at `002abc0`, which read the same figures, `runs/ir_die_bist_reset_run_vdd.png`, `runs/ir_die_bist_reset_run_vss.png` | `make ir-die` |
 | IR drop, eight instances at 1.25 times peak | 3% (21 mV) | 10.96 mV (1.57%) VDD, 9.78 mV VSS, instance 4 | `make ir` |
 | IR drop, top sign-off at peak | 1.8% | 1.32% (9.26 mV) | top sign-off |
 | scan chains | at most 1,000 flip-flops | bank 4 of 796; top 15 of 489 or 490 and one of 77 | `make scan-shift-routed` |
@@ -112,7 +125,7 @@ Mutants that survive the bank's sign-off run are the test-mode override of
 the drain slots' clock gates (`test_enable` stuck at 0), which no stated
 port behaviour in the functional or shift mode can show.
 
-Four mutants survive the top's run at `002abc0`, the same four as at
+Four mutants survive the top's run at `5ba1031`, the same four as at
 `e96c092`. None of them changes an outcome that the specification
 defines at the ports.
 
