@@ -442,10 +442,14 @@ The views leave out the following, which integration must allow for:
 9. Misses that stand
 ====================
 
-The figures in these notes are those of release 1.0, built by one ``make
-signoff`` from an empty build folder at commit ``f8ebb7b``, with the top's
-sign-off run again at ``3fd4b78`` on the same databases after a stale
-pending row was removed (runs/release_1_0.rst). The sign-off verdicts are
+The figures in these notes are those of release 1.1 (run ``release_1_1``
+of the top): both levels built by ``make signoff`` from an empty build
+folder at commit ``002abc0`` (the partition's stages in a first call at
+``bb9007d``, whose partition inputs are the same), and the top's ECO round
+made again at
+``5ba1031`` on the same routed databases, with its sign-off run again once
+the partition's had ended (runs/bist_reset_run.rst,
+runs/skew_eco_run.rst). The sign-off verdicts are
 given below.
 
 .. include:: integration_figures.rst
@@ -482,12 +486,14 @@ alternating with them. Integration sees it only for these access patterns.
 The ``SQ_DEPTH`` 8 misses do not apply to the delivered design, which is
 built at ``SQ_DEPTH`` 24 and gives 1000.
 
-Margins that integration should know: the worst data slews are 292.9 ps
+Margins that integration should know: the worst data slews are 287.5 ps
 at the top and 306.4 ps in the partition against the 320 ps limit; the
-register clock-pin slew at the top is 50.5 ps at TT against 60 ps; the
-clock pins of the clock gates in ``u_return`` read up to 65.4 ps at TT
-(an OpenSTA reading, not counted by sign-off's clock-slew item); and the
-top's hold buffers are 13.07% of its cells, against an aim of a few
+register clock-pin slew at the top is 25.8 ps at TT against 60 ps; the
+clock pins of the clock gates, which sign-off's clock-slew item does not
+count, read up to 59.7 ps at TT, in ``u_return`` (an OpenSTA session on
+the routed top with its SPEF and the partitions' TT view, not a project
+check); the flat clock skew is 90.1 ps at SS against 100 ps; and the
+top's hold buffers are 14.99% of its cells, against an aim of a few
 percent.
 
 10. Rebuilding the views

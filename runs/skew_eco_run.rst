@@ -15,9 +15,12 @@ requirement's 100 ps over all registers of both levels. The check counts
 the SRAM clock pins among the sinks, since the macro's Liberty has timing
 checks on them.
 
-Each sink's arrival on that run's routed databases, read by a session
-script outside the repository with the same netlists, parasitics,
-constraints and midway figure as ``make flat-timing`` (func, ps):
+Each sink's arrival on that run's routed databases (func, ps) is given
+below. A session script first read it on the database of ``002abc0``;
+``runs/skew_trial.tcl``, which reads both levels flat with the netlists,
+parasitics, constraints and midway figure of ``make flat-timing``, gave
+the same figures in every digit on this run's database with the four
+column stages set back to SL (``SWAPS``), so the table can be made again:
 
 =================================== ============= =============
 Sinks                               SS            FF
@@ -52,7 +55,9 @@ The top's ECO round (``flow/vlsu/eco_vt.tcl``, stage ``eco``) swaps named
 clock stages to another threshold voltage before its setup and hold
 passes (``VT_CLOCK_SWAPS``), with no wire change. The session script
 applied candidate swaps to the routed top of ``002abc0`` and timed it flat
-again:
+again; ``runs/skew_trial.tcl`` with the same column stages on this run's
+database gave the same earliest sink, skew and SS setup in every row, and
+its last row without swaps equals ``make flat-timing`` below:
 
 ================================== ========= ========= ========= ==========
 Columns 0, 1 / 2, 3                Earliest  Skew SS   Skew FF   Setup SS
@@ -182,7 +187,35 @@ shown. The routed levels are pictured in
 ``runs/bist_reset_run_bank_route.png``; the swaps change no wire and no
 cell outline, so those pictures stand for this build.
 
-6. Not run, and open
+6. Release 1.1
+==============
+
+The build is release 1.1, run ``release_1_1`` of the top in the
+generated tables. After the sign-off of section 4, in the same folder at
+``5e136f6`` (no stage input changed since ``5ba1031``):
+
+* ``signoff run signoff/vlsu_bank.toml --release -j 4``, into a folder
+  of its own: SIGNOFF PASS, 28 passed (17.1 min);
+* ``signoff run signoff/vlsu.toml --release -j 10``, into a folder of its
+  own: SIGNOFF PASS, 29 passed (28.4 min);
+* ``make check-gds-selftest``: 4 passed, the good GDS accepted and its
+  three spoiled copies refused (0.7 min);
+* ``make handoff-figures HANDOFF_RUN=release_1_1 HANDOFF_COMMIT=5ba1031``
+  wrote ``doc/handoff_figures.rst``, and its self-test passed 3 of 3;
+* ``make integration-figures INTEGRATION_RUN=release_1_1
+  INTEGRATION_COMMIT=5ba1031`` wrote ``doc/integration_figures.rst``
+  (4.5 min).
+
+The two release runs ran side by side. The top's reads the partition's
+``--record`` run of section 4 for its ``levels`` item.
+
+``runs/clock_gate_slew.tcl`` (a record script, not a check) read the
+clock pins of the top's 108 clock gates, which sign-off's clock-slew item
+does not count, on this run's routed top at TT: worst 59.7 ps, at
+``u_return/g_slot[2].g_lane[1].u_gate/u_icg/CLK`` (65.4 ps on release
+1.0, by another session script).
+
+7. Not run, and open
 ====================
 
 * The tree step's window (``flow/vlsu/clock_balance.tcl``) leaves out
@@ -190,16 +223,14 @@ cell outline, so those pictures stand for this build.
   column swaps of the ECO round make up for it on this layout. A new
   placement or tree can land the top's registers outside what the
   swaps allow.
-* ``signoff run --release``, the GDS read-back's self-test on spoiled
-  copies and the hand-off and integration tables of the documents were
-  not run for this build. The release remains the one at ``f8ebb7b``
-  (runs/release_1_0.rst), whose RTL is that before the change.
 * The top's hold buffers are 14.99% of its cells, against an aim of a
   few percent; the trial with the kit's delay cells (runs/hold_cells.rst)
   is not in the flow.
 * The testbench's ``+sq_depth`` argument is not checked against the
   depth that the bench was built with; a run of the depth-8 build with
   ``+sq_depth=24`` still passes.
+* The ``lock`` item of sign-off is not applicable in the clone, which
+  has no copy of the locked limits beside it; the CI run compares them.
 * The fix of the double synthesis in ``make signoff`` was run only with
   the top's synthesis up to date; a call with the partition up to date
   and the synthesis out of date was not made.

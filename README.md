@@ -68,12 +68,20 @@ arrival, with chains of `BUFx2` behind each port. A trial that repairs
 hold with the kit's delay cells (`HB4xp67`, about 36 ps each at FF)
 brought the top of an earlier build to 5.44% with every flat check and
 six sign-off items passing (runs/hold_cells.rst); it is not in the flow.
-The release remains release 1.0 at `f8ebb7b` (runs/release_1_0.rst),
-which predates the RTL change; `signoff run --release` and the hand-off
-tables were not run for this build. The clock pins of the clock gates in
-`u_return`, which sign-off's clock-slew item does not count, read up to
-65.4 ps at TT on release 1.0's top (an OpenSTA reading with the flow's
-SPEF, not a project check); they were not read on this build.
+The testbench's `+sq_depth` argument is not checked against the depth
+that the bench was built with: a run of the depth-8 build with
+`+sq_depth=24` still passes.
+The clock pins of the clock gates, which sign-off's clock-slew item does
+not count, read up to 59.7 ps at TT, in `u_return`, against the 60 ps of
+the registers' limit (an OpenSTA session on the routed top,
+`runs/clock_gate_slew.tcl`, not a project check).
+
+This build is release 1.1: `signoff run --release` gives SIGNOFF PASS on
+both levels (partition 28 items passed, top 29), the GDS read-back's
+self-test refuses its three spoiled copies, and the tables of
+doc/handoff.rst and doc/integration.rst are generated from it (run
+`release_1_1`, runs/skew_eco_run.rst). Release 1.0 at `f8ebb7b`
+(runs/release_1_0.rst) predates the RTL change.
 
 ## Targets and results
 
@@ -94,13 +102,13 @@ made again, unless the row names another run.
 | RTL coverage and mutants, bank | 90%; 85%, 70% | 100%, 100%; 96.7%, 95.0% | bank sign-off |
 | bank cells at first synthesis | nearest 20,000 | 15,966 at `SQ_DEPTH` 24 | bank sign-off |
 | top cells at first synthesis (own logic) | 19,000 planned | 32,771 | top sign-off |
-| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (release 1.0 at `f8ebb7b`, before the RTL change, `--release`: SIGNOFF PASS, 28 passed) | `signoff run signoff/vlsu_bank.toml -j 3 --record` |
+| bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed; `--release`: SIGNOFF PASS, 28 passed | `signoff run signoff/vlsu_bank.toml -j 3 --record`; `--release -j 4` |
 | bank setup and hold | 0 | setup +3.7 ps at SS, hold +8.8 ps at FF | bank sign-off |
 | bank die area | at most 11,550 um2 | 11,358 um2 (116.208 x 97.74 um) | bank sign-off |
 | bank utilization, routed | 54% within one point | 53.89% | `scripts/check_area.py` |
 | bank IR drop (own share) | 0.6% | 0.43% (2.98 mV) | bank sign-off |
 | bank power, workload at TT | | 14.3 mW | bank sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (release 1.0 at `3fd4b78`, before the RTL change, `--release`: SIGNOFF PASS, 29 passed) | `signoff run signoff/vlsu.toml -j 10 --record` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; `--release`: SIGNOFF PASS, 29 passed | `signoff run signoff/vlsu.toml -j 10 --record`; `--release -j 10` |
 | slew, top and bank | 320 ps | 287.5 ps and 306.4 ps at SS, 0 pins over | sign-off |
 | top setup and hold | 0 | setup +20.4 ps, hold +4.6 ps | top sign-off |
 | register clock-pin slew at TT | 60 ps | 25.8 ps top, 45.5 ps bank | sign-off |
