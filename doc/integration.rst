@@ -258,19 +258,16 @@ and the BIST length is fixed in ``clk`` cycles, the ports reopen at nearly
 the same ``pclk`` phase in every BIST (4.18 to 5.35 ns after a rising edge).
 Only the reset time is swept.
 
-The sweep results below come from ``tests/run_bench.sh`` on the RTL of
-``bb9007d``, and from the same bench built with the ``vlsu_bist_ctrl.sv`` of
-the commit before it, which reset the result with the core.
+The sweep gives the results below on the RTL (``tests/run_bench.sh`` at
+``bb9007d``, whose ``vlsu_bist_ctrl.sv`` is that of the delivered design).
+The same run passes on the routed netlists, as the table above gives.
 
-================================= ====== ========== ===============
-RTL                               Points DONE after Wrong results
-                                         the reset
-================================= ====== ========== ===============
-``bb9007d``                       41     38         0
-``vlsu_bist_ctrl.sv`` before it   41     38         20 (3 to 22 ns,
-                                                    DONE with FAIL
-                                                    0, BIST_FAIL 0)
-================================= ====== ========== ===============
+====== ========== ===============
+Points DONE after Wrong results
+       the reset
+====== ========== ===============
+41     38         0
+====== ========== ===============
 
 6. Scan
 =======
@@ -443,14 +440,12 @@ The views leave out the following, which integration must allow for:
 ====================
 
 The figures in these notes are those of release 1.1 (run ``release_1_1``
-of the top): both levels built by ``make signoff`` from an empty build
-folder at commit ``002abc0`` (the partition's stages in a first call at
-``bb9007d``, whose partition inputs are the same), and the top's ECO round
-made again at
-``5ba1031`` on the same routed databases, with its sign-off run again once
-the partition's had ended (runs/bist_reset_run.rst,
-runs/skew_eco_run.rst). The sign-off verdicts are
-given below.
+of the top), signed off at commit ``5ba1031``. Its layout up to the routed
+top was built in one build folder, from empty, by ``make signoff`` at
+``bb9007d`` (the partition) and ``002abc0`` (the top), whose stage inputs
+up to that point are those of ``5ba1031`` (runs/bist_reset_run.rst,
+runs/skew_eco_run.rst). The sign-off verdicts
+are given below.
 
 .. include:: integration_figures.rst
    :start-after: .. part: verdicts
@@ -467,14 +462,14 @@ Pending row          Target   Measured Run                    Miss
                                        testbench              words in every bank fall on one
                                                               macro and need more than one
                                                               access of it per vector
-``sq8_stores``       1000     980      ``stores`` run of      unit-stride rate at ``SQ_DEPTH``
-                                       ``tests/run_sq8.sh``,  8, random-word partial stores,
-                                       lowest of seeds 1 to   3,000 a run
-                                       20, runs/sq8_seeds.rst
-``sq8_sq_full``      1000     976      ``sq_full`` run at     the same stream in the store-queue
-                                       ``SQ_DEPTH`` 8, lowest full run, 1,200 stores a run
-                                       of seeds 1 to 20,
-                                       runs/sq8_seeds.rst
+``sq8_stores``       1000     983 on   ``stores`` run of      unit-stride rate at ``SQ_DEPTH``
+                              average, ``tests/run_sq8.sh``,  8, random-word partial stores,
+                              976 to   seeds 1 to 500,        3,000 a stream
+                              989      runs/sq8_seeds.rst
+``sq8_sq_full``      1000     983 on   ``sq_full`` run at     the same stream in the store-queue
+                              average, ``SQ_DEPTH`` 8, seeds  full run, 1,200 stores a stream
+                              973 to   1 to 500,
+                              995      runs/sq8_seeds.rst
 ==================== ======== ======== ====================== ==================================
 
 A stream on one macro is limited by the macros, which have no write mask.

@@ -332,9 +332,10 @@ unit-stride rate         1000  aligned unit-stride vectors (base a multiple
                                 stores to one word combine, so 500 for
                                 partial-word stores alone and 667 for loads
                                 alternating with them. At ``SQ_DEPTH`` 8,
-                                partial-word stores to random words run at 980
-                                (lowest of 20 seeds of 3,000 stores, the
-                                ``stores`` run of ``tests/run_sq8.sh``).
+                                streams of 3,000 partial-word stores to random
+                                words run at 983 on average, from 976 to 989
+                                over 500 streams (the ``stores`` run of
+                                ``tests/run_sq8.sh``, seeds 1 to 500).
 gather excess            0     for back-to-back gathers, the cycles between
                                 the first and last load beat less the sum of
                                 ``D`` over all but the first, where ``D`` is

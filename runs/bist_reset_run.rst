@@ -29,6 +29,21 @@ of the ``bist_fail`` run (20 of 41 reset times wrong on the old RTL) and
 the store-queue size and credit checks of ``tests/reset_x`` (16 failed
 checks at depths 8 and 16 on the old RTL).
 
+The core reset sweep of the ``bist_fail`` run gave the results below with
+``tests/run_bench.sh`` at ``bb9007d``, and with the same bench built from
+the ``vlsu_bist_ctrl.sv`` of the commit before it, which reset the result
+with the core.
+
+================================= ====== ========== ===============
+RTL                               Points DONE after Wrong results
+                                         the reset
+================================= ====== ========== ===============
+``bb9007d``                       41     38         0
+``vlsu_bist_ctrl.sv`` before it   41     38         20 (3 to 22 ns,
+                                                    DONE with FAIL
+                                                    0, BIST_FAIL 0)
+================================= ====== ========== ===============
+
 2. Build
 ========
 

@@ -1,19 +1,21 @@
 .. ============================================================================
-.. sq8_seeds.rst : store-stream rates at SQ_DEPTH 8 over 20 seeds
+.. sq8_seeds.rst : store-stream rates at SQ_DEPTH 8 over many seeds
 .. ============================================================================
 
-==========================================
-Store-stream rates at SQ_DEPTH 8, 20 seeds
-==========================================
+===========================================
+Store-stream rates at SQ_DEPTH 8, 500 seeds
+===========================================
 
 1. Runs
 =======
 
-The pending rows ``sq8_stores`` and ``sq8_sq_full`` each gave the rate of
-one seed (982 at seed 21, 994 at seed 23). The two streams were run here
-over seeds 1 to 20 on the testbench that ``tests/run_sq8.sh`` builds, at
-commit ``bb9007d``, to give the lowest figure over a stated number of
-seeds.
+At ``SQ_DEPTH`` 8 the rate of a stream of partial-word stores to random
+words depends on the seed, so the pending rows ``sq8_stores`` and
+``sq8_sq_full`` give its mean and range over many streams. A first
+sample of seeds 1 to 20 at commit ``bb9007d`` gave a lowest figure of 980
+for the 3,000-store stream and 976 for the 1,200-store stream. A lowest
+figure of a sample is not a rate that every stream meets, and a larger
+sample only moves it, so the sample was taken again over seeds 1 to 500.
 
 Both streams are aligned unit-stride stores with all 16 lanes on, a random
 base that is a multiple of 8 and random byte enables, so that nearly every
@@ -21,16 +23,14 @@ base that is a multiple of 8 and random byte enables, so that nearly every
 The ``sq_full`` run sends 1,200 after its other phases, and its rate for
 that stream is read from its line ``BENCH unit-stride rate ... for stores
 alone``. The testbench counts ``1000*(N-1)/(t_last - t_first)`` over the N
-accepts and truncates it to an integer.
+accepts and truncates it to an integer. Each seed gives one stream of each
+kind.
 
-The testbench was built once, as ``tests/run_sq8.sh`` builds it (7 min 16 s
-at ``-j 3``), and the 40 runs took 8 s::
+The testbench was built by ``tests/run_sq8.sh`` at commit ``858113e``
+(7 min 24 s at ``-j 3``), and the 1,000 runs took 3 min 15 s::
 
-   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-       --top-module vlsu_tb -Mdir build/tb/sq8/obj -o vlsu_tb -j 3 \
-       build/tb/sq8/vlsu_pkg.sv <the other files of design.json> \
-       tb/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t_R.v tb/vlsu_tb.sv
-   runs/sq8_seeds.sh 1 20
+   tests/run_sq8.sh
+   runs/sq8_seeds.sh 1 500
 
 For each seed the script runs the following, with ``+verilator+quiet
 +period_ns=1.25``::
@@ -41,45 +41,63 @@ For each seed the script runs the following, with ``+verilator+quiet
 2. Results
 ==========
 
-Every run ended with ``BENCH PASS``. The table was written by
-``runs/sq8_seeds.sh`` and gives vectors per 1,000 cycles.
+Every run ended with ``BENCH PASS``. Seeds 1 to 20 repeat the figures of
+the first sample at ``bb9007d`` in every row. The table was written by
+``runs/sq8_seeds.sh`` and gives the number of streams at each rate, in
+vectors per 1,000 cycles.
 
 ====== ======= =======
-Seed   stores  sq_full
+Rate   stores  sq_full
 ====== ======= =======
-1      983     986
-2      982     981
-3      985     982
-4      981     983
-5      984     984
-6      986     988
-7      982     981
-8      984     986
-9      984     979
-10     985     980
-11     982     981
-12     982     985
-13     981     984
-14     981     985
-15     980     986
-16     986     990
-17     980     976
-18     983     981
-19     986     981
-20     985     981
+973    0       2
+974    0       5
+975    0       4
+976    3       6
+977    8       27
+978    8       19
+979    24      25
+980    23      21
+981    73      69
+982    82      35
+983    97      37
+984    58      57
+985    57      43
+986    42      61
+987    13      32
+988    11      15
+989    1       20
+990    0       15
+991    0       4
+992    0       1
+994    0       1
+995    0       1
 ====== ======= =======
 
-The lowest figure is 980 for the 3,000-store stream (seeds 15 and 17) and
-976 for the 1,200-store stream (seed 17). The shorter stream spreads
-further, from 976 to 990, against 980 to 986. The ``sq_full`` run's rate
-at a 256-byte pitch is 1000 at every seed, so its miss is the store stream
-alone. Run the same way, seed 21 of the ``stores`` run and seed 23 of the
-``sq_full`` run repeat the rows' 982 and 994.
+The script's summary lines give the spread of each stream.
+
+======================== ===================== =====================
+Figure                   ``stores`` (3,000)    ``sq_full`` (1,200)
+======================== ===================== =====================
+Streams                  500                   500
+Mean                     982.8                 983.2
+Standard deviation       2.4                   3.8
+Lowest                   976                   973
+Highest                  989                   995
+Streams below 980        43 (8.6%)             88 (17.6%)
+======================== ===================== =====================
+
+The documents give each stream as 983 on average with its range over
+these 500 streams. The shorter stream spreads further, as expected of a
+count over fewer stores. The ``sq_full`` run's rate at a 256-byte pitch
+is 1000 at every seed, so its miss is the store stream alone. Seed 21 of
+the ``stores`` run and seed 23 of the ``sq_full`` run, which
+``tests/run_sq8.sh`` uses, give 982 and 994.
 
 3. Not checked
 ==============
 
-Seeds above 20 and streams longer than 3,000 stores were not run. The
-figure is truncated, so a rate is not resolved below one vector per 1,000
-cycles. Depth 24 was not run here, and its runs in the sign-off bench give
-1000.
+Seeds above 500 and streams of other lengths were not run. The figure is
+truncated, so a rate is not resolved below one vector per 1,000 cycles,
+and the mean of the truncated figures lies about half a vector under the
+mean rate. The range is that of this sample, not a bound. Depth 24 was
+not run here, and its runs in the sign-off bench give 1000.

@@ -5,16 +5,16 @@
 #
 # Usage: runs/sq8_seeds.sh [FIRST LAST]
 # Runs the testbench that tests/run_sq8.sh builds on the stores run and the
-# sq_full run for each seed from FIRST to LAST (default 1 to 20), and
-# prints the table of runs/sq8_seeds.rst, which this script generated.
-# Logs go to build/tb/sq8_seeds/. Exits non-zero when a run fails or gives
-# no rate.
+# sq_full run for each seed from FIRST to LAST (default 1 to 500), and
+# prints the tables of runs/sq8_seeds.rst, which this script generated.
+# Logs and the rate of every seed (rates.txt) go to build/tb/sq8_seeds/.
+# Exits non-zero when a run fails or gives no rate.
 
 set -u
 cd "$(dirname "$0")/.."
 
 first=${1:-1}
-last=${2:-20}
+last=${2:-500}
 binary=build/tb/sq8/obj/vlsu_tb
 package=build/tb/sq8/vlsu_pkg.sv
 out=build/tb/sq8_seeds
@@ -64,15 +64,23 @@ for seed in $(seq "$first" "$last"); do
   rows+=("$row")
 done
 
-# Table
+# Tables
+printf '%s\n' "${rows[@]}" | sed 's/ *$//' > "$out/rates.txt"
 rule="====== ======= ======="
 echo "$rule"
-echo "Seed   stores  sq_full"
+echo "Rate   stores  sq_full"
 echo "$rule"
-printf '%s\n' "${rows[@]}" | sed 's/ *$//'
+awk '{for (c = 2; c <= 3; c++) if ($c != "--") {count[$c, c]++; rates[$c] = 1}}
+     END {for (r in rates) printf "%-6s %-7s %s\n", r, count[r, 2] + 0, count[r, 3] + 0}' "$out/rates.txt" | sort -n
 echo "$rule"
 for column in 2 3; do
-  printf '%s\n' "${rows[@]}" | awk -v c="$column" '$c != "--" {print $c}' | sort -n |
-    awk -v c="$column" 'NR == 1 {low = $1} {high = $1} END {printf "column %d: lowest %s, highest %s over %d seeds\n", c, low, high, NR}'
+  awk -v c="$column" '$c != "--" {print $c}' "$out/rates.txt" | sort -n |
+    awk -v c="$column" '
+      {rate[NR] = $1; sum += $1; squares += $1 * $1}
+      END {
+        mean = sum / NR
+        printf "column %d: %d seeds, lowest %s, %s, %s, highest %s, mean %.1f, standard deviation %.1f\n",
+               c, NR, rate[1], rate[2], rate[3], rate[NR], mean, sqrt(squares / NR - mean * mean)
+      }'
 done
 exit $failed

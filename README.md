@@ -16,29 +16,26 @@ with its eight partitions (runs/bist_reset_run.rst); the ECO round of
 
 ## Status
 
-The top's RTL was changed after the freeze (the BIST result is kept
-through a core reset, and the package alone sets `SQ_DEPTH`), and both
-levels were built again by `make signoff` at `002abc0` in a fresh clone
-with an empty build folder (runs/bist_reset_run.rst, which lists each
-stage's time and peak memory). Flat timing of that build missed the clock
-skew at SS by 1.6 ps: the partitions' SRAM clock pins, the tree's earliest
-sinks, came too early for the top's latest registers. The top's ECO round
-now first swaps the four clock column stages, which drive only the
-partitions' clock pins, to slower threshold voltages (`5ba1031`). A
-`make signoff` at `5ba1031` in the same folder kept every database up to
-the routed top, made the top's ECO round again, and judged both levels
-and the own checks (runs/skew_eco_run.rst). Its top run started before
-the partition's had ended and failed the `levels` item, which reads the
-partition's run; the top's run was made again alone once it had ended,
-and `make signoff` now orders the two (`ee7b100`).
+Release 1.1 is signed off at commit `5ba1031` (runs/skew_eco_run.rst).
+Its layout up to the routed top was built in one build folder, from
+empty, by `make signoff` at `bb9007d` (the partition) and `002abc0` (the
+top), whose stage inputs up to that point are those of `5ba1031`
+(runs/bist_reset_run.rst). Its top ECO round, views and sign-off runs
+come from `5ba1031`.
 
 **Both levels give SIGNOFF PASS, and every own check that has a limit
 passes.**
 
-* `vlsu_bank`: SIGNOFF PASS, 27 checks pass (`--record`).
-* `vlsu`: SIGNOFF PASS, 28 checks pass (`--record`, the second run).
+* `vlsu_bank`: SIGNOFF PASS, 27 checks pass (`--record`); `--release`
+  SIGNOFF PASS, 28 pass.
+* `vlsu`: SIGNOFF PASS, 28 checks pass (`--record`); `--release` SIGNOFF
+  PASS, 29 pass.
 * Flat timing over both levels: setup, hold, insertion and skew pass
   (skew 90.1 ps at SS, 86.7 ps at FF, against 100 ps).
+
+The GDS read-back's self-test refuses its three spoiled copies, and the
+tables of doc/handoff.rst and doc/integration.rst are generated from this
+build (run `release_1_1`).
 
 What is closed: setup and hold at both corners of both modes at both
 levels (partition +3.7 ps and +8.8 ps, top +20.4 ps and +4.6 ps) and in
@@ -74,21 +71,14 @@ that the bench was built with: a run of the depth-8 build with
 The clock pins of the clock gates, which sign-off's clock-slew item does
 not count, read up to 59.7 ps at TT, in `u_return`, against the 60 ps of
 the registers' limit (an OpenSTA session on the routed top,
-`runs/clock_gate_slew.tcl`, not a project check).
-
-This build is release 1.1: `signoff run --release` gives SIGNOFF PASS on
-both levels (partition 28 items passed, top 29), the GDS read-back's
-self-test refuses its three spoiled copies, and the tables of
-doc/handoff.rst and doc/integration.rst are generated from it (run
-`release_1_1`, runs/skew_eco_run.rst). Release 1.0 at `f8ebb7b`
-(runs/release_1_0.rst) predates the RTL change.
+`runs/clock_gate_slew.tcl`, not a project check). No single
+`make signoff` from an empty build folder has been run at `5ba1031` or
+later.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of
-the sign-off run at `5ba1031` (runs/skew_eco_run.rst), on the layout of
-the run at `002abc0` (runs/bist_reset_run.rst) with the top's ECO round
-made again, unless the row names another run.
+release 1.1 (runs/skew_eco_run.rst), unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -96,7 +86,7 @@ made again, unless the row names another run.
 | gather excess cycles | 0 | 0 | same |
 | load latency | at most 8 cycles | 7 | same |
 | unit-stride rate, words of every bank on one macro with more than one access of it per vector | 1000 | 500 for partial-word stores alone (listed miss `sq_one_macro`); 667 for loads alternating with them, derived | `sq_full` run of the bench; derivation in the Aldhibah VLSU interface, section 10 |
-| unit-stride rate at `SQ_DEPTH` 8, random-word partial stores | 1000 | 980, lowest of 20 seeds of 3,000 stores; 976 for the 1,200 stores of the `sq_full` run, lowest of 20 seeds (listed misses) | `runs/sq8_seeds.sh` on the build of `tests/run_sq8.sh`, `bb9007d` (runs/sq8_seeds.rst) |
+| unit-stride rate at `SQ_DEPTH` 8, random-word partial stores | 1000 | streams of 3,000 stores: 983 on average, 976 to 989 over 500 streams; the 1,200 stores of the `sq_full` run: 983 on average, 973 to 995 over 500 streams (listed misses) | `runs/sq8_seeds.sh` on the build of `tests/run_sq8.sh`, seeds 1 to 500, `858113e` (runs/sq8_seeds.rst) |
 | RTL line and branch coverage, top | 90% | 99.6%, 99.5% | top sign-off |
 | mutants caught, top, all and control | 85%, 70% | 93.3%, 90.0% | top sign-off |
 | RTL coverage and mutants, bank | 90%; 85%, 70% | 100%, 100%; 96.7%, 95.0% | bank sign-off |
