@@ -404,10 +404,8 @@ SIGNOFF_TOP_THREADS  ?= 10
 SIGNOFF_CHECKS = flat-timing check-area check-vt hold-buffers ir-checks own-checks bist-netlist \
                  scan-shift-routed reset-x compare-models
 
-# The instance and the whole-die IR analyses share the workload activity of
-# bank 0 (build/ir/activity), so they run one after the other: side by side
-# in make signoff at 869c215 both compiled the bank's trace bench into that
-# folder at once, and the whole-die run failed on the other's files.
+# The instance and the whole-die IR analyses run one after the other,
+# because both compile the bank's trace bench into build/ir/activity.
 .PHONY: ir-checks
 ir-checks:
 	$(MAKE) --no-print-directory ir
@@ -432,10 +430,8 @@ layouts: layouts-top
 signoff-bank-run: layouts-bank
 	signoff run signoff/vlsu_bank.toml -j $(SIGNOFF_BANK_THREADS) --record
 
-# The top's run reads the partition's run (its levels item needs a PASS on
-# the same GDS), so it starts once that run has ended. At 5ba1031, with
-# only the top's ECO round to make, the two started 12 min apart and the
-# top's levels item found no partition run.
+# The top's run starts once the partition's has ended, because its levels
+# item needs the partition's PASS on the same GDS.
 signoff-top-run: layouts signoff-bank-run
 	signoff run signoff/vlsu.toml -j $(SIGNOFF_TOP_THREADS) --record
 

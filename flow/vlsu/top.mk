@@ -125,7 +125,7 @@ TOP_ECO_RESULTS  = $(TOP_PLACE_WORK)/results/asap7/vlsu/eco
 # the routed top of the sign-off run at 002abc0, flat timing put macro 2 of
 # bank 0 at 470.4 ps and the top's latest register (u_broadcast) at
 # 572.0 ps at SS: a skew of 101.6 ps against 100 ps. The same flat timing
-# with the swaps below applied to that database (a session trial) put the
+# with the swaps below applied to that database (runs/skew_trial.tcl) put the
 # earliest sink at 482.0 ps (SRAM clock pins of banks 2 and 6), the
 # partitions' latest register at 570.5 ps and the top's at 572.0 ps, skew
 # 90.1 ps at SS and 86.7 ps at FF, with setup and hold unchanged within
