@@ -310,13 +310,14 @@ runs/index.rst.
      - Flat clock skew at SS was 101.6 ps against 100 ps on the build
        after the BIST result change. The partitions' SRAM clock pins are
        the earliest sinks of the tree, about 40 ps before the partitions'
-       registers, and the tree step's window for the top's registers
-       (``flow/vlsu/clock_balance.tcl``) is drawn from the partitions'
-       register latency alone.
+       registers. The tree step (``flow/vlsu/clock_balance.tcl``) cut
+       the feed of the large clock gates to its last stage, which still
+       ended 25.1 ps after its window at SS, and it cannot delay the
+       partitions' clock pins.
      - The top's ECO round first swaps the clock column stages, which
        drive only the partitions' clock pins, to slower threshold
        voltages: columns 0 and 1 to R, 2 and 3 to L
-       (``VT_CLOCK_SWAPS`` in ``flow/vlsu/top.mk``). The window itself is
-       unchanged and still leaves the SRAM clock pins out.
+       (``VT_CLOCK_SWAPS`` in ``flow/vlsu/top.mk``). The tree step is
+       unchanged.
      - runs/skew_eco_run.rst: flat skew 90.1 ps SS, 86.7 ps FF; SIGNOFF
-       PASS at both levels
+       PASS at both levels; runs/skew_window.rst

@@ -36,13 +36,13 @@ The partitions' SRAM clock pins are the earliest sinks of the whole tree,
 about 40 ps before the partitions' registers, and the partitions alone
 span 92.1 ps at SS. The top's latest sinks are the request data registers
 of ``u_broadcast`` behind its large clock gate (321 of the top's
-registers after 560.4 ps, 41 after 570.4 ps). The tree step's feed
-balance (``flow/vlsu/clock_balance.tcl``) draws the window for the top's
-registers from the partition view's register latency (181.3 to 263.4 ps
-after the partition clock pin at SS), which leaves the SRAM clock pins
-out: it takes the partitions' earliest register as their earliest sink,
-while on the routed databases the earliest SRAM clock pin came 41.6 ps
-before it (470.4 against 512.0 ps).
+registers after 560.4 ps, 41 after 570.4 ps). This record first put the
+miss down to the tree step's window (``flow/vlsu/clock_balance.tcl``)
+leaving the SRAM clock pins out. runs/skew_window.rst shows that the
+window does count them (the view's 181.3 ps at SS is the clock pin of
+macro 2), and that the tree step foresaw the miss: the feed of the large
+clock gates was cut to its last stage and still ended 25.1 ps after the
+window, and the balance never delays the partitions' clock pins.
 
 2. The mend
 ===========
@@ -74,9 +74,10 @@ columns 0 and 1 and L on columns 2 and 3 was taken (``5ba1031``,
 partitions' latest register moves to 570.5 ps, still before the top's
 572.0 ps, and the insertion stays at 572.0 ps.
 
-The tree step itself was not changed: a new window would give a new tree
-and route, and the databases of ``002abc0`` were kept. The window's
-omission of the SRAM clock pins stays in the flow and is listed below.
+The tree step itself was not changed: a change there would give a new
+tree and route, and the databases of ``002abc0`` were kept. The tree
+step's balance, which cannot delay the partitions' clock pins, stays in
+the flow and is listed below.
 
 3. Build
 ========
@@ -218,8 +219,9 @@ does not count, on this run's routed top at TT: worst 59.7 ps, at
 7. Not run, and open
 ====================
 
-* The tree step's window (``flow/vlsu/clock_balance.tcl``) leaves out
-  the partitions' SRAM clock pins, which are the earliest sinks; the
+* The tree step's balance (``flow/vlsu/clock_balance.tcl``) changes
+  only the top's feeds and cannot delay the partitions' clock pins when
+  a feed is at its last stage and still late (runs/skew_window.rst); the
   column swaps of the ECO round make up for it on this layout. A new
   placement or tree can land the top's registers outside what the
   swaps allow.

@@ -120,9 +120,10 @@ TOP_ECO_RESULTS  = $(TOP_PLACE_WORK)/results/asap7/vlsu/eco
 # The column stages of the partitions' clock pins take a slower threshold
 # voltage first (VT_CLOCK_SWAPS). The partitions' SRAM clock pins are the
 # earliest sinks of the whole tree, about 40 ps before the partitions'
-# registers, and the tree step's window (clock_balance.tcl) is drawn from
-# the partition view's register latency alone, which leaves them out. On
-# the routed top of the sign-off run at 002abc0, flat timing put macro 2 of
+# registers, and the tree step (clock_balance.tcl) can make the top's
+# feeds shorter but cannot delay the partitions' clock pins, so the feed
+# of the large clock gates, cut to its last stage, stays late
+# (runs/skew_window.rst). On the routed top of the sign-off run at 002abc0, flat timing put macro 2 of
 # bank 0 at 470.4 ps and the top's latest register (u_broadcast) at
 # 572.0 ps at SS: a skew of 101.6 ps against 100 ps. The same flat timing
 # with the swaps below applied to that database (runs/skew_trial.tcl) put the

@@ -54,11 +54,12 @@ netlists, with the core reset sweep; the four-state reset simulation at
 depths 8, 16 and 24; the models' comparison with flat timing.
 
 What is open: the store-rate misses listed below and in
-`signoff/pending`; the tree step's window for the top's registers
-(`flow/vlsu/clock_balance.tcl`), which leaves out the partitions' SRAM
-clock pins, so that the column swaps of the ECO round stand in for it on
-this layout and a new placement or tree may need others
-(runs/skew_eco_run.rst); and the top's hold-buffer share, 14.99%
+`signoff/pending`; the tree step's balance of the top's clock feeds
+(`flow/vlsu/clock_balance.tcl`), which cannot delay the partitions'
+clock pins when a feed is at its last stage and still late, as the feed
+of the large clock gates was by 25.1 ps at SS on placement parasitics,
+so that the column swaps of the ECO round stand in for it on this layout
+and a new placement or tree may need others (runs/skew_window.rst); and the top's hold-buffer share, 14.99%
 against an aim of a few percent. Most of those buffers delay the input
 ports of the core clock, whose hold budget counts from the mean clock
 arrival, with chains of `BUFx2` behind each port. A trial that repairs
