@@ -444,7 +444,8 @@ of the top), signed off at commit ``5ba1031``. Its layout up to the routed
 top was built in one build folder, from empty, by ``make signoff`` at
 ``bb9007d`` (the partition) and ``002abc0`` (the top), whose stage inputs
 up to that point are those of ``5ba1031`` (runs/bist_reset_run.rst,
-runs/skew_eco_run.rst). The sign-off verdicts
+runs/skew_eco_run.rst). One ``make signoff`` from an empty build folder
+at ``858113e`` gives the same databases and views (runs/rebuild_run.rst). The sign-off verdicts
 are given below.
 
 .. include:: integration_figures.rst

@@ -95,6 +95,10 @@ stage does not give.
 77 top, bist     routed    54,384 -29   -33    -1.7 0        0    7,232 / 143,581 bist_reset_run
 78 top, bist e   routed    54,384 +20   0      +4.6 --       0    7,232 / 143,581 bist_reset_run
 79 top, skew e   routed    54,384 +20   0      +4.6 --       0    7,232 / 143,581 skew_eco_run
+80 bank, reb     routed    18,746 -31   -451   +5.4 --       0    2,822 / 10,453  rebuild_run
+81 bank, reb e   routed    18,769 +3.7  0      +3.3 --       0    2,824 / 10,453  rebuild_run
+82 top, reb      routed    54,384 -29   -33    -1.7 0        0    7,232 / 143,581 rebuild_run
+83 top, reb e    routed    54,384 +20   0      +4.6 --       0    7,232 / 143,581 rebuild_run
 == ============= ========= ====== ===== ====== ==== ======== ==== =============== ================
 
 Run 6 placed as run 5 but failed in its last step, where the search for
@@ -237,3 +241,10 @@ Row 79 is the top's ECO round made again on row 77's routed database with
 the four clock column stages swapped to slower threshold voltages first
 (runs/skew_eco_run.rst, at ``5ba1031``). Both levels give SIGNOFF PASS, and
 flat timing over both levels passes, the clock skew at SS at 90.1 ps.
+
+Rows 80 to 83 are the rebuild of runs/rebuild_run.rst, one make signoff
+from an empty build folder at ``858113e``. Its routed and final databases
+at both levels are the same bytes as those of rows 75, 76, 77 and 79, so
+the rows repeat them. Both levels give SIGNOFF PASS in that one call, and
+flat timing over both levels passes (setup +6.0 ps, hold +4.6 ps, skew
+90.1 ps at SS).

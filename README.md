@@ -21,7 +21,10 @@ Its layout up to the routed top was built in one build folder, from
 empty, by `make signoff` at `bb9007d` (the partition) and `002abc0` (the
 top), whose stage inputs up to that point are those of `5ba1031`
 (runs/bist_reset_run.rst). Its top ECO round, views and sign-off runs
-come from `5ba1031`.
+come from `5ba1031`. One `make signoff` from an empty build folder at
+`858113e` gives the same routed databases, netlists and views at both
+levels, and SIGNOFF PASS at both levels with every figure equal but the
+simulation run time, in one call of 4 h 39 min (runs/rebuild_run.rst).
 
 **Both levels give SIGNOFF PASS, and every own check that has a limit
 passes.**
@@ -72,9 +75,7 @@ that the bench was built with: a run of the depth-8 build with
 The clock pins of the clock gates, which sign-off's clock-slew item does
 not count, read up to 59.7 ps at TT, in `u_return`, against the 60 ps of
 the registers' limit (an OpenSTA session on the routed top,
-`runs/clock_gate_slew.tcl`, not a project check). No single
-`make signoff` from an empty build folder has been run at `5ba1031` or
-later.
+`runs/clock_gate_slew.tcl`, not a project check).
 
 ## Targets and results
 
