@@ -106,7 +106,22 @@ models against flat timing       PASS
 own-check self-tests             0 wrong
 ================================ ==================================================
 
-5. Not run
+5. Top synthesis with the partition up to date
+==============================================
+
+At ``002abc0`` a ``make signoff`` whose partition was up to date ran the
+top's synthesis twice at once (runs/bist_reset_run.rst), and at
+``5ba1031`` the top's layout target was given the synthesis as a
+prerequisite. That case was made here once the run had ended: in the
+same clone and folder the top's synthesis stamp (``synth.done``) was
+removed and ``make signoff`` started again, with every other stage up to
+date. The log holds one synthesis call (one ``synth.time`` line), the
+synthesized netlist has the same MD5 as before, and the top's floorplan
+followed it, when the call was stopped (after 1 min 40 s). The floorplan
+runs again because its stamp takes the synthesis stamp's date, so a
+synthesis that gives the same netlist still costs the top's layout.
+
+6. Not run
 ==========
 
 ``signoff run --release``, the GDS read-back's self-test and the
